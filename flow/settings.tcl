@@ -9,7 +9,8 @@
 set design_top          manatee_evb
 set flow_dir            [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set tech_dir            $flow_dir/tech
-set threads             8
+# Runs repeat exactly only at a fixed thread count, so 8 unless overridden
+set threads             [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set func_sdc            constraints/manatee_evb_func.sdc
 set shift_sdc           constraints/manatee_evb_shift.sdc
 

@@ -4,9 +4,11 @@
 include = "signoff/manatee_evb.limits.toml"
 design  = "design.json"
 
-# The stage whose database is judged: final, or place for a look before routing
+# The stage whose database is judged (final, or place for a look before
+# routing) and the flow folder that holds it
 [vars]
 stage = "final"
+flow  = "build/flow"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -207,6 +209,6 @@ reason = "the SRAM view's 0.04 ns slew limit on address and mask is below any ce
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/$stage.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/final.gds"
