@@ -81,12 +81,13 @@ set_output_delay {*}$apb -min 0.0  [get_ports {prdata[*] pready pslverr}]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# With the synchronizers bypassed, each reset reaches its flops directly. The
-# tester holds it steady through shift, so the bound only keeps the reset
-# tree within one core period, and hold has no meaning.
+# With the synchronizers bypassed, each reset reaches its flops directly
+# through a tree that spans the die. The tester changes it at most once a
+# tester cycle and holds it through shift, so the bound is one shift period,
+# not the core period of functional mode, and hold has no meaning.
 set_input_delay  {*}$core 0.0 [get_ports rst_n]
 set_input_delay  {*}$apb  0.0 [get_ports presetn]
-set_max_delay -ignore_clock_latency 12.475 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,8 @@ KLAYOUT := klayout -zz
 .PHONY: cts route eco finish views
 
 cts: place
-	$(call run_stage,cts,flow/cts.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/place.stamp,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,flow/cts.tcl flow/shift_hold.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/place.stamp,\
+	    ( $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_hold.tcl ))
 	@grep "^clock clk" $(FLOW_DIR)/logs/cts.log | tail -3
 	@head -4 $(FLOW_DIR)/reports/cts.rpt
 
