@@ -41,6 +41,8 @@ endef
 
 PDK_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+            $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+            $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -57,7 +59,7 @@ CONSTRAINTS = constraints/manatee_evb_func.sdc constraints/manatee_evb_shift.sdc
 .PHONY: tech synth floorplan pdn place
 
 tech:
-	$(call run_stage,tech,flow/make_tech.tcl $(PDK_VIEWS),tclsh flow/make_tech.tcl $(TECH_DIR))
+	$(call run_stage,tech,flow/make_tech.tcl flow/layer_rc.tcl $(PDK_VIEWS),tclsh flow/make_tech.tcl $(TECH_DIR))
 
 synth: tech
 	$(call run_stage,synth,flow/synth.tcl $(COMMON) $(DESIGN_JSON) $(RTL_FILES),mkdir -p $(FLOW_DIR)/reports && $(YOSYS) -l $(FLOW_DIR)/synth.log -c flow/synth.tcl && tclsh flow/cell_count.tcl $(FLOW_DIR)/synth_stat.txt | tee $(FLOW_DIR)/reports/synth_cells.txt)

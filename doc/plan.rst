@@ -501,32 +501,138 @@ margin is never more optimistic than extracted sign-off slack and at most
 0.5 ns more pessimistic. Per-layer R and C for pre-route estimates are
 fitted to extraction of this block.
 
-The first routed run (route_03, sign-off run signoff_01) gives the fit in
-the following table, from the project's correlation check over the routed
-nets above 20 fF. The estimate is the flow's placement estimate (``met2``
-for signals, ``met3`` for clocks), and extraction is sign-off's.
+13.1 Layer RC
+-------------
 
-==============================  =============  =============
-Figure                          ss_100C_1v60   ff_n40C_1v95
-==============================  =============  =============
-Nets compared                   16,035         14,368
-Median C, estimate/extraction   0.367          0.453
-Median R, estimate/extraction   0.616          0.928
-Slack after the tree, margin    +0.210 ns      +4.264 ns
-Extracted sign-off slack        -6.704 ns      +4.258 ns
-==============================  =============  =============
+The unit R and C of each routed layer, and the resistance of each cut, are
+fitted to sign-off extraction of the routed block. For every net, the
+routed length on each metal layer and the number of cuts on each cut layer
+are read from its wires in the routed database. Extracted total
+capacitance is regressed on the layer lengths, and extracted total
+resistance on the layer lengths and cut counts, by least squares without
+an intercept. Each net's row is divided by its extracted value, so that
+the fit minimises relative error, as the targets are written. The fit
+covers the routed nets over 20 fF at each corner. A capacitance term for
+each pin was tried and left out, because it came to 0.06 fF at
+ss_100C_1v60 and -0.007 fF at ff_n40C_1v95 and moved the share of nets
+within 10% by 0.1 point at most. Routing stops at met4, so met5 and via4
+keep the kit's figures.
 
-The ratio is far from one because the estimate draws each net straight,
-while every net between the bands runs round the banks, which block met1
-to met4. A uniform factor on R and C would therefore mislead short nets
-inside a band. The next run repairs on the global routes, which do follow
-the detours (a trial took the worst slack from -3.409 to -1.309 ns), and
-scales the estimate's capacitance by 1/0.367 = 2.7 and resistance by
-1/0.616 = 1.6 only for the margins of the stages before it. The margins
-themselves are refitted once slack after global-route repair and
-extracted slack are both known. Until then the stage margins above stand,
-and they are known to be 6.9 ns too optimistic on the paths that cross
-the bank rows.
+The fit on route_03 (sign-off run signoff_01, 16,035 nets at ss_100C_1v60
+and 14,368 at ff_n40C_1v95) gives the unit values in the following table.
+The figures used before the fit, from one row of the kit's extraction
+rules at minimum width with neighbours at twice the pitch, are given in
+parentheses. The share is that of the routed length at ss_100C_1v60.
+
+=====  =====  ==============  ==============  ==============  ==============
+Layer  Share  R ss, ohm/um    C ss, fF/um     R ff, ohm/um    C ff, fF/um
+=====  =====  ==============  ==============  ==============  ==============
+met1   29.6%  1.668 (0.832)   0.188 (0.154)   0.938 (0.468)   0.157 (0.121)
+met2   35.7%  1.668 (0.832)   0.193 (0.126)   0.938 (0.468)   0.150 (0.100)
+met3   25.3%  0.232 (0.116)   0.225 (0.164)   0.127 (0.063)   0.189 (0.127)
+met4   9.4%   0.232 (0.116)   0.213 (0.137)   0.127 (0.063)   0.182 (0.106)
+=====  =====  ==============  ==============  ==============  ==============
+
+Extraction gives twice the rule row's resistance on every layer at both
+corners and 20 to 70% more capacitance. The cut resistances in the
+following table come out within 7% of the technology LEF, which the
+extraction itself uses, because the short stubs beside each cut are
+charged to it.
+
+=====  ============  ============  ============
+Cut    ss, ohm       ff, ohm       LEF, ohm
+=====  ============  ============  ============
+mcon   9.49          9.40          9.30
+via    4.80          4.68          4.50
+via2   3.56          3.50          3.41
+via3   3.43          3.43          3.41
+=====  ============  ============  ============
+
+The spread of the fit over the same nets is given in the following table.
+It is the spread with the routed lengths known exactly, so no estimate
+built on unit values per layer can do better. C alone keeps the net
+target of 90% within 10% out of reach at both corners, while R is linear
+in length and cuts, as extraction computes it.
+
+=============  ===============  ===================  ===============
+Corner         C within 10%     C ratio, 5 to 95%    R within 10%
+=============  ===============  ===================  ===============
+ss_100C_1v60   79.3%            0.88 to 1.16         100.0%
+ff_n40C_1v95   86.8%            0.90 to 1.14         100.0%
+=============  ===============  ===================  ===============
+
+The placement estimate takes one wire RC for each direction. It is the
+fitted layers weighted by the routed length of signal or clock nets on
+that direction, and is written for each corner into the tech set-up with
+the layer RC, as given in the following table. Before the fit,
+``set_wire_rc -layer met2`` was given without a corner, and in that form
+it reads the LEF's met2 (0.893 ohm/um and 0.078 fF/um at both corners)
+rather than the corner's layer RC. That, and not the detours round the
+banks, set most of the first median C of 0.367.
+
+=============  =====================  =====================
+Wire           ss, ohm/um and fF/um   ff, ohm/um and fF/um
+=============  =====================  =====================
+Signal, h      1.002, 0.205           0.555, 0.172
+Signal, v      1.377, 0.197           0.770, 0.157
+Clock, h       1.076, 0.204           0.589, 0.171
+Clock, v       1.168, 0.200           0.635, 0.162
+=============  =====================  =====================
+
+13.2 Correlation with extraction
+--------------------------------
+
+The flow times every stage after global route on the global-route
+estimate, so the correlation check compares that estimate with sign-off
+extraction. It reads the global-route guides that the routed database
+holds (60,618 nets in route_03). The targets are R and C both within 10%
+of extraction on 90% of the routed nets over 20 fF, and estimated delay
+within 5% of extracted on each of the worst 100 setup paths.
+
+Both estimates were measured on route_03 with the rule figures and with
+the fitted ones. The results at ss_100C_1v60 are given in the following
+table, whose last column gives the paths within 5% and, in parentheses,
+the largest error.
+
+=======================  =======  =======  =======  ========  ========  ==============
+Estimate at ss           R and C  C        R        Median C  Median R  Paths within
+=======================  =======  =======  =======  ========  ========  ==============
+Placement, rule RC       0.0%     0.0%     5.8%     0.367     0.616     0 (46.2%)
+Placement, fitted        3.6%     55.4%    7.4%     0.947     0.674     21 (25.3%)
+Global route, rule RC    2.2%     9.7%     6.6%     0.735     0.665     8 (18.4%)
+Global route, fitted     43.1%    69.5%    54.1%    1.011     1.087     68 (6.8%)
+=======================  =======  =======  =======  ========  ========  ==============
+
+The results at ff_n40C_1v95 are given in the following table.
+
+=======================  =======  =======  =======  ========  ========  ==============
+Estimate at ff           R and C  C        R        Median C  Median R  Paths within
+=======================  =======  =======  =======  ========  ========  ==============
+Placement, rule RC       0.0%     0.0%     28.1%    0.453     0.928     66 (33.3%)
+Placement, fitted        3.7%     58.6%    7.3%     0.956     0.629     90 (15.3%)
+Global route, rule RC    3.1%     5.8%     13.7%    0.708     0.724     70 (20.7%)
+Global route, fitted     43.9%    74.0%    52.2%    1.012     1.091     94 (11.3%)
+=======================  =======  =======  =======  ========  ========  ==============
+
+The global-route estimate with the fitted RC comes closest, and it meets
+neither target. Its C is centred and reaches 70 to 74% within 10%, against
+the 79 to 87% that exact lengths would give. Its R reads 9% high in the
+median and 15% high on nets under 200 um of wire, where the 6.9 um grid of
+the guides and their via stacks weigh most. The placement estimate has no
+cut resistance and reads R at 0.63 to 0.67 of extraction. On the
+database saved straight after global route, whose nets predate antenna
+repair and the ECO (2,002 names of the extraction unmatched), the
+global-route estimate gives 31.7% and 32.4% of nets within both limits.
+
+With the fitted RC, slack after the tree less its margin is -4.962 ns at
+ss_100C_1v60 against -6.704 ns at sign-off, so 1.74 ns optimistic (it was
+6.9 ns before the fit). At ff_n40C_1v95 it is +4.150 ns against +4.258 ns,
+0.108 ns pessimistic, within the limit. The scale factors of 2.7 on C and
+1.6 on R drawn from the first medians must not be applied on top of the
+fitted RC, because the fit already covers the unit values that caused
+most of that gap. The stage margins are refitted once slack after
+global-route repair and extracted slack are both known. Until then the
+margins above stand.
 
 14 Size and outline
 ===================

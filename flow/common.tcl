@@ -35,8 +35,6 @@ proc read_constraints {margin_ns} {
     read_sdc $func_sdc
     set_clock_uncertainty -setup [expr {$setup_uncertainty_ns + $margin_ns}] [all_clocks]
     set_estimate_rc
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock  -layer met3
 }
 
 proc save_stage {name} {

@@ -154,11 +154,12 @@ write_file $out_dir/$ram.lef [join $lines "\n"]
 # Layer RC before routing
 # ----------------------------------------------------------------------------
 
-# Estimates from the kit's extraction rules (max for the slow corner, min for
-# the fast one). A minimum-width wire between the layers below and above, with
-# neighbours at twice the pitch on both sides: ground and fringe plus both
-# couplings. Resistance is the rule's own for that width. To be refitted to
-# extraction of the routed block.
+# Unit R and C of each routed layer and cut are fitted to sign-off extraction
+# of a routed run of this block (flow/layer_rc.tcl, written by
+# scripts/fit_layer_rc.py). Layers and cuts that no routed net used there,
+# met5 and via4 while routing stops at met4, keep the kit's figures below.
+# Note that the fit gives twice the rule table's resistance on every fitted
+# layer, so the met5 figure is likely low by the same factor.
 set routing_layers {met1 2 0.34 met2 3 0.46 met3 4 0.68 met4 5 0.92 met5 6 3.4}
 
 proc rule_table {text heading} {
@@ -170,6 +171,8 @@ proc rule_table {text heading} {
     return [list $width $table]
 }
 
+# Minimum-width wire between the layers below and above, with neighbours at
+# twice the pitch on both sides: ground and fringe plus both couplings
 proc layer_rc {rules_file} {
     global routing_layers
     set text [read_file $rules_file]
@@ -187,23 +190,62 @@ proc layer_rc {rules_file} {
         }
         lassign $chosen distance coupling ground resistance
         set capacitance [expr {$ground + 2 * $coupling}]
-        lappend result $layer $resistance $capacitance [list $heading $distance]
+        lappend result $layer $resistance $capacitance "kit rule $heading at $distance"
     }
     return $result
 }
 
 set openlane $pdk/libs.tech/openlane
-set rc_slow [layer_rc $openlane/rules.openrcx.sky130A.max.calibre]
-set rc_fast [layer_rc $openlane/rules.openrcx.sky130A.min.calibre]
+set kit_rc [dict create slow [layer_rc $openlane/rules.openrcx.sky130A.max.calibre] \
+                        fast [layer_rc $openlane/rules.openrcx.sky130A.min.calibre]]
 
-# Via resistance from the technology LEF, ohms a cut
+# Via resistance from the technology LEF, kohm a cut
 set tech_lef $sc_dir/techlef/${prefix}nom.tlef
-set via_rc {}
+set kit_via_rc {}
 foreach via {mcon via via2 via3 via4} {
     if {![regexp -- "\nLAYER $via\n.*?RESISTANCE (\[0-9.\]+) ;" [read_file $tech_lef] -> ohms]} {
         error "no resistance for $via in the technology LEF"
     }
-    lappend via_rc $via $ohms
+    lappend kit_via_rc $via [expr {$ohms / 1000.0}]
+}
+
+# Fitted values replace the kit's wherever the table has them
+set fit_table [file join [file dirname [info script]] layer_rc.tcl]
+source $fit_table
+set layer_rc_lines {}
+set wire_rc_lines {}
+foreach corner {slow fast} {
+    foreach {layer resistance capacitance source} [dict get $kit_rc $corner] {
+        foreach {fit_corner fit_layer fit_resistance fit_capacitance} $fitted_layer_rc {
+            if {$fit_corner eq $corner && $fit_layer eq $layer} {
+                lassign [list $fit_resistance $fit_capacitance "fitted"] resistance capacitance source
+            }
+        }
+        lappend layer_rc_lines [format "set_layer_rc -corner %-4s -layer %-4s -resistance %.4e -capacitance %.4e ;# %s" \
+            $corner $layer $resistance $capacitance $source]
+    }
+    foreach {via resistance} $kit_via_rc {
+        set source "technology LEF"
+        foreach {fit_corner fit_via fit_resistance} $fitted_via_rc {
+            if {$fit_corner eq $corner && $fit_via eq $via} { lassign [list $fit_resistance "fitted"] resistance source }
+        }
+        lappend layer_rc_lines [format "set_layer_rc -corner %-4s -via %-5s -resistance %.4e ;# %s" \
+            $corner $via $resistance $source]
+    }
+
+    # Placement estimates use one wire RC for each direction, the fitted
+    # layers weighted by the routed length of signal or clock nets
+    foreach kind {signal clock} {
+        set wire {}
+        foreach {fit_corner fit_kind direction resistance capacitance} $fitted_wire_rc {
+            if {$fit_corner eq $corner && $fit_kind eq $kind} { dict set wire $direction [list $resistance $capacitance] }
+        }
+        if {![dict exists $wire h] || ![dict exists $wire v]} { error "no fitted $kind wire RC for the $corner corner in $fit_table" }
+        lassign [dict get $wire h] h_resistance h_capacitance
+        lassign [dict get $wire v] v_resistance v_capacitance
+        lappend wire_rc_lines [format "set_wire_rc  -corner %-4s -%-6s -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e" \
+            $corner $kind $h_resistance $h_capacitance $v_resistance $v_capacitance]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -220,7 +262,7 @@ proc column_list {name values} {
 
 set rule "# [string repeat - 76]"
 set tcl [list $rule "# tech.tcl  Kit views, cell lists and layer RC" $rule \
-    "# Generated by flow/make_tech.tcl from \$PDK_ROOT. Do not edit." ""]
+    "# Generated by flow/make_tech.tcl from \$PDK_ROOT and flow/layer_rc.tcl. Do not edit." ""]
 
 lappend tcl "# Views" \
     [column tech_lef $tech_lef] \
@@ -253,17 +295,9 @@ lappend tcl "# Cell lists" \
     [column port_buffer ${prefix}buf_4] \
     [column_list scan_pairs [lmap {flop scan} $scan_pairs { list $flop $scan }]] ""
 
-lappend tcl "# Layer RC, ohm and pF a micron (source table and neighbour distance in comments)" \
+lappend tcl "# Layer and wire RC before routing, kohm and pF a micron, kohm a cut" \
     "proc set_estimate_rc {} \{"
-foreach {corner table} [list slow $rc_slow fast $rc_fast] {
-    foreach {layer resistance capacitance source} $table {
-        lappend tcl [format "    set_layer_rc -corner %-4s -layer %-4s -resistance %.4e -capacitance %.4e ;# %s at %s" \
-            $corner $layer [expr {$resistance}] $capacitance [lindex $source 0] [lindex $source 1]]
-    }
-    foreach {via ohms} $via_rc {
-        lappend tcl [format "    set_layer_rc -corner %-4s -via %-5s -resistance %.4e" $corner $via [expr {$ohms / 1000.0}]]
-    }
-}
+foreach line [concat $layer_rc_lines $wire_rc_lines] { lappend tcl "    $line" }
 lappend tcl "\}" ""
 write_file $out_dir/tech.tcl [join $tcl "\n"]
 puts "tech: [llength $dont_use] don't-use, [llength $synth_dont_use] at synthesis, [expr {[llength $scan_pairs] / 2}] scan pairs, $inputs SRAM inputs with antenna area"

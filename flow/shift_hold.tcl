@@ -17,8 +17,6 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 set_estimate_rc
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met3
 estimate_parasitics -placement
 
 set hold_margin_ns 0.1

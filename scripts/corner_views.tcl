@@ -30,21 +30,24 @@ proc read_corner_views {corner} {
     foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
 }
 
-# The flow's layer RC holds both corners, so only this corner's lines run
+# The flow's layer and wire RC hold both corners, so only this corner's
+# lines run
 proc set_corner_rc {corner} {
-    set lines 0
+    set layer_lines 0
+    set wire_lines 0
     foreach line [split [info body set_estimate_rc] "\n"] {
-        if {[regexp "^\\s*set_layer_rc -corner $corner " $line]} {
+        if {[regexp "^\\s*set_layer_rc +-corner +$corner " $line]} {
             eval $line
-            incr lines
+            incr layer_lines
+        } elseif {[regexp "^\\s*set_wire_rc +-corner +$corner " $line]} {
+            eval $line
+            incr wire_lines
         }
     }
-    if {$lines == 0} {
-        puts "FAIL no layer RC for the $corner corner in tech.tcl"
+    if {$layer_lines == 0 || $wire_lines < 2} {
+        puts "FAIL $layer_lines layer RC and $wire_lines wire RC lines for the $corner corner in tech.tcl"
         exit 1
     }
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock  -layer met3
 }
 
 # Functional constraints as sign-off reads them, with the tree built

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 # Usage: CHECK_CORNER=slow|fast [CORRELATION_DB=file] [CORRELATION_SPEF_DIR=folder]
 #        [CORRELATION_OUT=folder] [CORRELATION_LIMITS=file]
+#        [CORRELATION_ESTIMATE=global_routing|placement]
 #        openroad -exit -no_init scripts/correlation.tcl
 # CORRELATION_SPEF_DIR holds CORNER.spef, extracted by sign-off from the same
 # database. scripts/tree_slack.tcl must have written tree.CORNER.txt first.
@@ -14,6 +15,11 @@ set corner   [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "
 set database [expr {[info exists ::env(CORRELATION_DB)] ? $::env(CORRELATION_DB) : "$flow_dir/final.odb"}]
 set spef_dir [expr {[info exists ::env(CORRELATION_SPEF_DIR)] ? $::env(CORRELATION_SPEF_DIR) : "build/signoff/full/parasitics"}]
 set out_dir  [expr {[info exists ::env(CORRELATION_OUT)] ? $::env(CORRELATION_OUT) : "$flow_dir/correlation"}]
+
+# The flow times every stage after global route on the global-route
+# estimate, so that is the estimate compared by default. The database must
+# hold the global-route guides, which read_db loads for the router.
+set estimate_kind [expr {[info exists ::env(CORRELATION_ESTIMATE)] ? $::env(CORRELATION_ESTIMATE) : "global_routing"}]
 
 set net_floor_ff        20.0
 set net_tolerance       0.10
@@ -51,6 +57,9 @@ set tree_file   $out_dir/tree.$corner_name.txt
 set estimate    $out_dir/estimate.$corner_name.spef
 file mkdir $out_dir
 
+if {$estimate_kind ni {global_routing placement}} {
+    give_up "$corner_name: estimate '$estimate_kind' is neither global_routing nor placement"
+}
 foreach {file role} [list $database "routed database" $spef "extracted SPEF" $tree_file "slack after the tree"] {
     if {![file exists $file]} { give_up "$corner_name: $role $file does not exist" }
 }
@@ -63,6 +72,9 @@ if {[catch {dict get $tree slack_ns} tree_slack] || ![string is double -strict $
 
 read_db $database
 read_signoff_constraints
+if {$estimate_kind eq "global_routing" && ![grt::have_routes]} {
+    give_up "$corner_name: $database holds no global-route guides"
+}
 
 # ----------------------------------------------------------------------------
 # Net RC
@@ -141,7 +153,7 @@ proc median {values} {
 }
 
 set_corner_rc $corner
-estimate_parasitics -placement -spef_file $estimate
+estimate_parasitics -$estimate_kind -spef_file $estimate
 set estimate_worst [lindex [worst_setup_paths 1] 0 0]
 lassign [spef_totals $estimate] estimated estimated_unread
 lassign [spef_totals $spef] extracted extracted_unread
@@ -208,7 +220,7 @@ foreach item $worst_paths {
 }
 
 # The estimate replaces the extraction for the same paths
-estimate_parasitics -placement
+estimate_parasitics -$estimate_kind
 set again [lindex [worst_setup_paths 1] 0 0]
 if {$again eq "" || abs($again - $estimate_worst) > 0.001} {
     give_up "$corner_name: the second estimate gives a worst slack of $again ns, the first $estimate_worst ns"
@@ -260,6 +272,7 @@ proc row {first second third fourth} { return [format "%-44s %-26s %-18s %s" $fi
 
 set lines [list "Correlation at $corner_name" "" \
     "Routed database       $database" \
+    "Estimate              estimate_parasitics -$estimate_kind" \
     "Extraction            $spef" \
     "Tree database         [dict get $tree database]" \
     "" \
