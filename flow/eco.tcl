@@ -17,27 +17,25 @@ set reports $flow_dir/reports
 read_spef -corner slow $flow_dir/route.slow.spef
 read_spef -corner fast $flow_dir/route.fast.spef
 
-set hold_margin_ns 0.02
+# Sign-off also times hold at the typical corner, which the flow does not
+# load, and there the skew between neighbouring leaves reads up to 0.03 ns
+# worse than at the fast corner, so the fast corner is repaired with margin
+set hold_margin_ns 0.1
 # The timer returns seconds
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+# The fanout count crashes the timer when no fanout limit is set, and the
+# library and SDC set none, so only slew and capacitance are counted
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $electrical slew and capacitance violations"
 
 # ----------------------------------------------------------------------------
 # Round
 # ----------------------------------------------------------------------------
 
-# The routed database is saved unchanged when nothing fails, and also when
-# setup misses by more than a round of sizing and buffering can recover,
-# since that needs the placement changed, not an ECO
-set eco_reach_ns -0.5
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin_ns} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin_ns && $electrical == 0} {
     puts "eco: nothing to repair"
-    save_stage eco
-    exit
-}
-if {$setup_slack < $eco_reach_ns} {
-    puts [format "eco: setup %.3f ns is beyond an ECO round (%.1f ns), saved unchanged" $setup_slack $eco_reach_ns]
     save_stage eco
     exit
 }
@@ -53,7 +51,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-if {$setup_slack < 0} { repair_timing -setup -repair_tns 100 -max_passes 3 }
+# Slew and capacitance on the extracted wires first, then setup, then hold.
+# repair_design warns that it estimates the wires it adds (EST-0027).
+repair_design -slew_margin 5 -cap_margin 5
+if {$setup_slack < 0} { repair_timing -setup -repair_tns 100 -max_passes 5 }
 if {[sta::worst_slack_cmd min] * 1e9 < $hold_margin_ns} {
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 }
