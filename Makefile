@@ -195,12 +195,16 @@ scan-sim-fails:
 	fi
 	@echo "scan-sim-fails: the simulation failed the broken chain, as it must"
 
-# The chain checks must fail on a placed database whose chains are broken
+# The chain checks must fail on a placed database whose chains are broken,
+# and on one whose chains start or end on the wrong flops
 scan-check-fails:
 	@mkdir -p $(FLOW_DIR)/logs
 	CHECK_DB=$(FLOW_DIR)/place.odb $(OPENROAD) tests/cases/break_scan_chains.tcl \
 	    > $(FLOW_DIR)/logs/scan_check_bad.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/scan_check_bad.log; exit 1; }
 	@grep "^scan chains failed\|^break_scan_chains" $(FLOW_DIR)/logs/scan_check_bad.log
+	CHECK_DB=$(FLOW_DIR)/place.odb $(OPENROAD) tests/cases/break_scan_ends.tcl \
+	    > $(FLOW_DIR)/logs/scan_ends_bad.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/scan_ends_bad.log; exit 1; }
+	@grep "^scan chains failed\|^break_scan_ends" $(FLOW_DIR)/logs/scan_ends_bad.log
 
 # ----------------------------------------------------------------------------
 # Own checks on the layout

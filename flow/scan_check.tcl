@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------------
 
 set ::scan_chain_count   4
+set ::scan_chain_clock   clk
 set ::scan_balance_limit 0.05
 set ::scan_lockup_master sky130_fd_sc_hd__dlxtn_1
+set ::scan_sync_depth    4
 
 # Repair may resize the latch, so any drive strength of its family counts
 proc is_lockup {inst} {
@@ -190,6 +192,33 @@ proc first_stage {inst} {
     return [expr {[llength $foreign] || ($sources eq "constant" && [llength [asynchronous_inputs $inst]])}]
 }
 
+# A first stage, or a flop whose D comes straight from the Q of a stage of
+# the same clock, through buffers at most. The search goes scan_sync_depth
+# flops back, which also takes in the register after a synchronizer.
+proc synchronizer_stage {inst} {
+    set domain [clock_domain $inst]
+    for {set depth 0} {$depth < $::scan_sync_depth} {incr depth} {
+        if {[first_stage $inst]} { return 1 }
+        set net [[$inst findITerm D] getNet]
+        set driver "NULL"
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^[A-Za-z_]\w*$} [driver_function $driver] pin]} break
+            set net [[[$driver getInst] findITerm $pin] getNet]
+        }
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} { return 0 }
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] eq "NULL" || [clock_domain $inst] ne $domain} { return 0 }
+    }
+    return 0
+}
+
+# Chains start and end on these, so that both scan ports keep the budget of
+# the chain clock in functional mode
+proc plain_register {inst} {
+    return [expr {[clock_domain $inst] eq $::scan_chain_clock && ![synchronizer_stage $inst]}]
+}
+
 # ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
@@ -246,9 +275,10 @@ proc walk_chain {chain limit} {
 # ----------------------------------------------------------------------------
 
 # Every flop in exactly one chain, chains within the balance limit, a lockup
-# latch at each change of clock and no chain ending on a first synchronizer
-# stage. Writes the report, prints a line a chain and raises an error on any
-# failure.
+# latch at each change of clock, the flops of each other clock in one run of
+# one chain, and every chain starting and ending on a plain register of the
+# chain clock. Writes the report, prints a line a chain and raises an error on
+# any failure.
 proc check_scan_chains {report_file} {
     # Answers kept from before stitching may name nets that are gone
     array unset ::scan_domains
@@ -260,6 +290,7 @@ proc check_scan_chains {report_file} {
     set registers [scan_registers]
     set problems {}
     set stitched [dict create]
+    set runs [dict create]
 
     for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
         foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
@@ -296,9 +327,34 @@ proc check_scan_chains {report_file} {
         incr wire [manhattan $here [pin_centre [$block findBTerm "scan_out\[$chain\]"]]]
         set wire_um($chain) [expr {$wire / double($dbu)}]
 
-        set last [lindex $flops($chain) end]
-        if {$last ne "" && [first_stage $last]} {
-            lappend problems "chain $chain ends on [$last getName], a first synchronizer stage"
+        foreach {verb inst} [list starts [lindex $flops($chain) 0] ends [lindex $flops($chain) end]] {
+            if {$inst eq ""} continue
+            set domain [clock_domain $inst]
+            if {$domain ne $::scan_chain_clock} {
+                lappend problems "chain $chain $verb on [$inst getName], a $domain register, not $::scan_chain_clock"
+            }
+            if {[first_stage $inst]} {
+                lappend problems "chain $chain $verb on [$inst getName], a first synchronizer stage"
+            } elseif {[synchronizer_stage $inst]} {
+                lappend problems "chain $chain $verb on [$inst getName], a later synchronizer stage"
+            }
+        }
+
+        # Runs of flops on one clock, in shift order
+        set previous_domain ""
+        foreach inst $flops($chain) {
+            set domain [clock_domain $inst]
+            if {$domain ne $previous_domain && $domain ne $::scan_chain_clock} {
+                dict lappend runs $domain $chain
+            }
+            set previous_domain $domain
+        }
+    }
+
+    foreach domain [dict keys $runs] {
+        set chains [dict get $runs $domain]
+        if {[llength $chains] > 1} {
+            lappend problems "the $domain flops form [llength $chains] runs, in chains [join [lsort -unique $chains] {, }], not one"
         }
     }
 
@@ -345,10 +401,11 @@ proc check_scan_chains {report_file} {
     close $report
 
     for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
-        set last [lindex $flops($chain) end]
-        puts [format "scan chain %d: %d flops, %d lockup latches, %.1f mm, ends on %s" $chain \
-            [llength $flops($chain)] $lockups($chain) [expr {$wire_um($chain) / 1000.0}] \
-            [expr {$last eq "" ? "nothing" : [$last getName]}]]
+        set ends [lmap inst [list [lindex $flops($chain) 0] [lindex $flops($chain) end]] {
+            expr {$inst eq "" ? "nothing" : [$inst getName]}
+        }]
+        puts [format "scan chain %d: %d flops, %d lockup latches, %.1f mm, from %s to %s" $chain \
+            [llength $flops($chain)] $lockups($chain) [expr {$wire_um($chain) / 1000.0}] {*}$ends]
     }
     if {[llength $problems]} {
         error "scan chains failed: [join $problems {; }]"

@@ -29,8 +29,9 @@ foreach inst $flops {
 }
 
 set domain_sizes [lsort -stride 2 -index 1 -integer -decreasing $domain_sizes]
-set domains [dict keys $domain_sizes]
-set main_domain [lindex $domains 0]
+set main_domain $::scan_chain_clock
+if {![dict exists $domain_sizes $main_domain]} { error "no scan flop is clocked from $main_domain" }
+set other_domains [lsearch -all -inline -not -exact [dict keys $domain_sizes] $main_domain]
 puts "scan stitch: [llength $flops] scan flops, [join [lmap {domain size} $domain_sizes {
     format "%d on %s" $size $domain
 }] {, }]"
@@ -65,6 +66,22 @@ proc nearest_walk {members point} {
     return $order
 }
 
+# Plain register of a strip nearest a point, as an index into the strip
+proc nearest_plain {members point} {
+    set best -1
+    set best_distance inf
+    set index 0
+    foreach member $members {
+        set d [manhattan [lrange $member 1 2] $point]
+        if {$d < $best_distance && [plain_register [lindex $member 0]]} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    return $best
+}
+
 set placed_main {}
 set placed_other {}
 foreach inst $flops {
@@ -77,8 +94,8 @@ foreach inst $flops {
 }
 
 # Equal lengths, in strips from west to east. The flops of the other domains
-# go at the end of the chain whose strip holds most of them, so that only
-# that chain crosses domains.
+# go in the chain whose strip holds most of them, so that only that chain
+# crosses domains.
 set total [llength $flops]
 set lengths {}
 for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
@@ -102,41 +119,42 @@ if {[llength $placed_other]} {
 set main_by_x [lsort -integer -index 1 $placed_main]
 set first 0
 for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    if {$in_port eq "NULL"} { error "no port scan_in\[$chain\]" }
+    set in_port  [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} { error "no scan ports for chain $chain" }
     set size [lindex $lengths $chain]
     if {$chain == $other_chain} { set size [expr {$size - [llength $placed_other]}] }
-    if {$size < 1} { error "the flops outside $main_domain fill more than one chain" }
+    if {$size < 2} { error "the flops outside $main_domain fill more than one chain" }
     set strip [lrange $main_by_x $first [expr {$first + $size - 1}]]
     incr first $size
 
-    # The chain that crosses domains is walked back from its scan output,
-    # so that the crossing is short and the chain ends beside the pin
+    # Plain registers beside the scan ports open and close the chain
+    set index [nearest_plain $strip [pin_centre $in_port]]
+    if {$index < 0} { error "chain $chain has no plain $main_domain register to start on" }
+    set head [lindex $strip $index 0]
+    set strip [lreplace $strip $index $index]
+    set index [nearest_plain $strip [pin_centre $out_port]]
+    if {$index < 0} { error "chain $chain has no plain $main_domain register to end on" }
+    set tail [lindex $strip $index 0]
+    set strip [lreplace $strip $index $index]
+    set order [concat [list $head] [nearest_walk $strip [cell_centre $head]]]
+
+    # The other domains come just before the last register. Each is walked
+    # back from the register after it, so that the crossing into it is short.
     if {$chain == $other_chain} {
-        set tail {}
-        set point [pin_centre [$block findBTerm "scan_out\[$chain\]"]]
-        foreach domain [lreverse [lrange $domains 1 end]] {
+        set point [cell_centre $tail]
+        set crossing {}
+        foreach domain [lreverse $other_domains] {
             set members [lmap member $placed_other {
                 expr {[clock_domain [lindex $member 0]] eq $domain ? $member : [continue]}
             }]
             set walk [lreverse [nearest_walk $members $point]]
-            set tail [concat $walk $tail]
+            set crossing [concat $walk $crossing]
             set point [cell_centre [lindex $walk 0]]
         }
-        set order [concat [lreverse [nearest_walk $strip $point]] $tail]
-    } else {
-        set order [nearest_walk $strip [pin_centre $in_port]]
+        set order [concat $order $crossing]
     }
-
-    # The chain ends on its last flop of the final clock that is no first
-    # synchronizer stage
-    set domain [clock_domain [lindex $order end]]
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set inst [lindex $order $index]
-        if {[clock_domain $inst] eq $domain && ![first_stage $inst]} break
-    }
-    if {$index < 0} { error "chain $chain has no $domain flop to end on" }
-    set chain_order($chain) [concat [lreplace $order $index $index] [list $inst]]
+    set chain_order($chain) [concat $order [list $tail]]
 }
 
 # ----------------------------------------------------------------------------

@@ -183,7 +183,7 @@ reason = "scan chains are stitched by location after global placement"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from clk to pclk registers"
+reason = "lockup latches where a scan chain passes from clk to pclk registers and back"
 
 # Registers are words, so the two low address bits select nothing
 [[allow]]
