@@ -107,3 +107,12 @@ max    = 2.0
 [[goal]]
 figure = "bench_read_to_header_cycles"
 max    = 6
+
+[[goal]]
+figure = "bench_truncated_crossings"
+max    = 0
+
+# Outline fixed at RTL freeze: die 2885.12 x 2159.68 um (45% starting utilization, about 4:3)
+[[goal]]
+figure = "die_area_um2"
+max    = 6231000
