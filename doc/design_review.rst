@@ -18,11 +18,12 @@ the cases marked S. A review of the change that moved each link's
 pedestal and threshold words into ``link_settings`` and fenced global
 placement by band added the cases marked C. Its cases on threshold words
 that two links share, on resets of either domain during an access and on
-the register read path across the die showed no fault. Each row below
-gives the failing case, its severity, the fix now in the specification or
-the reason for none, and the bench run or flow run that covers it. Bench
-runs are named by their ``+test`` argument. A row whose cover has not
-passed yet is marked open.
+the register read path across the die showed no fault. The first sign-off
+run on the routed layout (signoff_01) added the cases marked T, both from
+setup at ss_100C_1v60. Each row below gives the failing case, its
+severity, the fix now in the specification or the reason for none, and
+the bench run or flow run that covers it. Bench runs are named by their
+``+test`` argument. A row whose cover has not passed yet is marked open.
 
 2 Findings
 ==========
@@ -91,7 +92,7 @@ The findings and their cover are listed in the following table.
      - Each side's handshake cleared by the other side's reset through a
        synchronizer, and ``pslverr`` to any access while either side is in
        reset or not yet ready (merged with S2).
-     - ``+test=resets``, passing
+     - ``+test=resets``, ``+test=reset_edges``, passing
    * - L5
      - A latency change between the halves of a crossing joined two
        bunches under one header.
@@ -146,7 +147,7 @@ The findings and their cover are listed in the following table.
        after a two-stage synchronizer, and the toggles cross in three
        stages, so the mask is in place first. ``pready`` and ``pslverr``
        change only on ``pclk`` edges. Minimum reset length 160 ns.
-     - ``+test=resets``, passing
+     - ``+test=resets``, ``+test=reset_edges``, passing
    * - S3
      - Headers of crossings A and B have left, their 12 hits are queued,
        and ``rst_n`` clears the queue. The receiver takes the next
@@ -219,3 +220,51 @@ The findings and their cover are listed in the following table.
        the channel B wiring that follows from it.
      - Plan section 11 changed to the placement of run place_03f; global
        routing of it has no overflow (route_02)
+   * - T1
+     - signoff_01, setup at ss_100C_1v60. A read of a pedestal or
+       threshold word ran from the ``pclk`` address register through the
+       read multiplexer of every link, spread across the die, and the OR in
+       ``config_regs`` to ``access_rdata``. It arrived at 18.76 ns against
+       the crossing bound of one core period (slack -6.69 ns). The same
+       address reached the counter clears across the crossing (-2.60 ns).
+     - Serious
+     - ``cdc_handshake`` registers the address, write data and direction
+       in the core domain on the synchronized request. One core cycle
+       later a write is made, the error decided and each link registers
+       its read word, and ``config_regs`` registers the OR of the links
+       and toggles the acknowledge one cycle after that. Only the held
+       request fields and the result registers cross. An access takes two
+       more core cycles, and ``pready`` still rises in the sixth cycle of
+       the access phase at 25 MHz, the eighth where both synchronizers
+       resolve late, which meets the limit of 8 with no cycle to spare.
+       A write met by a core reset between the write and the acknowledge
+       is answered with ``pslverr`` and cleared by the reset (interface
+       section 7.2).
+     - ``+test=config``, ``+test=resets`` and the other bench runs,
+       coverage and mutants, passing. On the resynthesized netlist at
+       floorplan, equivalence passes and the crossing search finds no
+       crossing beyond the listed ones. Routed timing at the next sign-off
+       run (open)
+   * - T2
+     - signoff_01, setup at ss_100C_1v60. In ``read_control`` the phase-0
+       cycle formed b + 1 - L from the bunch count and wrapped it into the
+       orbit before ``base_bunch``, 16 ns of logic and wire from
+       ``u_bunch_counter/bunch`` (slack -6.70 ns).
+     - Serious
+     - The difference is formed one cycle earlier, from the count b - 1 of
+       the phase-1 cycle plus 2 - L, and the phase-0 cycle only wraps it.
+       Bunch 0, which can follow a ``bc0`` in any cycle, takes 1 - L from a
+       register of its own. The ports are cycle-identical, and
+       ``LATENCY`` is read one cycle earlier, which no output can show
+       because it is written only while the event builder is disabled.
+     - Bench passing in every run, coverage and mutants passing. A
+       side-by-side Verilator simulation of the frozen and the changed
+       ``read_control`` on the same random inputs (``bc0`` in any phase,
+       latency written only while disabled, lag changes, core resets)
+       compared every output port for 5.6 million cycles over 8 seeds with
+       no mismatch, and showed 3,499 mismatching cycles when the latency
+       was written while enabled. That simulation was a review run and is
+       not part of the repository. The select of bunch 0 still starts at
+       ``u_bunch_counter/bunch``, so routed timing may need the counter
+       placed with ``read_control``; routed timing at the next sign-off
+       run (open)

@@ -488,9 +488,12 @@ reset must be held low for at least 160 ns (4 ``pclk`` periods).
 A core reset returns every register to its reset value, clears every
 counter, the lock of every link, the queue and the local count, and drops
 ``out_valid`` at once. Link words are ignored until the first ``bc0``
-after the release. The APB domain keeps running. An APB access that the
-core has not yet performed when ``rst_n`` is asserted completes with
-``pslverr`` and has no effect. The core reset reaches the APB domain
+after the release. The APB domain keeps running. An access counts as
+performed at the core edge that toggles its acknowledge (section 8). An
+APB access that the core has not yet performed when ``rst_n`` is asserted
+completes with ``pslverr`` and has no effect. A write made one edge before
+the acknowledge and met by the reset in between is also answered with
+``pslverr``, and the reset clears what it wrote. The core reset reaches the APB domain
 through two flip-flops, so an access that the core performed in the last
 two ``pclk`` cycles before that completes normally. Its read data are the
 values before the reset, and a write it carried is then cleared by the
@@ -523,8 +526,31 @@ later of the two resets.
 ============
 
 An access has a setup phase (``psel`` high, ``penable`` low) and an access
-phase (``psel`` and ``penable`` high). The block holds ``pready`` low in
-the access phase until the core has performed the access, which takes at
-most 8 ``pclk`` cycles, and then raises ``pready`` for one cycle with
-``prdata`` and ``pslverr``. ``prdata`` is 0 outside that cycle and on
-writes.
+phase (``psel`` and ``penable`` high). The edge that ends the setup phase
+registers the address, write data and direction and sends a request
+toggle to the core through three flip-flops. The core registers the fields
+in its own domain and one core cycle later makes a write, decides the
+error and registers the pedestal and threshold words at each link. One
+core cycle after that it registers the read data, at the edge that sends
+the acknowledge toggle back through three ``pclk`` flip-flops. The block holds
+``pready`` low in the access phase until the acknowledge arrives, and then
+raises ``pready`` for one cycle with ``prdata`` and ``pslverr``.
+``prdata`` is 0 outside that cycle and on writes.
+
+The steps in the core are given in the following table, counted in ``clk``
+edges from the first one after the end of the setup phase. Each
+synchronizer can add one edge where its first stage resolves late.
+
+=====  ===============================================================
+Edge   Step
+=====  ===============================================================
+3      Request seen by the core
+4      Address, write data and direction registered in the core
+5      Write made, error decided, pedestal and threshold words registered
+6      Other read data registered, acknowledge toggled (access performed)
+=====  ===============================================================
+
+The acknowledge therefore leaves at most 7 core cycles (87.3 ns) after the
+setup phase. With ``pclk`` at 40 ns, ``pready`` is high in the sixth cycle
+of the access phase, or in the seventh or eighth where a synchronizer
+resolves late, so an access takes at most 8 ``pclk`` cycles.

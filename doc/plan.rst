@@ -328,10 +328,14 @@ whole and counted in the next header.
 ``apb_slave`` runs on ``pclk``. In the access phase it holds the address,
 write data and direction stable and toggles a request. ``cdc_handshake``
 carries the request toggle into the core through three flip-flops and the
-acknowledge toggle back through three. ``config_regs`` performs the access
-in one core cycle, returns read data and error with the acknowledge, and
-holds them stable until the next request. Every crossing is therefore a
-qualified one.
+acknowledge toggle back through three. On the synchronized request
+``cdc_handshake`` registers the held address, write data and direction in
+the core domain, so that no path from the ``pclk`` registers goes further
+than those capture registers. One core cycle later a write is made, the
+error is decided and each ``link_settings`` registers its read word beside
+itself. ``config_regs`` registers the OR of those words as read data on
+the next edge, which toggles the acknowledge. Read data and error stay
+stable until the next request, so every crossing is a qualified one.
 
 8.2 Resets across the crossing
 ------------------------------

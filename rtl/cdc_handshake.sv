@@ -7,19 +7,28 @@ module cdc_handshake (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        apb_request,       // one cycle, fields held until the answer
+  input  logic        apb_write,
+  input  logic [11:2] apb_address,
+  input  logic [31:0] apb_wdata,
   output logic        apb_ready,         // core out of reset and ready for accesses
   output logic        apb_busy,          // request sent, answer not yet back
 
   // core side
   input  logic        clk,
   input  logic        core_rst_n,
-  output logic        access_valid       // one cycle, answer held until the next
+  output logic        access_valid,      // one cycle, fields held until the next
+  output logic        access_write,
+  output logic [11:2] access_address,
+  output logic [31:0] access_wdata,
+  output logic        answer_valid       // one cycle, answer registered at its end
 );
 
   logic request_toggle;
   logic acknowledge_toggle;
   logic acknowledge_seen;
   logic request_seen;
+  logic request_taken;
+  logic request_strobe;
   logic core_alive;
   logic apb_alive;
   logic core_ready;
@@ -84,14 +93,52 @@ module cdc_handshake (
     .q     (apb_alive)
   );
 
+  // Request capture
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_taken <= 1'b0;
+    end else if (!apb_alive) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= request_seen;
+    end
+  end
+
+  assign request_strobe = apb_alive & (request_seen ^ request_taken);
+
+  // The APB fields are the only data that cross toward the core, and they
+  // are taken here alone, on the synchronized request. Left without reset,
+  // as on the APB side.
+  always_ff @(posedge clk) begin
+    if (request_strobe) begin
+      access_write   <= apb_write;
+      access_address <= apb_address;
+      access_wdata   <= apb_wdata;
+    end
+  end
+
+  // Access and result strobes
+  // A write takes effect at the end of access_valid. The read data are
+  // registered at the end of answer_valid, at the edge that toggles the
+  // acknowledge, so they are stable before the APB side can see it.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_valid <= 1'b0;
+      answer_valid <= 1'b0;
+    end else begin
+      access_valid <= request_strobe;
+      answer_valid <= access_valid;
+    end
+  end
+
   // Acknowledge toggle
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       acknowledge_toggle <= 1'b0;
     end else if (!apb_alive) begin
       acknowledge_toggle <= 1'b0;
-    end else begin
-      acknowledge_toggle <= request_seen;
+    end else if (answer_valid) begin
+      acknowledge_toggle <= !acknowledge_toggle;
     end
   end
 
@@ -103,7 +150,5 @@ module cdc_handshake (
       core_ready <= apb_alive;
     end
   end
-
-  assign access_valid = apb_alive & (request_seen ^ acknowledge_toggle);
 
 endmodule

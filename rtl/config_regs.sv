@@ -9,8 +9,9 @@ module config_regs #(
   input  logic                 rst_n,
   input  logic                 test_enable,
 
-  // access, one-cycle strobe with the fields held
+  // access, one-cycle strobes with the fields held
   input  logic                 access_valid,
+  input  logic                 answer_valid,
   input  logic                 access_write,
   input  logic [11:2]          access_address,
   input  logic [31:0]          access_wdata,
@@ -26,7 +27,8 @@ module config_regs #(
   output logic [8*LINKS-1:0]   delay,
   output logic [8*LINKS-1:0]   floor,
 
-  // pedestal and threshold words of every link, zero where not addressed
+  // registered pedestal and threshold words of every link, zero where not
+  // addressed, valid with answer_valid
   input  logic [32*LINKS-1:0]  settings_rdata,
 
   // status
@@ -486,20 +488,36 @@ module config_regs #(
   end
 
   // Access result
-  // Left without reset, so that a core reset cannot change it while the APB
-  // side may still be sampling an acknowledged read.
+  // The error is decided with access_valid, against the state that a write
+  // in that cycle meets. The read data follow with answer_valid, once every
+  // link's registered word has arrived. Both are left without reset, so
+  // that a core reset cannot change them while the APB side may still be
+  // sampling an acknowledged read.
+  logic access_clk;
   logic result_clk;
+  logic read_accepted;
+
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_error  <= error;
+    read_accepted <= !access_write && !error;
+  end
 
   clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (access_valid),
+    .enable      (answer_valid),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    access_rdata <= access_write || error ? '0 : read_value;
-    access_error <= error;
+    access_rdata <= read_accepted ? read_value : '0;
   end
 
 endmodule

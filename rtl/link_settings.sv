@@ -9,8 +9,9 @@ module link_settings #(
   input  logic         rst_n,
   input  logic         test_enable,
 
-  // access, one-cycle strobe with the fields held
+  // access, one-cycle strobes with the fields held
   input  logic         write_strobe,
+  input  logic         read_strobe,
   input  logic [9:0]   word,
   input  logic [31:0]  access_wdata,
   output logic [31:0]  read_value,
@@ -108,21 +109,37 @@ module link_settings #(
   // Read data
   // --------------------------------------------------------------------------
 
-  // Zero outside this link's words, so that config_regs can OR the links
-  logic [6:0] pedestal_index;
-  logic [6:0] threshold_index;
+  // Zero outside this link's words, so that config_regs can OR the links.
+  // The word is registered here, beside the link, so that only a register
+  // output travels back across the die.
+  logic [6:0]  pedestal_index;
+  logic [6:0]  threshold_index;
+  logic [31:0] read_word;
 
   assign pedestal_index  = {1'b0, word[5:0]} - 7'(FIRST_CHANNEL);
   assign threshold_index = {1'b0, word[5:0]} - 7'(FIRST_WORD);
 
   always_comb begin
-    read_value = '0;
+    read_word = '0;
     if (word[9:6] == 4'h1 && pedestal_index < 7'd6) begin
-      read_value = pedestal_word[pedestal_index[2:0]];
+      read_word = pedestal_word[pedestal_index[2:0]];
     end
     if (word[9:6] == 4'h2 && threshold_index < 7'd3) begin
-      read_value = threshold_word[threshold_index[1:0]];
+      read_word = threshold_word[threshold_index[1:0]];
     end
+  end
+
+  logic read_clk;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_value <= read_word;
   end
 
 endmodule

@@ -97,17 +97,22 @@ module manatee_evb #(
   logic [32*LINKS-1:0]  settings_rdata;
 
   logic                 request;
+  logic                 request_write;
+  logic [11:2]          request_address;
+  logic [31:0]          request_wdata;
   logic                 core_ready;
   logic                 core_busy;
   logic                 access_valid;
+  logic                 answer_valid;
   logic                 access_write;
   logic [11:2]          access_address;
   logic [31:0]          access_wdata;
   logic [31:0]          access_rdata;
   logic                 access_error;
 
-  // The access fields go straight between the two sides. They are held
-  // stable while the handshake carries the request and its answer.
+  // The request fields are held stable on the APB side until the answer
+  // returns, and the handshake registers them into the core domain. Only
+  // the result registers of config_regs cross back.
   apb_slave u_apb_slave (
     .pclk            (pclk),
     .rst_n           (apb_rst_n),
@@ -124,20 +129,27 @@ module manatee_evb #(
     .core_rdata      (access_rdata),
     .core_error      (access_error),
     .request         (request),
-    .request_write   (access_write),
-    .request_address (access_address),
-    .request_wdata   (access_wdata)
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_wdata   (request_wdata)
   );
 
   cdc_handshake u_cdc_handshake (
-    .pclk         (pclk),
-    .apb_rst_n    (apb_rst_n),
-    .apb_request  (request),
-    .apb_ready    (core_ready),
-    .apb_busy     (core_busy),
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .access_valid (access_valid)
+    .pclk           (pclk),
+    .apb_rst_n      (apb_rst_n),
+    .apb_request    (request),
+    .apb_write      (request_write),
+    .apb_address    (request_address),
+    .apb_wdata      (request_wdata),
+    .apb_ready      (core_ready),
+    .apb_busy       (core_busy),
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .access_valid   (access_valid),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_wdata   (access_wdata),
+    .answer_valid   (answer_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -272,6 +284,7 @@ module manatee_evb #(
       .rst_n        (core_rst_n),
       .test_enable  (scan_en),
       .write_strobe (settings_write),
+      .read_strobe  (access_valid),
       .word         (access_address),
       .access_wdata (access_wdata),
       .read_value   (settings_rdata[32*k +: 32]),
@@ -382,6 +395,7 @@ module manatee_evb #(
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
     .access_valid    (access_valid),
+    .answer_valid    (answer_valid),
     .access_write    (access_write),
     .access_address  (access_address),
     .access_wdata    (access_wdata),

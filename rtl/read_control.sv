@@ -79,12 +79,29 @@ module read_control #(
   logic         read_marked;
 
   // Read bunch ahead of the boundary
-  // The phase-0 cycle forms b + 1 - L for the next boundary. The phase-1
-  // cycle takes off the lag that the boundary before it left, giving r and
-  // r + 1, and looks up the slot map for r, so that the decision cycle
-  // starts from registers. Within the configuration bounds no mark for r
-  // arrives and no clear touches r after that lookup.
-  assign base_offset = {2'b00, bunch} + 14'd1 - {6'd0, latency};
+  // The phase-0 cycle wraps b + 1 - L for the next boundary into the orbit.
+  // The phase-1 cycle takes off the lag that the boundary before it left,
+  // giving r and r + 1, and looks up the slot map for r, so that the
+  // decision cycle starts from registers. Within the configuration bounds
+  // no mark for r arrives and no clear touches r after that lookup.
+  //
+  // The difference is formed a cycle early, from b - 1 + 2 - L, because the
+  // count and the wrap together do not fit in one cycle. A phase-0 cycle at
+  // a count other than 0 always follows the phase-1 cycle of the bunch
+  // before it. Bunch 0 can follow a bc0 in any cycle, so it takes 1 - L,
+  // which after an orbit end is the same value. LATENCY is therefore read
+  // one cycle earlier than the count. No output can show that, because
+  // LATENCY is written only while the event builder is disabled, and the
+  // enable needs another access.
+  logic [13:0] next_offset;
+  logic [13:0] zero_offset;
+
+  always_ff @(posedge clk) begin
+    next_offset <= {2'b00, bunch} + 14'd2 - {6'd0, latency};
+    zero_offset <= 14'd1 - {6'd0, latency};
+  end
+
+  assign base_offset = (bunch == 12'd0) ? zero_offset : next_offset;
   assign read_offset = {2'b00, base_bunch} - {6'd0, lag};
   assign skip_offset = {2'b00, base_bunch} + 14'd1 - {6'd0, lag};
 

@@ -155,15 +155,18 @@ from   = ["u_reset_sync_core.stage[1]", "u_reset_sync_apb.stage[1]", "u_cdc_hand
 reason = "each side masks the handshake while the other is in reset or has not seen it released"
 
 # Access fields are held from the request toggle until the acknowledge
-# returns, and are taken only on the strobe that the synchronized toggle gives
+# returns, and only the capture registers beside the handshake take them, on
+# the strobe that the synchronized toggle gives
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_apb_slave.request_write"]
-reason = "APB access fields, held stable and read only on the synchronized request"
+to     = ["u_cdc_handshake.access_address", "u_cdc_handshake.access_wdata", "u_cdc_handshake.access_write"]
+reason = "APB access fields, held stable and registered in the core only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_regs.access_rdata", "u_config_regs.access_error"]
+to     = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
 reason = "access result, held stable and read only on the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
