@@ -44,7 +44,9 @@
       "+test=dense +seed=6",
       "+test=resets +seed=7",
       "+test=config +seed=8",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=saturate +seed=10",
+      "+test=reset_edges +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

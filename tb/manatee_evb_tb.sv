@@ -213,9 +213,20 @@ module manatee_evb_tb;
     error_param[error_key(k, x)] = param;
   endfunction
 
+  // Error storm: one kind per link in every crossing from storm_from on,
+  // apart from one on-time frame in every STORM_PERIOD crossings, which
+  // clears the consecutive-error count below a LOCK_LOSS of 255.
+  localparam int STORM_PERIOD = 255;
+
+  bit          storm_on        = 1'b0;
+  longint      storm_from      = 0;
+  error_kind_t storm_kind      [LINKS];
+
   function automatic error_kind_t error_at(int k, longint x);
     if (error_plan.exists(error_key(k, x)))
       return error_kind_t'(error_plan[error_key(k, x)]);
+    if (storm_on && x >= storm_from && (x - storm_from) % STORM_PERIOD != STORM_PERIOD - 1)
+      return storm_kind[k];
     return ERROR_NONE;
   endfunction
 
@@ -1017,6 +1028,18 @@ module manatee_evb_tb;
         fail("APB outputs not 0 while presetn is low");
   end
 
+  // The APB domain stays in reset for two pclk periods after presetn rises
+  real presetn_rise_ns = -1.0e9;
+
+  always @(posedge presetn)
+    presetn_rise_ns = $realtime;
+
+  always @(negedge pclk) begin
+    if (presetn && $realtime < presetn_rise_ns + 80.0)
+      if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0)
+        fail($sformatf("APB outputs not 0 %0.1f ns after presetn rose", $realtime - presetn_rise_ns));
+  end
+
   // ==========================================================================
   // APB master
   // ==========================================================================
@@ -1024,7 +1047,8 @@ module manatee_evb_tb;
   // Core cycles from the call of a transfer to its pready at the latest
   localparam int APB_CORE_CYCLES = 48;
 
-  bit apb_reset_seen = 1'b0;
+  bit  apb_reset_seen = 1'b0;
+  real setup_ns       = 0.0;
 
   always @(negedge presetn)
     apb_reset_seen = 1'b1;
@@ -1053,6 +1077,7 @@ module manatee_evb_tb;
     paddr     = address;
     pwdata    = write ? data : draw(1);
     result.lo = cycle;
+    setup_ns  = $realtime;
 
     @(negedge pclk);
     if (apb_reset_seen || !presetn) begin
@@ -1965,6 +1990,33 @@ module manatee_evb_tb;
     write_register(12'h00C, 32'd0);
     expect_register(12'h00C, 32'd0, "ORBIT after a clear");
 
+    // Locked links disabled in a run of CRC errors, then enabled again. A
+    // disabled link counts nothing, and the enable clears its lock. LOCK_LOSS
+    // is raised so that the errors alone cannot drop the lock.
+    write_register(12'h004, 32'h00FF_2018);
+    for (int round = 0; round < 3; round++) begin
+      longint first;
+
+      first = world_crossing + 2;
+      for (int k = 0; k < LINKS; k++)
+        for (int i = 0; i < 40; i++)
+          schedule_error(k, first + i, ERROR_CRC, 0);
+      wait_crossings(3 + round);
+      #(real'(below(1, 4000)) / 100.0);
+      write_register(12'h000, ctrl_value(1'b0, '0));
+      wait_crossings(4);
+      for (int k = 0; k < LINKS; k++)
+        write_register(12'h400 + 12'(16 * k), 32'd0);
+      wait_crossings(10);
+      check_link_counters();
+      write_register(12'h000, ctrl_value(1'b0, '1));
+      check_links('0, '0);
+      stray_bc0 = 1'b1;
+      wait_crossings(12);
+      check_links('1, '0);
+    end
+    write_register(12'h004, 32'h0006_2018);
+
     // A clear of ORBIT as the last access, an orbit error, then presetn
     // alone. A request that the APB reset fakes would repeat the clear.
     // The second round makes the number of accesses since the first
@@ -2126,6 +2178,415 @@ module manatee_evb_tb;
                model.class_count[j][CLASS_LATE], model.class_count[j][CLASS_OTHER]);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Counter saturation
+  // --------------------------------------------------------------------------
+
+  // Every link takes one kind of error in almost every crossing until its
+  // counter has passed 65,535, which takes about 66,000 crossings
+  task automatic run_saturate();
+    bit [31:0] data;
+    bit        full;
+    longint    start;
+
+    power_on();
+    write_register(12'h004, 32'h00FF_2018);
+    setup_links(1, 6);
+    write_register(12'h000, ctrl_value(1'b0, '1));
+    start_orbit();
+    start = world_crossing;
+    wait_crossings(12);
+    check_links('1, '0);
+
+    for (int k = 0; k < LINKS; k++)
+      case (k % 4)
+        0:       storm_kind[k] = ERROR_CAPID;
+        1:       storm_kind[k] = ERROR_EARLY;
+        2:       storm_kind[k] = ERROR_CRC;
+        default: storm_kind[k] = ERROR_FRAMING;
+      endcase
+    storm_from = world_crossing + 4;
+    storm_on   = 1'b1;
+
+    do begin
+      wait_crossings(500);
+      full = 1'b1;
+      for (int k = 0; k < LINKS; k++)
+        case (storm_kind[k])
+          ERROR_CAPID: full &= model.capid_errors[k] == 65535;
+          ERROR_EARLY: full &= model.bx_errors[k] == 65535;
+          ERROR_CRC:   full &= model.crc_errors[k] == 65535;
+          default:     full &= model.frame_errors[k] == 65535;
+        endcase
+    end while (!full && world_crossing < start + 70000);
+    if (!full)
+      fail("error counters not saturated after 70,000 crossings");
+    $display("saturate: counters full at crossing %0d of the run", world_crossing - start);
+
+    // Past the largest value
+    wait_crossings(300);
+    storm_on = 1'b0;
+    wait_crossings(10);
+    check_links('1, '1);
+    check_link_counters();
+    for (int k = 0; k < LINKS; k++) begin
+      read_register(12'h400 + 12'(16 * k), data);
+      $display("link %0d: LINK_ERR0 %08h", k, data);
+    end
+
+    // A clear starts the count again
+    for (int k = 0; k < LINKS; k++) begin
+      write_register(12'h400 + 12'(16 * k), 32'd0);
+      write_register(12'h404 + 12'(16 * k), 32'd0);
+    end
+    for (int k = 0; k < LINKS; k++)
+      schedule_error(k, world_crossing + 10 + k, storm_kind[k], 0);
+    wait_crossings(30);
+    check_link_counters();
+    check_links('1, '1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset edges
+  // --------------------------------------------------------------------------
+
+  // Resets: 0 core, 1 APB, 2 both at once, 3 both with presetn later
+  task automatic pulse_resets(int kind, real length_ns, output real release_ns);
+    bit core;
+    bit apb;
+
+    core = kind != 1;
+    apb  = kind != 0;
+    if (core)
+      rst_n = 1'b0;
+    if (kind == 3)
+      #(7.0 + below(1, 60));
+    if (apb)
+      presetn = 1'b0;
+    #(length_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (kind == 3) begin
+      #(7.0 + below(1, 60));
+      presetn = 1'b1;
+    end else if (apb) begin
+      presetn = 1'b1;
+    end
+    release_ns = $realtime;
+  endtask
+
+  // Accesses from the first cycle after release. Each one is refused in the
+  // first cycle of its access phase with no effect, or takes effect, and
+  // after the first that takes effect every one does. One whose setup edge
+  // comes 8 pclk periods or more after the release must find the core ready.
+  task automatic accesses_after_release(real release_ns, string label);
+    apb_result_t result;
+    bit          taken;
+    int          after_taken;
+
+    taken       = 1'b0;
+    after_taken = 0;
+    for (int i = 0; i < 16 && after_taken < 2; i++) begin
+      bit        write;
+      bit [11:0] address;
+      bit [31:0] value;
+      real       setup_edge;
+      int        waits_allowed;
+
+      write   = i % 2 == 1;
+      address = write ? 12'h080 + 12'(4 * below(1, LINKS)) : 12'h004;
+      value   = 32'(1 + below(1, 250));
+      apb_transfer(write, address, value, result);
+      setup_edge = setup_ns + 20.0;
+
+      // Inside the APB domain's own reset the answer waits for its end
+      waits_allowed = (setup_edge < presetn_rise_ns + 80.0) ? 3 : 1;
+
+      if (result.aborted) begin
+        fail($sformatf("%s: access %0d after release aborted", label, i));
+      end else if (result.error) begin
+        if (taken)
+          fail($sformatf("%s: access %0d refused after one took effect", label, i));
+        if (setup_edge >= release_ns + 320.0)
+          fail($sformatf("%s: access refused with its setup edge %0.1f ns after release",
+                         label, setup_edge - release_ns));
+        if (result.waits > waits_allowed)
+          fail($sformatf("%s: refusal after %0d access cycles", label, result.waits));
+      end else begin
+        taken = 1'b1;
+        after_taken++;
+        if (write)
+          model.apply_write(address, value, result.lo, result.hi);
+        else if (result.data != model.rw_value(address))
+          fail($sformatf("%s: read of %03h after release gave %08h, expected %08h",
+                         label, address, result.data, model.rw_value(address)));
+      end
+    end
+    if (!taken)
+      fail($sformatf("%s: no access took effect after release", label));
+  endtask
+
+  // Every register at its reset value, after a core reset
+  task automatic check_reset_state(string label);
+    bit [31:0] data;
+
+    for (int a = 0; a < 'h510; a += 4) begin
+      register_kind_t kind;
+      int             index;
+
+      kind = decode(12'(a), index);
+      if (kind == REG_UNMAPPED)
+        continue;
+      read_register(12'(a), data);
+
+      // The count restarts at the next bc0, and the compactor is empty
+      if (kind == REG_STATUS) begin
+        data[16] = 1'b0;
+        data[18] = 1'b0;
+      end
+      if (access_of(kind) != ACCESS_RW && data != 32'd0)
+        fail($sformatf("%s: register %03h reads %08h", label, a, data));
+    end
+  endtask
+
+  // Counters, which an APB reset must leave alone
+  task automatic read_counters(output bit [31:0] values [$]);
+    values.delete();
+    for (int a = 0; a < 'h510; a += 4) begin
+      register_kind_t kind;
+      int             index;
+      bit [31:0]      data;
+
+      kind = decode(12'(a), index);
+      if (access_of(kind) != ACCESS_RC)
+        continue;
+      read_register(12'(a), data);
+      values.push_back(data);
+    end
+  endtask
+
+  // Random settings, link enables, and error counts from a burst of garbage
+  task automatic random_state();
+    bit [LINKS-1:0] links;
+
+    for (int k = 0; k < LINKS; k++)
+      link_mode[k] = LINK_IDLE;
+    write_register(12'h000, 32'd0);
+    write_register(12'h004, {8'd0, 8'(1 + below(1, 255)), 8'(draw(1)), 8'(draw(1))});
+    for (int k = 0; k < LINKS; k++) begin
+      write_register(12'h040 + 12'(4 * k), draw(1));
+      write_register(12'h080 + 12'(4 * k), draw(1));
+    end
+    for (int i = 0; i < 4; i++) begin
+      write_register(12'h100 + 12'(4 * below(1, CHANNELS)), draw(1));
+      write_register(12'h200 + 12'(4 * below(1, THR_WORDS)), draw(1));
+    end
+    links = LINKS'(draw(1));
+    write_register(12'h000, ctrl_value(1'b0, links));
+    if (!world_running && below(1, 2) == 0)
+      start_orbit();
+
+    for (int k = 0; k < LINKS; k++)
+      link_mode[k] = links[k] ? LINK_GARBAGE : LINK_IDLE;
+    wait_crossings(20 + below(1, 80));
+    for (int k = 0; k < LINKS; k++)
+      link_mode[k] = LINK_IDLE;
+    wait_crossings(4);
+  endtask
+
+  // A reset into a read or a write, at an offset from the call
+  task automatic reset_across_access(int kind, bit write, real offset_ns);
+    apb_result_t result;
+    string       label;
+    bit [11:0]   target;
+    bit [31:0]   old_value;
+    bit [31:0]   new_value;
+    bit [31:0]   data;
+    real         release_ns;
+    bit          core;
+
+    core      = kind != 1;
+    target    = 12'h100 + 12'(4 * below(1, CHANNELS));
+    old_value = draw(1) | 32'h0000_0100;
+    new_value = draw(1) | 32'h0001_0000;
+    write_register(target, old_value);
+    label = $sformatf("reset kind %0d %0.1f ns into a %s", kind, offset_ns, write ? "write" : "read");
+
+    fork
+      apb_transfer(write, target, new_value, result);
+      begin
+        #(offset_ns);
+        pulse_resets(kind, 160.0, release_ns);
+      end
+    join
+
+    // Reads give the value before the reset, or pslverr
+    if (!result.aborted && !write && !result.error && result.data != old_value)
+      fail($sformatf("%s: read gave %08h, expected %08h", label, result.data, old_value));
+    if (kind == 0 && result.aborted)
+      fail($sformatf("%s: transfer aborted", label));
+    if (!core && write && !result.aborted && !result.error)
+      model.apply_write(target, new_value, result.lo, result.hi);
+
+    accesses_after_release(release_ns, label);
+
+    // A core reset clears the target, an APB reset leaves a write in full
+    // or not at all
+    apb_transfer(1'b0, target, 32'd0, result);
+    data = result.data;
+    if (result.error)
+      fail($sformatf("%s: read of %03h refused", label, target));
+    if (!core && write && data == new_value && model.rw_value(target) == old_value)
+      model.apply_write(target, new_value, result.lo, result.lo);
+    if (data != model.rw_value(target))
+      fail($sformatf("%s: %03h holds %08h, expected %08h", label, target, data, model.rw_value(target)));
+  endtask
+
+  // An access held in its access phase through presetn. It is answered in
+  // the first pclk cycle after the APB domain leaves reset.
+  task automatic access_through_apb_reset(bit write, real offset_ns);
+    string     label;
+    bit [11:0] target;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit        answered;
+    bit        error;
+    bit [31:0] answer_data;
+    real       answer_ns;
+    real       setup_at;
+    real       fall_ns;
+    real       release_ns;
+    real       due_ns;
+    apb_result_t result;
+
+    target    = 12'h100 + 12'(4 * below(1, CHANNELS));
+    old_value = draw(1) | 32'h0000_0100;
+    new_value = draw(1) | 32'h0001_0000;
+    write_register(target, old_value);
+    label = $sformatf("presetn %0.1f ns into a held %s", offset_ns, write ? "write" : "read");
+
+    @(negedge pclk);
+    psel     = 1'b1;
+    penable  = 1'b0;
+    pwrite   = write;
+    paddr    = target;
+    pwdata   = write ? new_value : 32'd0;
+    setup_at = $realtime;
+    answered = 1'b0;
+
+    fork
+      begin
+        #(offset_ns);
+        fall_ns = $realtime;
+        pulse_resets(1, 160.0, release_ns);
+      end
+      begin
+        @(negedge pclk);
+        penable = 1'b1;
+        for (int i = 0; i < 30 && !answered; i++) begin
+          #1.0;
+          if (pready === 1'b1) begin
+            answered    = 1'b1;
+            answer_ns   = $realtime;
+            error       = pslverr;
+            answer_data = prdata;
+          end else begin
+            @(negedge pclk);
+          end
+        end
+        @(negedge pclk);
+        psel    = 1'b0;
+        penable = 1'b0;
+      end
+    join
+
+    if (!answered) begin
+      fail($sformatf("%s: never answered", label));
+    end else if (answer_ns > fall_ns) begin
+      // First pclk rising edge after the two periods of the domain's reset
+      due_ns = setup_at + 20.0;
+      while (due_ns < release_ns + 80.0)
+        due_ns += 40.0;
+      if (answer_ns < due_ns || answer_ns > due_ns + 40.0)
+        fail($sformatf("%s: answered %0.1f ns after presetn rose, expected the cycle from %0.1f ns",
+                       label, answer_ns - release_ns, due_ns - release_ns));
+    end else if (write && !error) begin
+      model.apply_write(target, new_value, cycle, cycle);
+    end
+    if (answered && !write && !error && answer_data != old_value)
+      fail($sformatf("%s: read gave %08h, expected %08h", label, answer_data, old_value));
+
+    accesses_after_release(release_ns, label);
+
+    apb_transfer(1'b0, target, 32'd0, result);
+    data = result.data;
+    if (result.error)
+      fail($sformatf("%s: read of %03h refused", label, target));
+    if (write && data == new_value && model.rw_value(target) == old_value)
+      model.apply_write(target, new_value, cycle, cycle);
+    if (data != model.rw_value(target))
+      fail($sformatf("%s: %03h holds %08h, expected %08h", label, target, data, model.rw_value(target)));
+  endtask
+
+  task automatic run_reset_edges();
+    bit [31:0] counts_before [$];
+    bit [31:0] counts_after [$];
+    real       release_ns;
+    int        sweeps;
+
+    power_on();
+
+    // Each reset at its least length, from a random state
+    for (int round = 0; round < 8; round++) begin
+      int    kind;
+      string label;
+
+      kind  = round % 4;
+      label = $sformatf("round %0d, reset kind %0d", round, kind);
+      random_state();
+      if (kind == 1)
+        read_counters(counts_before);
+      @(negedge pclk);
+      #(real'(below(1, 4000)) / 100.0);
+      pulse_resets(kind, 160.0, release_ns);
+      accesses_after_release(release_ns, label);
+      if (kind == 1) begin
+        read_counters(counts_after);
+        foreach (counts_before[i])
+          if (counts_before[i] != counts_after[i])
+            fail($sformatf("%s: counter %0d changed from %08h to %08h across presetn alone",
+                           label, i, counts_before[i], counts_after[i]));
+        for (int a = 0; a < 'h240; a += 4) begin
+          register_kind_t reg_kind;
+          int             index;
+          bit [31:0]      data;
+
+          reg_kind = decode(12'(a), index);
+          if (access_of(reg_kind) == ACCESS_RW)
+            read_register(12'(a), data);
+        end
+      end else begin
+        check_reset_state(label);
+      end
+    end
+
+    // Each reset in every clk cycle of a read and of a write
+    sweeps = 0;
+    for (int kind = 0; kind < 4; kind++)
+      for (real offset = real'(below(1, 300)) / 100.0; offset < 360.0; offset += 7.3) begin
+        reset_across_access(kind, sweeps % 2 == 1, offset);
+        sweeps++;
+      end
+
+    // Accesses held through presetn
+    for (real offset = 1.0; offset < 240.0; offset += 9.7) begin
+      access_through_apb_reset(sweeps % 2 == 1, offset + real'(below(1, 300)) / 100.0);
+      sweeps++;
+    end
+    $display("reset_edges: %0d resets across accesses", sweeps);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2144,16 +2605,18 @@ module manatee_evb_tb;
     clear_statistics();
 
     case (test_name)
-      "workload":  run_workload();
-      "bursts":    run_bursts();
-      "alternate": run_alternate();
-      "wrap":      run_wrap();
-      "idle":      run_idle();
-      "dense":     run_dense();
-      "resets":    run_resets();
-      "config":    run_config();
-      "errors":    run_errors();
-      default:     fail($sformatf("unknown run %s", test_name));
+      "workload":    run_workload();
+      "bursts":      run_bursts();
+      "alternate":   run_alternate();
+      "wrap":        run_wrap();
+      "idle":        run_idle();
+      "dense":       run_dense();
+      "resets":      run_resets();
+      "config":      run_config();
+      "errors":      run_errors();
+      "saturate":    run_saturate();
+      "reset_edges": run_reset_edges();
+      default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
     $display("run %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
@@ -2165,8 +2628,15 @@ module manatee_evb_tb;
   end
 
   // Watchdog
+  // The saturation run needs 65,535 crossings of error frames
   initial begin
-    #(2_000_000.0);
+    string name;
+    real   limit_ns;
+
+    limit_ns = 2_000_000.0;
+    if ($value$plusargs("test=%s", name) && name == "saturate")
+      limit_ns = 4_000_000.0;
+    #(limit_ns);
     fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;
