@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global route, antennas, decap and detailed route
+# route.tcl  Global route, repair, antennas and detailed route
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -15,56 +15,119 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set reports $flow_dir/reports
 file mkdir $reports
 
+# The global router writes its congestion report only when overflow is left,
+# so each run removes the old report first
+proc global_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report r]
+        foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] { incr overflow $amount }
+        close $channel
+    }
+    return $overflow
+}
+
+# The router writes its report even when it is clean, so a missing report
+# fails the stage
+proc route_violations {report} {
+    if {![file exists $report]} { error "no detailed-route report $report" }
+    set channel [open $report r]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc report_slack {} {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-# Capacity held back from global routing on each layer for the detailed
-# router. These leave global routing with no overflow. Holding back more of
-# met1 and met2 (0.50, 0.35, 0.15, 0.05) left over 4,900 in run route_02b.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.0
-
-# The overflow of each congestion round goes to the log. The router writes
-# its congestion report only when overflow is left, so an old report is
-# removed first.
-file delete -force $reports/route_congestion.rpt
-set_debug_level GRT congestionIterations 1
-global_route -congestion_iterations 40 -allow_congestion \
-    -congestion_report_file $reports/route_congestion.rpt -verbose
-
-set overflow 0
-if {[file exists $reports/route_congestion.rpt]} {
-    set channel [open $reports/route_congestion.rpt r]
-    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] { incr overflow $amount }
-    close $channel
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "route: global route overflow $overflow"
 
-save_stage route_global
-if {$overflow > 0} { error "global route left $overflow overflow" }
+set congestion $reports/route_congestion.rpt
+file delete -force $congestion
+set_debug_level GRT congestionIterations 1
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $congestion -verbose
+set_debug_level GRT congestionIterations 0
+
+set overflow [global_overflow $congestion]
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+    save_stage route_global
+    error "global route left $overflow overflow"
+}
 
 estimate_parasitics -global_routing
 report_clock_arrivals clk
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+report_slack
 
 # ----------------------------------------------------------------------------
-# Antennas
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance are repaired on placement estimates inside the
+# incremental route, which then routes every new and changed net at once.
+# On global-route estimates the resizer reroutes after each buffer it
+# inserts, and repair_design took over 45 minutes for 36,000 of 62,000 nets
+# here. Each reroute gets two congestion rounds, since the full 40 would
+# run again for each.
+grt::set_congestion_iterations 2
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+connect_supplies
+detailed_placement
+check_placement -verbose
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [global_overflow $congestion]
+puts "route: overflow after repair_design $overflow"
+
+# Timing is repaired on the routes
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 5
+
+# Plain buffers are held back so that hold repair uses only the delay cells
+set hold_margin_ns 0.1
+set plain_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__clkbuf_*}]
+set_dont_use $plain_buffers
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+unset_dont_use $plain_buffers
+
+global_route -start_incremental
+connect_supplies
+detailed_placement
+check_placement -verbose
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+
+set overflow [global_overflow $congestion]
+puts "route: overflow after repair $overflow"
+save_stage route_global
+if {$overflow > 0} { error "global route left $overflow overflow after repair" }
+
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_slack
+
+# ----------------------------------------------------------------------------
+# Antennas on global routes
 # ----------------------------------------------------------------------------
 
 # The margin covers the SRAM inputs, whose antenna area is the run-time
-# LEF's estimate. Each repair reroutes its nets incrementally with two
-# congestion rounds, since the full 40 rounds would run again for each.
-grt::set_congestion_iterations 2
+# LEF's estimate
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Decap
+# Decap and fill
 # ----------------------------------------------------------------------------
 
 # Decap and fill go in before detailed routing, since decap cells dropped
@@ -77,27 +140,45 @@ connect_supplies
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router starts from about 85,000 violations on this placement and
-# clears about a third in each of its first passes, so the passes are
-# bounded and what is left is reported rather than waited for
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+set drc_report $reports/route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations [route_violations $drc_report]
+puts "route: detailed route violations $violations"
+
+# ----------------------------------------------------------------------------
+# Antennas on detailed routes
+# ----------------------------------------------------------------------------
+
+# Diodes need free sites beside their gates, so decap and fill come out for
+# each repair and go back before the router joins the diodes
+set antenna_report $reports/route_antennas.rpt
+check_antennas -report_file $antenna_report
+set antennas [ant::antenna_violation_count]
+puts "route: antenna violations after detailed route $antennas"
+
+set round 0
+while {$antennas > 0 && $round < $route_antenna_rounds} {
+    incr round
+    remove_fillers
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
+    connect_supplies
+
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [route_violations $drc_report]
+    check_antennas -report_file $antenna_report
+    set antennas [ant::antenna_violation_count]
+    puts "route: antenna round $round, $violations violations, $antennas antenna violations"
+}
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 check_placement -verbose
-
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set channel [open $reports/route_drc.rpt r]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
 puts "route: detailed route violations $violations"
-
-check_antennas -report_file $reports/route_antennas.rpt
-puts "route: antenna violations [ant::antenna_violation_count]"
+puts "route: antenna violations $antennas"
 
 save_stage route
 
@@ -117,3 +198,7 @@ read_spef -corner fast $flow_dir/route.fast.spef
 report_clock_arrivals clk
 report_clock_arrivals pclk
 report_stage route
+
+# The database is kept for diagnosis, but the stage fails
+if {$violations > 0} { error "detailed route left $violations violations" }
+if {$antennas > 0} { error "$antennas nets break the antenna rules" }

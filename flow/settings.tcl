@@ -134,5 +134,9 @@ set clock_ram_leaf_um   60.0
 # Routing
 # ----------------------------------------------------------------------------
 
-# Index of the last detailed-route pass, so 3 gives four passes
-set route_passes        3
+# Capacity held back from global routing on each layer for the detailed
+# router, which needs met1 and met2 beside the cell pins
+set route_layer_adjustments {met1 0.30 met2 0.20 met3 0.10 met4 0.0}
+# Rounds of antenna repair on the detailed routes, each with its own
+# detailed route
+set route_antenna_rounds    3
