@@ -76,7 +76,10 @@ The findings and their cover are listed in the following table.
      - No bank access before the first ``bc0``; every crossing without a
        good frame written with its flag; each link stale until warm
        (256 crossings); disabled links masked.
-     - ``+test=idle``, passing; gate simulation from random starts not run yet (open)
+     - ``+test=idle``, passing. Gate simulation in run signoff_01 of nine
+       bench runs, ``+test=idle`` among them, on the synthesized and final
+       netlists from three random starts and from all ones, passing (18 of
+       18 items)
    * - O5
      - A 9-hit crossing followed by a 1-hit one put the second header 7
        cycles after its read.
@@ -111,20 +114,29 @@ The findings and their cover are listed in the following table.
        so 5 mW added made 9.45 mW per SRAM.
      - Moderate
      - The limits add 0.56 mW, so each SRAM counts 5 mW.
-     - Sign-off layout run, about 50 mW of macro power (open)
+     - Sign-off run signoff_01, power check passing at 131.7 mW, of which
+       the eight SRAMs take 40.2 mW (about 5 mW each)
    * - B4
      - A skew budget of 0.6 ns can fail sign-off's window of 0.5 ns around
        the mean arrival at port registers.
      - Moderate
      - Port registers within 0.4 ns of the mean at every corner, on
        balanced taps.
-     - Clock report after the tree at both corners (open)
+     - Clock report after the tree, run cts_02, passing on placement
+       estimates (0.134 ns slow, 0.066 ns fast). Extracted in signoff_01,
+       0.578 ns at ss_100C_1v60 with 2 of 475 port registers over, and
+       0.332 ns at tt_025C_1v80 and 0.217 ns at ff_n40C_1v95. The tree of
+       cts_03 reads 0.136 ns at ss_100C_1v60 on placement estimates and is
+       not yet extracted (open)
    * - B5
      - The stage budget left out skew and clock derate.
      - Moderate
      - 9.8 ns per stage at ss_100C_1v60, crossbar and pedestal stage sized
        against it.
-     - Placed timing at ss_100C_1v60 with the 0.6 ns margin, run ``place_02`` (WNS -0.021 ns); propagated clocks after the tree still to be judged at sign-off (open)
+     - Placed timing at ss_100C_1v60 with the 0.6 ns margin, run
+       ``place_02`` (WNS -0.021 ns). Judged in signoff_01 at -6.704 ns of
+       extracted setup slack at ss_100C_1v60, where slack after the tree
+       less its margin read 6.914 ns more optimistic (open)
    * - S1
      - Lag limit 150, latency 40, least delay 10. Each pause adds to the
        lag, which cannot shrink while running, so ten spells of low
@@ -172,7 +184,7 @@ The findings and their cover are listed in the following table.
        A train of crossings above 21 hits each can therefore truncate
        below the lag limit.
      - Moderate
-     - None in the design. A full reserve needs 1,920 more flip-flops. The
+     - None in the design. A full reserve needs 1,344 more flip-flops. The
        specification states the bound, and at a mean of 4 hits the case
        has a probability far below 1e-20 per crossing.
      - Stated in the plan, section 7.2; no bench run (open)
@@ -204,9 +216,10 @@ The findings and their cover are listed in the following table.
        reads the fence as full.
      - Minor
      - The plan to size the fence from the compactor's cell area at the
-       placement density of 0.35, about 0.57 mm wide and 0.9 mm tall and
-       centred on the middle row, so that it reaches into the east ends of
-       channels A and B.
+       fence density and centre it on the middle row, so that it reaches
+       into the east ends of channels A and B. At 0.35, as in run
+       place_03f, this gave about 0.57 mm by 0.9 mm. At the 0.25 now set,
+       it gives 0.574 mm by 1.298 mm, which reaches past both channels.
      - Global placement of run place_03f with the fence sized so, passing;
        plan section 11 changed
    * - C3

@@ -230,7 +230,7 @@ is given in the following table.
 ======  =====================================================
 Bits    Field
 ======  =====================================================
-15:10   Channel number n = 6k + c (0 to 59); 63 marks padding
+15:10   Channel number n = 6k + c (0 to 47); 63 marks padding
 9:8     Capacitor ID
 7:0     Charge less pedestal
 ======  =====================================================

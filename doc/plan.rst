@@ -103,9 +103,9 @@ Edge  Step
 3     half 0 at the compactor input, masked by the status bits of
       half 1; hits of half 1 registered
 4     half 1 at the compactor input, hit counts summed, header built
-5     header in the output register; hits of links 0 to 4 ranked
-6     hits of links 0 to 4 in the queue, links 5 to 9 ranked
-7     hits of links 5 to 9 in the queue; first hit word can leave
+5     header in the output register; hits of links 0 to 3 ranked
+6     hits of links 0 to 3 in the queue, links 4 to 7 ranked
+7     hits of links 4 to 7 in the queue; first hit word can leave
 ====  =============================================================
 
 The half-0 hits are registered at edge 2, one cycle before the bad and
@@ -240,7 +240,7 @@ load limit is 27.6 fF.
 ------------------------
 
 Each cycle the compactor input takes one half: 3 ``LINKS`` candidates
-(30 at full size), each a valid bit and a 16-bit hit. It holds half 0
+(24 at 8 links), each a valid bit and a 16-bit hit. It holds half 0
 until half 1 arrives and then ranks the crossing as two groups of links,
 each with both halves in channel order. A prefix count gives each valid
 candidate its rank, and an order-preserving shift network of five levels
@@ -254,10 +254,11 @@ register.
 7.2 Queue depth
 ---------------
 
-A crossing can give up to 60 hits, which is 15 words, or 16 with the
+A crossing can give up to 48 hits, which is 12 words, or 13 with the
 part-filled last word. A pause decision is taken before any hit count of
-the crossing being decided is known, so the queue keeps 16 words in
-reserve for it. Words above the reserve are the queue's own buffer.
+the crossing being decided is known, so the queue keeps 16 words (64
+hits) in reserve for it, three words more than that crossing can fill.
+Words above the reserve are the queue's own buffer.
 
 The reserve covers one crossing, while the two crossings read before it
 are not yet counted either when the pause is registered. Truncation below
@@ -265,9 +266,10 @@ the lag limit is therefore possible when those three crossings bring more
 than 64 hits together, an average above 21 per crossing. At a mean of 4
 Poisson hits the three give 12 on average, and more than 64 has a
 probability far below 1e-20. Holding the guarantee for any burst would
-need a reserve of 46 words and a queue of 62, 1,920 more flip-flops, and
-the requirements cover what lies beyond the banks' slack with the
-truncation flag.
+need a reserve for three full crossings, which is 144 hits or 37 words
+with the part-filled last word, and so a queue of 53 words. That is 21
+words or 1,344 flip-flops more, and the requirements cover what lies
+beyond the banks' slack with the truncation flag.
 
 At a mean of 4 Poisson hits the output carries a header and 1.0 hit words
 per crossing, less the 1.8% of crossings that are empty, which is 1.98 of
@@ -447,9 +449,11 @@ are mostly outside the macro.
 The placer is held to this plan by exclusive fences: the north band takes
 the front ends and the north row's writers, channel A the readers and
 settings of the north and middle rows, the south band those of the south
-row, and a fence in the east strip the compactor, sized from its cell area
-at a density of 0.35 and centred on the middle row. Each bank's 32 read data
-flip-flops are placed beside their ``dout1`` pins before global placement,
+row, and a fence in the east strip the compactor. That fence is sized
+from the compactor's cell area at a density of 0.25, which gives 574 by
+1,298 um, and is centred on the middle row, so it reaches past channels
+A and B to the level of the north and south rows. Each bank's 32 read
+data flip-flops are placed beside their ``dout1`` pins before global placement,
 which keeps each reader at its own bank and the ``dout1`` wires short. A
 fence is a whole band rather than a strip for each link, because the
 placer subtracts every blocked gap of the core from a fence's area, and a
@@ -474,14 +478,42 @@ SRAM.
 
 The clock enters at the south-west corner, and most flip-flops and all
 sixteen SRAM clock pins are far from it, about 5 mm away at the farthest
-sink along the wires. A trunk of large clock buffers on wide met3 and met4 wires runs from
-the pin to the die centre and branches as a balanced tree to one tap for
-each region. The stock tree builder builds only below the taps, and the
-SRAM clock pins hang on the register tree of their region. The budgets at
-ss_100C_1v60 are 1.8 ns for the trunk, 1.2 ns below the taps, 3.5 ns
-insertion (aim 3.0) and 0.6 ns skew over every register and SRAM clock pin
-(aim 0.4). Registers on port paths lie within 0.4 ns of the mean arrival
-at every corner, because sign-off holds them to 0.5 ns of it.
+sink along the wires. The tree is built by structure, and the stock tree
+builder is not used. The trunk and legs are ``clkinv_16`` stages, one
+for each 550 um, on double-width, double-spaced met3 and met4. The trunk
+runs from the pin to a hub on the south band, where the free column at
+x = 744 um crosses it. The hub is the crossing of a free column and band
+that gives the shortest path from the pin to the farthest group of taps.
+
+The regions of the tree follow the placement bands of section 11, with
+the east strip split at the north row. Registers of one region share a
+tap of at most 300 um and 100 registers, and clock gates take their clock
+from taps of their own, at most ten gates within 500 um. A gate whose
+registers lie apart is cloned for each further group of at most 300 um
+and 100 registers, so that no gated tree crosses a bank row. The taps of
+a region are grouped by at most 1,400 um and six taps. One splitter level
+at the hub drives a leg to each group, and every leg has the length and
+stage count of the longest (3,487 um in 7 stages for 36 legs in run
+cts_03), a shorter leg being made up by a spur out and back. Tap legs,
+matched in the same way (one stage in cts_03), run from each group to its
+taps. The count of inverting stages is even, so the taps see the clock's
+own polarity.
+
+Below each register tap and each gate, a ``clkbuf_16`` root at the centre
+of the loads drives a ``clkbuf_16`` leaf for each cluster of at most 16
+clock pins within 80 um, so every register sits two buffers below its
+tap or gate. An SRAM clock pin hangs on a leaf within 60 um. A pin
+farther away gets a ``clkbuf_8`` beside the bank, fed from the tap of the
+nearest leaf, and is padded level with the leaves. ``pclk`` has the same
+structure from a ``clkbuf_16`` at its pin.
+
+The budgets at ss_100C_1v60 are 1.8 ns for the trunk, 1.2 ns below the
+taps, 3.5 ns insertion (aim 3.0) and 0.6 ns skew over every register and
+SRAM clock pin (aim 0.4). Registers on port paths lie within 0.4 ns of
+the mean arrival at every corner, because sign-off holds them to 0.5 ns
+of it. On placement estimates the leg ends of cts_03 arrive at 2.6 to
+2.8 ns and insertion reaches 5.053 ns, so the trunk and insertion
+budgets are not yet met.
 
 13 Timing budgets
 =================

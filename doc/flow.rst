@@ -1,0 +1,404 @@
+..
+   -------------------------------------------------------------------------
+   flow.rst  The manatee_evb flow as a baseline for other blocks
+   -------------------------------------------------------------------------
+
+=====================================
+Manatee-EVB implementation flow
+=====================================
+
+1 Flow
+======
+
+The flow takes a block from SystemVerilog to GDS on sky130A with the
+high-density library ``sky130_fd_sc_hd`` only. It is the team's own Tcl
+for Yosys and OpenROAD, one script per stage under ``flow/``, driven by
+make. Each stage reads the database of the stage before, saves its own,
+and runs again only when the content of its inputs changes. Manatee-EVB
+is the first block to use it, and the flow becomes the baseline for the
+chip's other blocks once Manatee-EVB signs off on it. This document
+describes the scripts as they now stand. The clock tree, route, ECO and
+scan stitch have changed since run route_03, the first full pass, and
+have not been run to GDS since, so figures from route_03 describe the
+earlier form of those stages.
+
+The tools of route_03 are given in the following table.
+
+================  ==========================  ======================================
+Tool              Version                     Use
+================  ==========================  ======================================
+Yosys             0.69 (``read_slang``        Synthesis
+                  built in)
+OpenROAD          26Q2                        Floorplan to ECO, extraction, views
+KLayout           0.30.8                      DEF to GDS
+Tcl               ``tclsh``                   Technology set-up, cell counts
+================  ==========================  ======================================
+
+The constraints read SDC procedures of the installed sign-off command
+(``at_mean_arrival``, which counts port delays from the mean clock
+arrival at the port registers), so each stage that reads them needs
+that installation.
+
+2 Technology set-up
+===================
+
+``make tech`` runs ``flow/make_tech.tcl`` on the kit under ``$PDK_ROOT``
+and writes ``tech.tcl`` and run-time copies of the SRAM views into
+``tech/`` of the flow folder. All later stages source ``tech.tcl``.
+Nothing from the kit is copied into the repository. The set-up is rebuilt
+when the script, the fitted layer RC (``flow/layer_rc.tcl``), any of the
+three cell Liberty files, the cell or technology LEF, the SRAM views or
+the extraction rules change.
+
+``tech.tcl`` holds the views of each corner, the cell lists of section 3,
+the scan pairs and the layer RC of section 4. The corners are given in the
+following table.
+
+=========  ==============  ==================  ===============================
+Corner     Library         Extraction rules    Use
+=========  ==============  ==================  ===============================
+slow       ss_100C_1v60    max                 Setup and hold
+fast       ff_n40C_1v95    min                 Hold
+typical    tt_025C_1v80    nom                 Power and the typical views
+=========  ==============  ==================  ===============================
+
+The SRAM (``sky130_sram_2kbyte_1rw1r_32x512_8``) has a typical Liberty
+view only, and the set-up gives each corner a copy of it. Two changes
+are made to the copies, and the script stops if either does not find
+what it expects:
+
+- The 0.04 ns ``max_transition`` on ``addr0``, ``wmask0`` and ``addr1``
+  is removed, because no cell of the kit drives a slew that low. The SDC
+  holds those pins to 0.75 ns instead. The fast corner's copy is renamed
+  so that both corners can load it in one run.
+- ``ANTENNAGATEAREA 0.06`` is added to each of the 59 input pins of the
+  LEF, because the kit's LEF has none and antenna repair would otherwise
+  not see the nets into the SRAM.
+
+Scan pairs map each flop of the ``dfxtp``, ``dfrtp`` and ``dfstp``
+families to its scan twin (nine pairs). The script stops if a flop of
+those families has no twin.
+
+3 Cell lists
+============
+
+3.1 Don't-use
+-------------
+
+The don't-use list holds for all stages. Its groups are given in the
+following table, with the count that the kit gave for route_03.
+
+=======================================  =====  ==================================================
+Cells                                    Count  Reason
+=======================================  =====  ==================================================
+``lpflow_*``                             34     Isolation cells, level shifters, keep-alive
+                                                buffers and bleeders, which need a second supply
+``probe_p_*``, ``probec_p_*``            2      Probe points, not logic
+``macro_sparecell``                      1      Spare-cell cluster, placed only by an ECO
+``diode_*``                              1      Antenna diodes, placed only by antenna repair
+``dlclkp_*``                             3      Clock gates without a test enable, since each
+                                                gate must take ``scan_en``
+``ebufn_*``, ``einvn_*``, ``einvp_*``    13     Tristate drivers, since no net of the block has
+                                                more than one driver
+``*_0``                                  7      Minimum-size cells, too weak for the wire
+                                                lengths of this block
+=======================================  =====  ==================================================
+
+The drive-1 buffers and inverters stay in use, because ABC picks them for
+short local nets and repair sizes them up where slew or load needs it.
+
+Synthesis takes a longer list, so that it maps to cells that later stages
+can handle and leaves the special cells to the stages that place them on
+purpose. The groups that it adds are given in the following table.
+
+=======================  =====  ==================================================================
+Cells                    Count  Reason
+=======================  =====  ==================================================================
+Other flop families      12     ``dfxbp``, ``dfrbp``, ``dfsbp``, ``dfbbp``, ``dfbbn``, ``dfrtn``,
+                                ``edfxtp`` and ``edfxbp`` have no scan twin for the scan swap
+Scan flops               24     ``sdf*`` and ``sedf*`` are put in by the scan swap after the
+                                floorplan
+Clock and delay cells    46     ``dl*``, ``clkbuf_*``, ``clkinv_*``, ``clkinvlp_*`` and
+                                ``clkdlybuf*`` are left to the clock tree, hold repair and the
+                                RTL wrappers
+Clock gates              3      ``sdlclkp_*`` is instantiated only by the ``clock_gate`` wrapper
+=======================  =====  ==================================================================
+
+3.2 Special cells
+-----------------
+
+The other lists are given in the following table.
+
+================  =================================================  =========================================
+List              Cells                                              Use
+================  =================================================  =========================================
+Clock trunk       ``clkinv_16`` (``clock_trunk_cell``)               Trunk, hub splitters and legs
+Clock tree        ``clkbuf_16`` (``clock_root_buffer``)              Roots and leaves below the taps and
+                                                                     gates, and the ``pclk`` root at its pin
+Clock pads        ``clkbuf_8``, ``clkbuf_2``                         SRAM clock feeds and pads, with
+                                                                     ``clkbuf_2`` for a pad before one pin
+Hold fix          ``dlygate4sd1_1``, ``dlygate4sd2_1``,              See the note below
+                  ``dlygate4sd3_1``, ``clkdlybuf4s15``,
+                  ``clkdlybuf4s18``, ``clkdlybuf4s25``,
+                  ``clkdlybuf4s50`` (drives 1 and 2)
+Tie               ``conb_1`` (``HI``, ``LO``)                        One tie for each load, with one site
+                                                                     kept clear on each side
+Tap               ``tapvpwrvgnd_1``                                  At 14 um spacing, at the floorplan
+Fill              ``fill_8``, ``fill_4``, ``fill_2``, ``fill_1``     Gaps left after decap, and after ECO
+Decap             ``decap_12``, ``decap_8``, ``decap_6``,            Before detailed routing
+                  ``decap_4``, ``decap_3``
+Port buffer       ``buf_4``                                          Each input and output port
+================  =================================================  =========================================
+
+A ``conb_1`` beside some cells breaks the kit's ``npc.2`` rule, which is
+why each tie keeps a free site on both sides. Note that no stage passes
+the hold-fix list to hold repair. The route stage holds the plain
+buffers (``buf_*``, ``bufbuf_*`` and ``clkbuf_*``) back during its hold
+repair, so that only delay cells are inserted there, while the clock
+tree, shift-mode and ECO repairs choose from all cells that the don't-use
+list allows. ``tech.tcl`` also lists ``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16`` as ``clock_buffers``, which no stage reads in this
+version.
+
+4 Layer RC
+==========
+
+Before routing, wire parasitics are estimated from a unit R and C for
+each layer and cut. These are fitted to the sign-off extraction of a
+routed run of the block itself, as the Manatee-EVB design plan, section
+13, describes. ``scripts/fit_layer_rc.py`` fits them from the routed
+length and cuts of each net and writes ``flow/layer_rc.tcl``, which the
+technology set-up reads. Layers and cuts that no routed net used (met5
+and ``via4``, since signals stop at met4) keep the kit's figures. A layer
+takes the kit's extraction rules for a minimum-width wire with neighbours
+at twice the pitch, and a cut the resistance of the technology LEF.
+
+The values fitted for Manatee-EVB, from the routed database of route_03
+against the extraction of signoff_01, are given in the following table.
+
+=======  ============  ============  ============  ============
+Layer    Slow R,       Slow C,       Fast R,       Fast C,
+         ohm/um        fF/um         ohm/um        fF/um
+=======  ============  ============  ============  ============
+met1     1.668         0.188         0.938         0.157
+met2     1.668         0.193         0.938         0.150
+met3     0.232         0.225         0.127         0.189
+met4     0.232         0.213         0.127         0.182
+met5     0.0121        0.174         0.00718       0.121
+=======  ============  ============  ============  ============
+
+The met5 row is the kit-rule value. The cuts take 9.49 ohm (``mcon``),
+4.80 ohm (``via``), 3.56 ohm (``via2``) and 3.43 ohm (``via3``) at the
+slow corner, within 3% of those values at the fast corner, and
+``via4`` keeps the 0.38 ohm of the technology LEF. Placement estimates
+use one wire RC for each direction, made from the fitted layers weighted
+by the routed length of signal or clock nets, and clock nets take the
+clock pair at every stage. That pair follows the block's clock nets,
+most of them narrow met1 and met2 leaves, so it reads about 1.1 ohm/um
+at the slow corner even for the wide met3 and met4 trunk wires.
+
+On routed lengths the fitted values bring the capacitance of 79.3% of
+the 16,035 nets over 20 fF within 10% of extraction at ss_100C_1v60, and
+86.8% of 14,368 at ff_n40C_1v95, and the resistance of all of them. The
+fitted resistance is about twice the rule value on each fitted layer,
+so the met5 value is probably low by the same factor. The estimate before
+routing still draws each net straight while the routes go round the
+SRAMs, so the correlation targets are measured again on the next routed
+run.
+
+5 Stage margins
+===============
+
+Each stage up to the clock tree times the block against a setup margin on
+top of the constraints' 0.375 ns uncertainty, so that the later stages
+have room. The margins are given in the following table.
+
+=============  ===========  ===========================================
+Stage          Setup, ns    Applied as
+=============  ===========  ===========================================
+Synthesis      1.2          ABC delay target of 11.275 ns
+Placement      0.6          Setup uncertainty of 0.975 ns, also read
+                            by the floorplan
+Clock tree     0.25         Setup uncertainty of 0.625 ns
+Route, ECO     0            Constraints as written, on global-route
+                            estimates and then extracted parasitics
+=============  ===========  ===========================================
+
+Hold is repaired to 0.1 ns after the clock tree, in the shift mode after
+the clock tree, on the global routes and in the ECO round. The margins
+must be refitted for each block, so that slack after the clock tree less
+its margin is never more optimistic than extracted sign-off slack and at
+most 0.5 ns more pessimistic. On Manatee-EVB, slack after the clock tree
+less its margin read 6.914 ns more optimistic than extracted slack at
+ss_100C_1v60 (signoff_01). The route stage now repairs on the global
+routes, and the margins are refitted once a routed run of it has been
+extracted (Manatee-EVB design plan, section 13).
+
+6 Stages
+========
+
+6.1 Stamps
+----------
+
+Each stage is a make target whose recipe runs the stage's tools with its
+log in ``logs/`` of the flow folder (``build/flow`` unless ``FLOW_DIR`` is
+set). Before it runs, make hashes the content of the stage's inputs (its
+scripts, ``settings.tcl``, ``common.tcl``, the constraints, the RTL for
+synthesis and the stamp of the stage before) with SHA-256 and compares the
+first 16 hex digits with the stage's stamp. The stage reruns when they
+differ or when its done marker is missing. The stamp is written only when
+the stage succeeds, and since each stamp is an input of the next stage, a
+change reaches all later stages.
+
+The hash covers file content only. A new tool version, another
+``PDK_ROOT`` with the same file content, or another thread count
+(``FLOW_THREADS``, 8 unless set) does not rerun a stage, so a run that
+changes one of them must start from a clean flow folder. Results repeat
+exactly only at a fixed thread count.
+
+6.2 Stages and checkpoints
+--------------------------
+
+The stages are given in the following table, in order. Each saves its
+database in the flow folder under the name given.
+
+==========  ===============================  =============================  =====================================
+Target      Scripts                          Saves                          Does
+==========  ===============================  =============================  =====================================
+tech        ``make_tech.tcl``                ``tech/tech.tcl``, SRAM views  Technology set-up (section 2)
+synth       ``synth.tcl``,                   ``synth.v``                    Yosys with ``read_slang``, kept
+            ``cell_count.tcl``                                              modules, flops mapped for the scan
+                                                                            swap, ABC for delay, tie cells
+floorplan   ``floorplan.tcl``,               ``floorplan.odb``              Outline, SRAM rows, halos, soft
+            ``scan_swap.tcl``                                               blockages, pins, scan flops, taps
+pdn         ``pdn.tcl``                      ``pdn.odb``                    Rails, met4 and met5 straps, SRAM
+                                                                            connections, supply pin check
+place       ``place.tcl``,                   ``place_global.odb``,          Read data flops at the SRAMs, fenced
+            ``scan_stitch.tcl``,             ``place.odb``                  global placement, scan stitch, port
+            ``scan_check.tcl``                                              buffers, repair, legalization
+cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate clones, trunk, hub and legs,
+            ``shift_hold.tcl``                                              roots and leaves, SRAM clock pins,
+                                                                            pads, repair, then hold repair in
+                                                                            the shift mode in its own session
+route       ``route.tcl``                    ``route_global.odb``,          Global route (fails on overflow),
+                                             ``route.odb``, SPEF at slow    repair on global routes, antenna
+                                             and fast                       repair, decap and fill, detailed
+                                                                            route, antenna rounds, extraction
+eco         ``eco.tcl``                      ``eco.odb``, SPEF at slow      One round of electrical, setup and
+                                             and fast                       hold repair on extracted timing,
+                                                                            changed nets routed again
+finish      ``finish.tcl``,                  ``final.odb``, ``final.def``,  Fill, final checks, GDS
+            ``stream_gds.py``                ``final.v``, ``final.gds``
+views       ``views.tcl``                    ``views/``                     Netlist, abstract LEF, Liberty and
+                                                                            SPEF at three corners, SDC copies
+==========  ===============================  =============================  =====================================
+
+The placement, clock-tree, route and ECO stages write timing reports
+under ``reports/`` of the flow folder. ``make test`` runs the flow through
+placement with the checks of CI, and ``make signoff`` runs it through
+``views`` and then the sign-off command and the project's own checks.
+
+6.3 Stage settings
+------------------
+
+The settings that shape each stage, beyond its margin, are given in the
+following table.
+
+=============  ==================================================================
+Stage          Settings
+=============  ==================================================================
+Placement      Density 0.25, fences for global placement only, timing-driven
+               and routability modes off, repair with gain buffering,
+               800 um longest wire, 10% slew and capacitance margins
+Clock tree     Trunk and legs of ``clkinv_16`` on double-width, double-spaced
+               met3 and met4, one stage for each 550 um, every leg of a level
+               as long as the longest. Taps of at most 300 um and 100
+               registers, gate taps of at most ten gates within 500 um, legs
+               shared by at most six taps within 1,400 um. A ``clkbuf_16``
+               root and leaves of at most 16 pins within 80 um below each tap
+               and gate, SRAM clock pins on a leaf within 60 um
+Route          Signals on met1 to met4, clock nets on met3 and met4,
+               global-route capacity held back by 0.30 on met1, 0.20 on met2
+               and 0.10 on met3, 40 congestion rounds. Repair with 10% slew
+               and capacitance margins and two congestion rounds for each
+               reroute, then setup (five passes) and hold (0.1 ns) on the
+               global routes. Antenna repair with a 30% ratio margin, the
+               detailed router run to its own end, then up to three antenna
+               rounds with a 10% margin, each with its own detailed route
+ECO            Skipped, with the database saved unchanged, when setup, hold
+               with its 0.1 ns margin, slew and capacitance all pass,
+               otherwise electrical repair with 5% margins, setup repair of
+               five passes and hold repair to 0.1 ns
+=============  ==================================================================
+
+Timing-driven placement stays off because it repeats electrical repair
+on the whole netlist at each reweighting, which took over 40 minutes on
+Manatee-EVB. The fences are removed before repair and legalization,
+because legalization keeps every other cell out of a fence and the cells
+that settled inside one could not then be placed.
+
+Slew and capacitance are repaired on placement estimates inside an
+incremental global route, which then routes every new and changed net at
+once. On global-route estimates the resizer reroutes after each buffer,
+and that repair ran for over 45 minutes on Manatee-EVB. The route stage
+saves its database and then fails when router violations or antenna
+violations are left. In route_03 the router was still bounded at four
+passes, which left 88,448, 59,909, 56,764 and 13,588 violations, and
+antennas were repaired on the global routes only (435 nets left).
+
+7 Block settings
+================
+
+``flow/settings.tcl`` holds every setting, by stage. Some of its settings
+describe Manatee-EVB and must be set afresh for another block, while the
+rest belong to the flow and carry over. They are divided in the following
+table.
+
+==============  ======  ==========================================================================
+Group           Owner   Settings and reason
+==============  ======  ==========================================================================
+Design          Block   ``design_top``, ``kept_modules``, ``ram_wrapper`` and ``ram_instance`` name
+                        the block's modules and SRAM wrapper
+Clock           Block   ``core_period_ns`` and ``setup_uncertainty_ns`` copy the block's
+                        constraints
+Outline         Block   ``core_utilization``, ``core_aspect`` and ``core_size_um`` hold the
+                        outline from the first synthesis, fixed at RTL freeze
+Banks           Block   ``ram_rows``, ``ram_row_orients``, ``ram_channel_um``, ``band_weights``
+                        and ``east_strip_min_um`` set the bank rows and channels
+Pins            Block   ``link_pin_layers``, ``east_pin_layer``, ``south_pin_layer`` and
+                        ``west_pin_layer`` set the layer of each edge
+Fences          Block   ``fence_density`` and ``fence_gap_um`` size the fences of the bands
+Clock tree      Block   ``clock_tap_limits``, ``clock_clone_limits``, ``clock_apb_limits``,
+                        ``clock_gate_limits``, ``clock_group_limits``, ``clock_cluster_size``,
+                        ``clock_cluster_um`` and ``clock_ram_leaf_um`` size the taps, gate
+                        clones, leg groups and leaf clusters for this floorplan
+Routing         Block   ``route_layer_adjustments`` holds back global-route capacity on each
+                        layer, set against this placement's congestion (section 6.3)
+Margins         Flow    ``synth_margin_ns``, ``place_margin_ns`` and ``cts_margin_ns`` are the
+                        flow's method, with values refitted for each block (section 5)
+Port model      Flow    ``abc_driver`` and ``abc_load_ff`` model the chip's drivers and loads
+Kit             Flow    ``macro_halo_um``, ``route_cell_um`` and ``ram_top_offset_um`` follow
+                        from the kit and the SRAM, and keep the SRAM pins out of blocked
+                        global-route cells. ``clock_trunk_cell`` and ``clock_stage_um`` set the
+                        trunk stage, which keeps the slew near 0.1 ns at tt_025C_1v80
+Grid            Flow    ``rail_width_um``, ``strap4_width_um``, ``strap4_pitch_um``,
+                        ``strap5_width_um`` and ``strap5_pitch_um`` set the supply grid
+Method          Flow    ``place_density``, ``place_timing_driven``, ``place_routability``,
+                        ``place_repair_timing``, ``min_routing_layer``, ``max_routing_layer``,
+                        ``max_wire_length_um``, ``clock_layer`` and ``route_antenna_rounds``
+Run             Flow    ``threads``
+==============  ======  ==========================================================================
+
+``core_margin_um``, ``fence_min_depth_um`` and ``ram_instance`` are set
+but read by no script in this version. The core origin (15.64, 10.88 um)
+is set in the floorplan script, where the site grid meets the met1 to met4
+track grids.
+
+Apart from ``settings.tcl``, four scripts are written for Manatee-EVB and
+not for the flow: ``floorplan.tcl`` (bank rows and pin order),
+``place.tcl`` (read data flops and fences by unit), ``cts.tcl`` (regions
+from the bank rows and fences, which decide the taps and so the hub and
+legs) and ``scan_stitch.tcl`` (chains in strips, and the place of the
+``pclk`` group in one chain). Another block starts from them as examples. The other scripts,
+the stage runner in the Makefile and ``flow/backend.mk`` carry over
+unchanged.
