@@ -108,28 +108,6 @@ set max_wire_length_um  800
 set cts_margin_ns       0.25
 set clock_layer         met3
 
-# Trunk and legs are inverter pairs, which take about half the delay of a
-# clkbuf_16 for each mm at the same slew. A stage of 550 um keeps the slew
-# near 0.1 ns at tt_025C_1v80 with wire C at extraction.
-set clock_trunk_cell    sky130_fd_sc_hd__clkinv_16
-set clock_stage_um      550.0
-
-# Taps of ungated registers, gate clones, taps of APB registers and of
-# clock gates, and the groups of taps that share a leg from the hub (span
-# in um, count)
-set clock_tap_limits    {300.0 100}
-set clock_clone_limits  {300.0 100}
-set clock_apb_limits    {800.0 100}
-set clock_gate_limits   {500.0 10}
-set clock_group_limits  {1400.0 6}
-
-# Leaf clusters below every tap and gate
-set clock_cluster_size  16
-set clock_cluster_um    80.0
-
-# An SRAM clock pin hangs on a leaf net only when the leaf is this near
-set clock_ram_leaf_um   60.0
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
