@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl  Clock trunk, matched legs, trees below the taps and repair
+# cts.tcl  Clock trunk, trees below the taps and repair
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -7,46 +7,23 @@ source flow/clock_report.tcl
 read_views
 read_db $flow_dir/place.odb
 read_constraints $cts_margin_ns
+set_wire_rc -clock -layers {met3 met4}
 apply_dont_use
-
-# ----------------------------------------------------------------------------
-# Tree settings
-# ----------------------------------------------------------------------------
-
-# Trunk and legs are inverter pairs, which take about half the delay of a
-# clkbuf_16 for each mm at the same slew. A stage of 550 um keeps the slew
-# near 0.1 ns at tt_025C_1v80 with wire C at extraction.
-set clock_trunk_cell    sky130_fd_sc_hd__clkinv_16
-set clock_stage_um      550.0
-
-# Taps of ungated registers, gate clones, taps of APB registers and of
-# clock gates, and the groups of taps that share a leg from the hub (span
-# in um, count)
-set clock_tap_limits    {300.0 100}
-set clock_clone_limits  {300.0 100}
-set clock_apb_limits    {800.0 100}
-set clock_gate_limits   {500.0 10}
-set clock_group_limits  {1400.0 6}
-
-# Leaf clusters below every tap and gate
-set clock_cluster_size  16
-set clock_cluster_um    80.0
-
-# An SRAM clock pin hangs on a leaf net only when the leaf is this near
-set clock_ram_leaf_um   60.0
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # ----------------------------------------------------------------------------
 # Floorplan landmarks
 # ----------------------------------------------------------------------------
 
+# Bank rows from south to north, and the channel between the second and
+# third bank of the south row
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend banks [$inst getBBox] }
@@ -58,198 +35,12 @@ foreach row {south middle north} bottom $row_bottoms {
     set ${row}_top    [um [tcl::mathfunc::max {*}[lmap box $banks { expr {[$box yMin] == $bottom ? [$box yMax] : [continue]} }]]]
 }
 set bank_east [um [tcl::mathfunc::max {*}[lmap box $banks { $box xMax }]]]
+set south_edges [lsort -real [lmap box $banks { expr {[um [$box yMin]] == $south_bottom ? [um [$box xMin]] : [continue]} }]]
+set south_ends  [lsort -real [lmap box $banks { expr {[um [$box yMin]] == $south_bottom ? [um [$box xMax]] : [continue]} }]]
+set channel_x   [expr {([lindex $south_ends 1] + [lindex $south_edges 2]) / 2.0}]
+set channel_a_y [expr {($middle_top + $north_bottom) / 2.0}]
 set core [$block getCoreArea]
-set core_west  [um [$core xMin]]
-set core_east  [um [$core xMax]]
-set core_south [um [$core yMin]]
-set core_north [um [$core yMax]]
-
-# Bank outlines in um with half the halo, which no trunk segment may cross
-set keepouts [lmap box $banks {
-    list [expr {[um [$box xMin]] - $macro_halo_um / 2}] [expr {[um [$box yMin]] - $macro_halo_um / 2}] \
-         [expr {[um [$box xMax]] + $macro_halo_um / 2}] [expr {[um [$box yMax]] + $macro_halo_um / 2}]
-}]
-
-# Centres of the free lanes between the banks, across the whole core
-proc lane_centres {intervals low high} {
-    set centres {}
-    set edge $low
-    foreach interval [lsort -real -index 0 $intervals] {
-        lassign $interval start end
-        if {$start - $edge > 40} { lappend centres [expr {($edge + $start) / 2.0}] }
-        set edge [expr {max($edge, $end)}]
-    }
-    if {$high - $edge > 40} { lappend centres [expr {($edge + $high) / 2.0}] }
-    return $centres
-}
-set columns [lane_centres [lmap box $keepouts { list [expr {[lindex $box 0] - $macro_halo_um}] [expr {[lindex $box 2] + $macro_halo_um}] }] $core_west $core_east]
-set bands   [lane_centres [lmap box $keepouts { list [expr {[lindex $box 1] - $macro_halo_um}] [expr {[lindex $box 3] + $macro_halo_um}] }] $core_south $core_north]
-puts "cts: free columns at [lmap x $columns { format %.0f $x }] um, free bands at [lmap y $bands { format %.0f $y }] um"
-
-# ----------------------------------------------------------------------------
-# Geometry of trunk paths
-# ----------------------------------------------------------------------------
-
-# Paths are flat lists of points in um, joined by straight horizontal or
-# vertical segments
-proc path_length {path} {
-    set total 0.0
-    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-        if {$x1 eq ""} break
-        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    return $total
-}
-
-proc crossings {path} {
-    set count 0
-    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-        if {$x1 eq ""} break
-        foreach box $::keepouts {
-            lassign $box left bottom right top
-            if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} { incr count }
-        }
-    }
-    return $count
-}
-
-proc inside_core {x y} {
-    global core_west core_east core_south core_north
-    return [expr {$x > $core_west + 10 && $x < $core_east - 10 && $y > $core_south + 10 && $y < $core_north - 10}]
-}
-
-# Nearest point outside every bank
-proc free_point {x y} {
-    foreach box $::keepouts {
-        lassign $box left bottom right top
-        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-        set moves [list [list [expr {$left - 5}] $y] [list [expr {$right + 5}] $y] [list $x [expr {$bottom - 5}]] [list $x [expr {$top + 5}]]]
-        set moves [lsort -real -index 0 [lmap move $moves { list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move }]]
-        foreach move $moves {
-            if {[inside_core {*}[lrange $move 1 2]]} { return [lrange $move 1 2] }
-        }
-    }
-    return [list $x $y]
-}
-
-# Shortest path of at most three segments between two points, through a
-# free column or band where a direct one would cross a bank
-proc route {from to} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set candidates [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
-    foreach x $::columns { lappend candidates [list $x0 $y0 $x $y0 $x $y1 $x1 $y1] }
-    foreach y $::bands   { lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1] }
-    set best ""
-    foreach path $candidates {
-        set key [list [crossings $path] [path_length $path]]
-        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-            set best $path
-            set best_key $key
-        }
-    }
-    set points [lrange $best 0 1]
-    foreach {x y} [lrange $best 2 end] {
-        if {$x != [lindex $points end-1] || $y != [lindex $points end]} { lappend points $x $y }
-    }
-    return $points
-}
-
-# A path made up to the given length by a spur out and back from one of
-# its points, the last that has room. The spur leaves in no direction that
-# the path takes on from the point or came from, so both parts stay
-# monotone and the stage at the turn sees the full length. Where no point
-# has room for the whole spur, a shorter one is laid. Returns the two
-# parts, or the path alone.
-proc direction {x0 y0 x1 y1} {
-    return [list [expr {$x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)}] [expr {$y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)}]]
-}
-proc monotone {path} {
-    set ways {}
-    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-        if {$x1 eq ""} break
-        lassign [direction $x0 $y0 $x1 $y1] dx dy
-        dict set ways x$dx 1
-        dict set ways y$dy 1
-    }
-    return [expr {!([dict exists $ways x1] && [dict exists $ways x-1]) && !([dict exists $ways y1] && [dict exists $ways y-1])}]
-}
-proc matched {path length} {
-    set count [expr {[llength $path] / 2}]
-    foreach share {1.0 0.75 0.5 0.25} {
-        set extra [expr {$share * ($length - [path_length $path]) / 2.0}]
-        if {$extra < 10} { return [list $path] }
-        for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
-            lassign [lrange $path [expr {2 * $index}] [expr {2 * $index + 1}]] x y
-            set ahead {0 0}
-            set behind {0 0}
-            if {$index < $count - 1} { set ahead [direction $x $y {*}[lrange $path [expr {2 * $index + 2}] [expr {2 * $index + 3}]]] }
-            if {$index > 0} { set behind [direction $x $y {*}[lrange $path [expr {2 * $index - 2}] [expr {2 * $index - 1}]]] }
-            foreach way {{1 0} {-1 0} {0 1} {0 -1}} {
-                if {$way eq $ahead || $way eq $behind} continue
-                set tip_x [expr {$x + [lindex $way 0] * $extra}]
-                set tip_y [expr {$y + [lindex $way 1] * $extra}]
-                if {![inside_core $tip_x $tip_y] || [crossings [list $x $y $tip_x $tip_y]]} continue
-                set first  [concat [lrange $path 0 [expr {2 * $index + 1}]] $tip_x $tip_y]
-                set second [concat $tip_x $tip_y [lrange $path [expr {2 * $index}] end]]
-                if {[monotone $first] && [monotone $second]} { return [list $first $second] }
-            }
-        }
-    }
-    return [list $path]
-}
-
-# Inverters evenly along a path, the first at its start, each driving the
-# next and the last the wire to the path's end. Returns the output net.
-set trunk_nets {}
-proc lay_stages {name input_net path count} {
-    global block dbu trunk_master trunk_nets stage_index
-    set total [path_length $path]
-    set lengths {0.0}
-    set run 0.0
-    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-        if {$x1 eq ""} break
-        set run [expr {$run + abs($x1 - $x0) + abs($y1 - $y0)}]
-        lappend lengths $run
-    }
-    set net $input_net
-    for {set index 0} {$index < $count} {incr index} {
-        set distance [expr {$total * $index / double($count)}]
-        lassign $path x y
-        for {set segment 0} {$segment < [llength $lengths] - 1} {incr segment} {
-            if {[lindex $lengths [expr {$segment + 1}]] < $distance} continue
-            lassign [lrange $path [expr {2 * $segment}] [expr {2 * $segment + 3}]] x0 y0 x1 y1
-            set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            set fraction [expr {$span > 0 ? ($distance - [lindex $lengths $segment]) / $span : 0.0}]
-            set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-            set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-            break
-        }
-        set suffix [incr stage_index($name)]
-        set stage [odb::dbInst_create $block $trunk_master "${name}_stage_$suffix"]
-        $stage setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $stage setPlacementStatus PLACED
-        [$stage findITerm A] connect $net
-        set net [odb::dbNet_create $block "${name}_$suffix"]
-        $net setSigType CLOCK
-        [$stage findITerm Y] connect $net
-        lappend trunk_nets $net
-    }
-    return $net
-}
-
-# A leg of the given length and stage count, split at its spur. A leg of
-# one stage has no spur.
-proc lay_leg {name input_net path length count} {
-    set parts [expr {$count < 2 ? [list $path] : [matched $path $length]}]
-    if {[llength $parts] == 1} { return [lay_stages $name $input_net $path $count] }
-    lassign $parts first second
-    set share [expr {[path_length $first] / ([path_length $first] + [path_length $second])}]
-    set head [expr {min($count - 1, max(1, round($count * $share)))}]
-    set net [lay_stages $name $input_net $first $head]
-    return [lay_stages $name $net $second [expr {$count - $head}]]
-}
+set core_west [um [$core xMin]]
 
 # ----------------------------------------------------------------------------
 # Sinks and regions
@@ -267,6 +58,7 @@ proc region_of {x y} {
     if {$y > $south_top}  { return channel_b }
     return south
 }
+set regions {north channel_a middle east counters channel_b south}
 
 proc location {inst} {
     lassign [$inst getLocation] x y
@@ -287,41 +79,23 @@ proc centre {points} {
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 
-# Items given as {item x y} split at the median of their wider side, again
-# until each group spans at most the given size each way and holds at most
-# the given count. Returns lists of items.
-proc split_points {items span count} {
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set width  [expr {[llength $items] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] : 0}]
-    set height [expr {[llength $items] ? [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0}]
-    if {[llength $items] < 2 || ($width <= $span && $height <= $span && [llength $items] <= $count)} {
-        return [list [lmap item $items { lindex $item 0 }]]
+# Pins in a group wider than the given span or larger than the given count
+# split at their median x, again until neither holds
+proc split_by_x {iterms span count} {
+    set xs [lmap iterm $iterms { lindex [location [$iterm getInst]] 0 }]
+    if {[llength $iterms] < 2 || ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span && [llength $iterms] <= $count)} {
+        return [list $iterms]
     }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set sorted [lmap pair [lsort -real -index 1 [lmap iterm $iterms x $xs { list $iterm $x }]] { lindex $pair 0 }]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
-        [split_points [lrange $sorted $half end] $span $count]]
+    return [concat [split_by_x [lrange $sorted 0 [expr {$half - 1}]] $span $count] [split_by_x [lrange $sorted $half end] $span $count]]
 }
 
-# Where a clock pin is, the pin itself on an SRAM and the cell elsewhere
-proc pin_location {iterm} {
-    if {![[[$iterm getInst] getMaster] isBlock]} { return [location [$iterm getInst]] }
-    set box [$iterm getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc pin_items {iterms} {
-    return [lmap iterm $iterms { list $iterm {*}[pin_location $iterm] }]
-}
-
-# The registers of a gate split by region and then into groups of at most
-# 300 um and 100 registers. The gate is cloned for every group but its
-# largest that holds at least 8 registers or lies 300 um or more from the
-# largest, so that no gated tree crosses a bank row and each one's root
-# drives about as much as a register tap's root. The link gates need it
-# most, since the writers of the middle and south rows sit apart from their
-# front ends.
+# The registers of a gate split by region and then by x into groups no
+# wider than 700 um. The gate is cloned for every group but its largest that
+# holds at least 8 registers, so that no gated tree crosses a bank row or
+# spans most of a band. The link gates need it, since the writers of the
+# middle and south rows sit apart from their front ends.
 set clone_count 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -331,12 +105,10 @@ foreach iterm [$clock_net getITerms] {
         if {[$load isInputSignal]} { dict lappend by_region [region_of {*}[location [$load getInst]]] $load }
     }
     set groups {}
-    dict for {region loads} $by_region { lappend groups {*}[split_points [pin_items $loads] {*}$clock_clone_limits] }
+    dict for {region loads} $by_region { lappend groups {*}[split_by_x $loads 700 1000000] }
     set groups [lsort -command { apply {{a b} { expr {[llength $b] - [llength $a]}} } } $groups]
-    lassign [centre [concat {*}[lmap load [lindex $groups 0] { location [$load getInst] }]]] main_x main_y
     foreach loads [lrange $groups 1 end] {
-        lassign [centre [concat {*}[lmap load $loads { location [$load getInst] }]]] x y
-        if {[llength $loads] < 8 && abs($x - $main_x) + abs($y - $main_y) < 300} continue
+        if {[llength $loads] < 8} continue
         set clone [odb::dbInst_create $block [$inst getMaster] clock_gate_clone_$clone_count]
         foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
         set clone_net [odb::dbNet_create $block clock_gate_clone_net_$clone_count]
@@ -366,7 +138,7 @@ foreach iterm [$clock_net getITerms] {
     foreach load [$gated_net getITerms] {
         if {[$load isInputSignal]} { lappend points {*}[location [$load getInst]] }
     }
-    lassign [free_point {*}[centre $points]] x y
+    lassign [centre $points] x y
     lassign [location $inst] old_x old_y
     if {abs($x - $old_x) + abs($y - $old_y) > 50} {
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -375,9 +147,12 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $gated_nets] clock gates with $clone_count clones, $moved moved to their loads"
 
-# Gates of more than 64 registers are sized up
+# Clock gates take their clock from legs of the trunk rather than from the
+# region trees, which gives their trees the lead of a gate and a tree
+# level. The gates of a region share legs of at most 12 gates and 800 um.
+# Gates of more than 64 registers are sized up.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gates    {}
+set legs     {}
 set ram_pins {}
 set sinks    {}
 foreach iterm [$clock_net getITerms] {
@@ -387,260 +162,195 @@ foreach iterm [$clock_net getITerms] {
         lappend ram_pins $iterm
     } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
         if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > 65} { $inst swapMaster $gate_master }
-        dict lappend gates $region $iterm
+        dict lappend legs $region $iterm
     } else {
         dict lappend sinks $region $iterm
     }
 }
-
-# SRAM clock pins come off the net now and join the register trees once
-# those are built
-foreach iterm $ram_pins { $iterm disconnect }
-
-# ----------------------------------------------------------------------------
-# Taps and groups
-# ----------------------------------------------------------------------------
-
-# Ungated registers of a region share taps of at most 300 um and 100
-# registers. Clock gates take their clock straight from taps of their own,
-# at most ten gates within 500 um. Every tap stands at the mean of its
-# loads.
-set taps {}
-foreach {kind limits} [list sinks $clock_tap_limits gates $clock_gate_limits] {
-    dict for {region iterms} [set $kind] {
-        set index 0
-        foreach group [split_points [pin_items $iterms] {*}$limits] {
-            set name [expr {$kind eq "gates" ? "${region}_gates_$index" : "${region}_$index"}]
-            set point [free_point {*}[centre [concat {*}[lmap iterm $group { location [$iterm getInst] }]]]]
-            dict set taps $name [dict create kind $kind iterms $group point $point region $region]
-            incr index
-        }
-    }
-}
-
-# Taps of a region share a leg from the hub in groups of at most 1400 um
-# and six taps, and the group's own legs start at its centre
-set groups {}
-set regions [lsort -unique [lmap {name tap} $taps { dict get $tap region }]]
-foreach region $regions {
-    set items [lmap {name tap} $taps { expr {[dict get $tap region] eq $region ? [list $name {*}[dict get $tap point]] : [continue]} }]
+foreach region [dict keys $legs] {
     set index 0
-    foreach names [split_points $items {*}$clock_group_limits] {
-        set point [free_point {*}[centre [concat {*}[lmap name $names { dict get $taps $name point }]]]]
-        dict set groups ${region}_$index [dict create taps $names point $point]
+    foreach iterms [split_by_x [dict get $legs $region] 800 12] {
+        dict set legs ${region}_gates_$index $iterms
         incr index
     }
+    dict unset legs $region
+}
+
+# SRAM clock pins come off the net now and join the region trees once they
+# are built, since the tree builder would give them a tree of their own
+foreach iterm $ram_pins { $iterm disconnect }
+
+# Tap of each region at the mean of its sinks
+set tap_points {}
+foreach region $regions {
+    if {![dict exists $sinks $region]} continue
+    set points {}
+    foreach iterm [dict get $sinks $region] { lappend points {*}[location [$iterm getInst]] }
+    dict set tap_points $region [centre $points]
+    puts [format "cts: region %-13s sinks %5d, centre %.0f %.0f um" $region [llength [dict get $sinks $region]] {*}[dict get $tap_points $region]]
+}
+dict for {leg iterms} $legs {
+    set points {}
+    foreach iterm $iterms { lappend points {*}[location [$iterm getInst]] }
+    dict set tap_points $leg [centre $points]
+    puts [format "cts: leg %-16s gates %3d, centre %.0f %.0f um" $leg [llength $iterms] {*}[dict get $tap_points $leg]]
 }
 
 # ----------------------------------------------------------------------------
-# Trunk and legs
+# Trunk
 # ----------------------------------------------------------------------------
 
-# The hub is the crossing of a free column and band that gives the
-# shortest path from the pin to the farthest group
+# Buffers go evenly along a path of points in um, the first at its start.
+# Each drives the next, and the last drives the wire to the path's end.
+# The nets are returned in order.
+proc lay_chain {name input_net path count} {
+    global block dbu trunk_master trunk_nets
+    set lengths {0.0}
+    set total 0.0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        if {$x1 eq ""} break
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend lengths $total
+    }
+    set net $input_net
+    set nets {}
+    for {set index 0} {$index < $count} {incr index} {
+        set distance [expr {$total * $index / double($count)}]
+        lassign $path x y
+        for {set segment 0} {$segment < [llength $lengths] - 1} {incr segment} {
+            if {[lindex $lengths [expr {$segment + 1}]] < $distance} continue
+            lassign [lrange $path [expr {2 * $segment}] [expr {2 * $segment + 3}]] x0 y0 x1 y1
+            set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set fraction [expr {$span > 0 ? ($distance - [lindex $lengths $segment]) / $span : 0.0}]
+            set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+            set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+            break
+        }
+        set buffer [odb::dbInst_create $block $trunk_master "${name}_buffer_$index"]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        lappend trunk_nets $net
+        lappend nets $net
+    }
+    return $nets
+}
+
+set trunk_nets {}
+
+# The spine runs east along the south band from the pin and north up the
+# channel between the last two banks of the south row to channel A
 set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
-set pin_point [list [expr {$core_west + 5.0}] [expr {[um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] + 6.0}]]
-set hub ""
-foreach x $columns {
-    foreach y $bands {
-        set reach [tcl::mathfunc::max {*}[lmap {name group} $groups { path_length [route [list $x $y] [dict get $group point]] }]]
-        set cost [expr {[path_length [route $pin_point [list $x $y]]] + $reach}]
-        if {$hub eq "" || $cost < $hub_cost} {
-            set hub [list $x $y]
-            set hub_cost $cost
-        }
-    }
+set spine_y [expr {[um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] + 6.0}]
+set hub     [list $channel_x $channel_a_y]
+set spine_stages 2
+set spine_nets [lay_chain clock_spine $clock_net \
+    [list [expr {$core_west + 5.0}] $spine_y $channel_x $spine_y {*}$hub] $spine_stages]
+puts [format "cts: spine to the hub at %.0f %.0f um, %d stages" {*}$hub $spine_stages]
+
+# Each branch has its own buffer where it leaves the spine, so that no
+# driver carries more than one long wire. The south band and channel B
+# branch off on the way to the hub.
+proc branch {name from_net start} {
+    return [lindex [lay_chain clock_$name $from_net [concat $start [dict get $::tap_points $name]] 1] end]
 }
 
-# Inverters at one point that give every leg starting there a driver of at
-# most six loads, in levels of the same depth for every leg. Returns one
-# net for each leg.
-set fanout_limit 6
-proc splitter_depth {count} {
-    set depth 0
-    for {set reach $::fanout_limit} {$reach < $count} {set reach [expr {$reach * $::fanout_limit}]} { incr depth }
-    return $depth
-}
-proc lay_splitters {name input_net point count depth} {
-    global block dbu trunk_master trunk_nets fanout_limit
-    set nets [list $input_net]
-    for {set level 0} {$level < $depth} {incr level} {
-        set next {}
-        set width [expr {int(ceil($count / double($fanout_limit) ** ($depth - $level)))}]
-        for {set index 0} {$index < $width} {incr index} {
-            set stage [odb::dbInst_create $block $trunk_master "${name}_split_${level}_$index"]
-            $stage setLocation [expr {round(([lindex $point 0] + 6 * $index) * $dbu)}] [expr {round(([lindex $point 1] - 6 * $level) * $dbu)}]
-            $stage setPlacementStatus PLACED
-            [$stage findITerm A] connect [lindex $nets [expr {$index / $fanout_limit}]]
-            set net [odb::dbNet_create $block "${name}_split_net_${level}_$index"]
-            $net setSigType CLOCK
-            [$stage findITerm Y] connect $net
-            lappend trunk_nets $net
-            lappend next $net
-        }
-        set nets $next
-    }
-    set result {}
-    for {set index 0} {$index < $count} {incr index} { lappend result [lindex $nets [expr {$index / $fanout_limit}]] }
-    return $result
-}
-
-# Every leg of a level has the length of the longest and the same stage
-# count, so that the arrivals at the taps match whatever the wire RC. The
-# total stage count is even, so the taps see the clock's own polarity.
-set trunk_path  [route $pin_point $hub]
-set trunk_um    [path_length $trunk_path]
-set group_um    [tcl::mathfunc::max {*}[lmap {name group} $groups { path_length [route $hub [dict get $group point]] }]]
-set tap_um      [tcl::mathfunc::max {*}[concat 0 [concat {*}[lmap {name group} $groups {
-    lmap name [dict get $group taps] { path_length [route [dict get $group point] [dict get $taps $name point]] }
-}]]]]
-proc stage_count {length minimum} { return [expr {max($minimum, int(ceil($length / $::clock_stage_um)))}] }
-set trunk_stages [stage_count $trunk_um 1]
-set group_stages [stage_count $group_um 2]
-set tap_stages   [stage_count $tap_um 1]
-set hub_depth    [splitter_depth [dict size $groups]]
-if {($trunk_stages + $hub_depth + $group_stages + $tap_stages) % 2} { incr trunk_stages }
-puts [format "cts: hub at %.0f %.0f um, trunk %.0f um in %d stages, %d splitter levels, %d group legs of %.0f um in %d, %d tap legs of %.0f um in %d" \
-    {*}$hub $trunk_um $trunk_stages $hub_depth [dict size $groups] $group_um $group_stages [dict size $taps] $tap_um $tap_stages]
-
-set hub_net [lay_stages clock_trunk $clock_net $trunk_path $trunk_stages]
-set hub_nets [lay_splitters clock_hub $hub_net $hub [dict size $groups] $hub_depth]
-
-# Legs leave their start a few um apart, so that legalization has little
-# to move
 set tap_nets {}
 set offset 0
-dict for {group_name group} $groups {
-    set start [list [expr {[lindex $hub 0] + 6 * $offset}] [lindex $hub 1]]
+lassign $hub hub_x hub_y
+foreach name [dict keys $tap_points] {
+    if {[string match south* $name]} {
+        set start [list [expr {$channel_x - 100 - 8 * $offset}] $spine_y]
+        set from  [lindex $spine_nets 0]
+    } elseif {[string match channel_b* $name]} {
+        set start [list [expr {$channel_x + 8 * $offset}] [expr {($south_top + $middle_bottom) / 2}]]
+        set from  [lindex $spine_nets end]
+    } else {
+        set start [list [expr {$hub_x + 8 * $offset}] [expr {$hub_y + 3}]]
+        set from  [lindex $spine_nets end]
+    }
+    dict set tap_nets $name [branch $name $from $start]
     incr offset
-    set group_net [lay_leg clock_group_$group_name [lindex $hub_nets [expr {$offset - 1}]] [route $start [dict get $group point]] $group_um $group_stages]
-    set spread 0
-    foreach name [dict get $group taps] {
-        lassign [dict get $group point] x y
-        set start [list [expr {$x + 6 * $spread}] $y]
-        incr spread
-        set tap [dict get $taps $name]
-        set net [lay_leg clock_tap_$name $group_net [route $start [dict get $tap point]] $tap_um $tap_stages]
-        dict set tap_nets $name $net
-        foreach iterm [dict get $tap iterms] {
+}
+
+foreach group [list $sinks $legs] {
+    dict for {name iterms} $group {
+        foreach iterm $iterms {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect [dict get $tap_nets $name]
         }
-        puts [format "cts: tap %-20s %-5s %4d loads at %.0f %.0f um" $name [dict get $tap kind] \
-            [llength [dict get $tap iterms]] {*}[dict get $tap point]]
     }
 }
 
-# The trunk from the pin and the splitters at the hub are twice the width
-# and spacing on met3 and met4. The group legs keep the default rule,
-# because 36 wide legs side by side along the south band overflowed global
-# routing (run route_04a).
+# Spine wires are twice the width and spacing on met3 and met4
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-foreach net $trunk_nets {
-    if {[string match clock_trunk* [$net getName]] || [string match clock_hub* [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
-
-# The APB clock gets a clkbuf_16 at its pin, so that the port drives no
-# long wire
-set apb_port [$block findBTerm pclk]
-set apb_box  [lindex [[lindex [$apb_port getBPins] 0] getBoxes] 0]
-set apb_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clock_apb_root]
-$apb_root setLocation [expr {max([$apb_box xMin], [$core xMin])}] [expr {max([$apb_box yMin], [$core yMin]) + 2 * $dbu}]
-$apb_root setPlacementStatus PLACED
-set apb_net [odb::dbNet_create $block clock_apb]
-$apb_net setSigType CLOCK
-foreach iterm [[$apb_port getNet] getITerms] {
-    $iterm disconnect
-    $iterm connect $apb_net
-}
-[$apb_root findITerm A] connect [$apb_port getNet]
-[$apb_root findITerm X] connect $apb_net
-lappend trunk_nets $apb_net
+foreach net $spine_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # ----------------------------------------------------------------------------
 # Trees below the taps
 # ----------------------------------------------------------------------------
 
-# Below each register tap and each gate, a clkbuf_16 root at the centre of
-# the loads drives a clkbuf_16 leaf for each cluster of at most 16 clock
-# pins within 80 um. Every register thus sits two buffers below its tap or
-# its gate, however many share it, where the builder's trees took two to
-# four levels. A gate that drove its leaves itself came out 0.6 ns later.
-set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
-set buffer_count 0
-proc add_buffer {kind input_net loads} {
-    global block dbu buffer_master buffer_count
-    lassign [free_point {*}[centre [concat {*}[lmap iterm $loads { pin_location $iterm }]]]] x y
-    set buffer [odb::dbInst_create $block $buffer_master clock_${kind}_$buffer_count]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_${kind}_net_$buffer_count]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm X] connect $net
-    incr buffer_count
-    return $buffer
-}
+estimate_parasitics -placement
 
-proc lay_tree {net with_root} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {![llength $loads]} { return {} }
-    if {$with_root} { set net [[[add_buffer root $net $loads] findITerm X] getNet] }
-    return [lmap cluster [split_points [pin_items $loads] $::clock_cluster_um $::clock_cluster_size] {
-        add_buffer leaf $net $cluster
-    }]
-}
+# The builder moves the driver of each net that it is given to the middle
+# of the net's sinks, which would leave the hub driving every branch wire.
+# The trunk buffers are held FIRM while it runs.
+set trunk_buffers [lmap net $trunk_nets { [$net getFirstOutput] getInst }]
+foreach inst $trunk_buffers { $inst setPlacementStatus FIRM }
 
-set register_taps [lmap {name tap} $taps { expr {[dict get $tap kind] eq "sinks" ? $name : [continue]} }]
-set leaves {}
-foreach name $register_taps { lappend leaves {*}[lay_tree [dict get $tap_nets $name] 1] }
-set gated_leaves 0
-foreach net [lsort -unique $gated_nets] { incr gated_leaves [llength [lay_tree $net 1]] }
-puts "cts: [llength $register_taps] register taps with [llength $leaves] leaves, [llength [lsort -unique $gated_nets]] gates with $gated_leaves leaves"
-
-# The APB registers lie scattered along the south band and up the middle
-# row's east end, where the builder's tree gave 0.4 to 1.2 ns of slew at the
-# slow corner. They get taps of their own as the core clock does, each on a
-# leg of matched length from the root at the pin, with a root and leaves
-# below.
-set apb_loads [lmap iterm [$apb_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set apb_taps [lmap group [split_points [pin_items $apb_loads] {*}$clock_apb_limits] {
-    list $group [free_point {*}[centre [concat {*}[lmap iterm $group { location [$iterm getInst] }]]]]
-}]
-set apb_start  [location $apb_root]
-set apb_um     [tcl::mathfunc::max {*}[lmap tap $apb_taps { path_length [route $apb_start [lindex $tap 1]] }]]
-set apb_stages [stage_count $apb_um 2]
-if {$apb_stages % 2} { incr apb_stages }
-set index 0
-foreach tap $apb_taps {
-    lassign $tap group point
-    set net [lay_leg clock_apb_$index $apb_net [route $apb_start $point] $apb_um $apb_stages]
-    foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lay_tree $net 1
-    incr index
-}
-puts [format "cts: pclk %d taps on legs of %.0f um in %d stages" [llength $apb_taps] $apb_um $apb_stages]
+# Every gated net is listed, or it gets no tree
+set tree_nets [concat [lmap region [dict keys $sinks] { [dict get $tap_nets $region] getName }] \
+    [lmap net [lsort -unique $gated_nets] { $net getName }] pclk]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -distance_between_buffers 500 -apply_ndr none
+foreach inst $trunk_buffers { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# An SRAM clock pin within 60 um of a leaf of a register tap hangs on the
-# leaf's net. A pin farther away gets a clkbuf_8 of its own just outside
-# the bank's halo. It is fed from the tap of the nearest leaf, so that it
-# leads the leaves and is padded level with them below. A feed from the
-# leaf's own net would carry the long wire on the leaf and leave the buffer
-# a stage late. SRAM taps of their own made the tap legs longer for every
-# register and came out 0.3 ns later.
+# Leaf buffers of the region trees, found by walking up to a tap, that
+# drive flops and nothing else but the builder's load inverters. Gated trees
+# lead to a gate instead and are left out.
+set tap_names [lmap region [dict keys $sinks] { [dict get $tap_nets $region] getName }]
+proc under_tap {net} {
+    while {[$net getName] ni $::tap_names} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || ![under_tap $net]} continue
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential]} {
+            incr flops
+        } elseif {[lsearch -exact [lmap pin [$load getITerms] { expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} }] 1] >= 0} {
+            incr others
+        }
+    }
+    if {$flops && !$others} { lappend leaves $inst }
+}
+puts "cts: [llength $leaves] leaf buffers on the region trees"
+
+# An SRAM clock pin within 150 um of a leaf hangs on the leaf's net. A pin
+# farther away gets a clkbuf_8 of its own just outside the bank's halo. It
+# is fed from the net two levels above the nearest leaf, or from the tap,
+# so that it leads the leaves and is padded level with them below. A feed
+# from the leaf's own net would carry the long wire on the leaf and leave
+# the buffer a stage late.
 set ram_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set clearance  [expr {$macro_halo_um + 5.0}]
 set index 0
@@ -670,13 +380,14 @@ foreach iterm $ram_pins {
             set leaf_distance $distance
         }
     }
-    if {$leaf_distance <= $clock_ram_leaf_um} {
+    if {$leaf_distance <= 150} {
         $iterm connect [[$leaf findITerm X] getNet]
         puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
             [$leaf getName] $leaf_distance]
         continue
     }
-    set feed [[[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] findITerm A] getNet]
+    set feed [[$leaf findITerm A] getNet]
+    if {[$feed getName] ni $tap_names} { set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet] }
     set buffer [odb::dbInst_create $block $ram_master clock_ram_buffer_$index]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
@@ -690,7 +401,6 @@ foreach iterm $ram_pins {
     incr index
 }
 
-
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
@@ -698,6 +408,7 @@ foreach iterm $ram_pins {
 # Port delays now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints $cts_margin_ns
+set_wire_rc -clock -layers {met3 met4}
 estimate_parasitics -placement
 
 # Clock pins of flops and SRAMs below an instance of the tree
@@ -730,16 +441,12 @@ proc mean_arrival {iterms} {
 }
 
 # Pads go between a net and some of its loads, at the centre of the loads,
-# and delay them by about one stage each. A pad that drives one clock pin
-# is a clkbuf_2, which is as fast as a clkbuf_16 there at a fifth of the
-# area. Pads ahead of a trunk inverter are clkbuf_8, since a clkbuf_2 gives
-# it 0.4 ns of slew at the slow corner.
+# and delay them by about one stage each. A pad that drives one input is a
+# clkbuf_2, which is as fast as a clkbuf_16 there at a fifth of the area.
 set pad_count 0
 proc insert_pads {loads count} {
     global block pad_count dbu
-    set size 8
-    if {[llength $loads] == 1 && [dict exists $::timer_pins [lindex $loads 0]]} { set size 2 }
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+    set master [[ord::get_db] findMaster [expr {[llength $loads] == 1 ? "sky130_fd_sc_hd__clkbuf_2" : "sky130_fd_sc_hd__clkbuf_8"}]]
     set net [[lindex $loads 0] getNet]
     lassign [centre [concat {*}[lmap iterm $loads { location [$iterm getInst] }]]] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -791,7 +498,7 @@ proc balance {label groups minimum {target ""}} {
         incr total $pads
     }
     puts [format "cts: %s, %d groups up to %.3f ns, %d pads" $label [llength $measured] $latest $total]
-    if {$total} { estimate_parasitics -placement }
+    estimate_parasitics -placement
     return $latest
 }
 
@@ -806,8 +513,8 @@ proc net_loads {net} {
 
 # Every net of the tree that drives sinks of clk is a group. A net that
 # drives nothing else is padded at its driver's input, the others between
-# the net and their sinks. Cells whose outputs are open count for
-# neither.
+# the net and their sinks. The builder's load inverters, whose outputs are
+# open, count for neither.
 proc sink_groups {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -837,8 +544,8 @@ proc sink_groups {} {
 
 # Legs and regions first, then the branches against each other. Every group
 # of sinks is then padded against the latest group on the legal placement,
-# since legalization moves the gates and buffers that were placed on top
-# of other cells by up to 0.3 ns. Three passes pad leads of a whole pad
+# since legalization moves the gates and buffers that the builder left on
+# top of other cells by up to 0.3 ns. Three passes pad leads of a whole pad
 # or more, and a last one leads of 0.15 ns or more.
 report_clock_arrivals clk
 dict for {name net} $tap_nets { balance $name [net_loads $net] 0.2 }

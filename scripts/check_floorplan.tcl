@@ -237,7 +237,7 @@ proc net_source {net} {
         if {$driver eq ""} { return {} }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$} $master]} {
+        if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$} $master]} {
             return [list inst $inst]
         }
         set net [[$inst findITerm A] getNet]
