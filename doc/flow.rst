@@ -17,10 +17,12 @@ make. Each stage reads the database of the stage before, saves its own,
 and runs again only when the content of its inputs changes. Manatee-EVB
 is the first block to use it, and the flow becomes the baseline for the
 chip's other blocks once Manatee-EVB signs off on it. This document
-describes the scripts as they now stand. The clock tree, route, ECO and
-scan stitch have changed since run route_03, the first full pass, and
-have not been run to GDS since, so figures from route_03 describe the
-earlier form of those stages.
+describes the scripts as they now stand. The route, ECO and scan stitch
+scripts have changed since run route_03, the first full pass, and the
+clock-tree stage now also repairs hold in the shift mode. None of these
+has been run to GDS since, so figures from route_03 describe the earlier
+form of those stages. The clock tree itself is again the one that
+route_03 built (run cts_02).
 
 The tools of route_03 are given in the following table.
 
@@ -132,11 +134,12 @@ The other lists are given in the following table.
 ================  =================================================  =========================================
 List              Cells                                              Use
 ================  =================================================  =========================================
-Clock trunk       ``clkinv_16`` (``clock_trunk_cell``)               Trunk, hub splitters and legs
-Clock tree        ``clkbuf_16`` (``clock_root_buffer``)              Roots and leaves below the taps and
-                                                                     gates, and the ``pclk`` root at its pin
-Clock pads        ``clkbuf_8``, ``clkbuf_2``                         SRAM clock feeds and pads, with
-                                                                     ``clkbuf_2`` for a pad before one pin
+Clock trunk       ``clkbuf_16`` (``clock_root_buffer``)              Spine stages and branch buffers, and
+                                                                     the root of each builder tree
+Clock tree        ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``          Buffers of the stock tree builder
+                  (``clock_buffers``)                                below the taps and gates
+Clock pads        ``clkbuf_8``, ``clkbuf_2``                         SRAM clock buffers and pads, with
+                                                                     ``clkbuf_2`` for a pad before one input
 Hold fix          ``dlygate4sd1_1``, ``dlygate4sd2_1``,              See the note below
                   ``dlygate4sd3_1``, ``clkdlybuf4s15``,
                   ``clkdlybuf4s18``, ``clkdlybuf4s25``,
@@ -156,9 +159,7 @@ the hold-fix list to hold repair. The route stage holds the plain
 buffers (``buf_*``, ``bufbuf_*`` and ``clkbuf_*``) back during its hold
 repair, so that only delay cells are inserted there, while the clock
 tree, shift-mode and ECO repairs choose from all cells that the don't-use
-list allows. ``tech.tcl`` also lists ``clkbuf_4``, ``clkbuf_8`` and
-``clkbuf_16`` as ``clock_buffers``, which no stage reads in this
-version.
+list allows.
 
 4 Layer RC
 ==========
@@ -193,9 +194,11 @@ slow corner, within 3% of those values at the fast corner, and
 ``via4`` keeps the 0.38 ohm of the technology LEF. Placement estimates
 use one wire RC for each direction, made from the fitted layers weighted
 by the routed length of signal or clock nets, and clock nets take the
-clock pair at every stage. That pair follows the block's clock nets,
-most of them narrow met1 and met2 leaves, so it reads about 1.1 ohm/um
-at the slow corner even for the wide met3 and met4 trunk wires.
+clock pair. That pair follows the block's clock nets, most of them
+narrow met1 and met2 leaves, so it reads about 1.1 ohm/um at the slow
+corner. The clock-tree script is the exception, because it estimates
+clock wires from the met3 and met4 values alone while it builds and
+repairs the tree.
 
 On routed lengths the fitted values bring the capacitance of 79.3% of
 the 16,035 nets over 20 fF within 10% of extraction at ss_100C_1v60, and
@@ -276,11 +279,12 @@ pdn         ``pdn.tcl``                      ``pdn.odb``                    Rail
 place       ``place.tcl``,                   ``place_global.odb``,          Read data flops at the SRAMs, fenced
             ``scan_stitch.tcl``,             ``place.odb``                  global placement, scan stitch, port
             ``scan_check.tcl``                                              buffers, repair, legalization
-cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate clones, trunk, hub and legs,
-            ``shift_hold.tcl``                                              roots and leaves, SRAM clock pins,
-                                                                            pads, repair, then hold repair in
-                                                                            the shift mode in its own session
-route       ``route.tcl``                    ``route_global.odb``,          Global route (fails on overflow),
+cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate clones, spine, hub and branch
+            ``shift_hold.tcl``                                              buffers, stock trees below the taps,
+                                                                            SRAM clock pins, pads, repair, then
+                                                                            hold repair in the shift mode in its
+                                                                            own session (``shift_hold.tcl``)
+route       ``route.tcl``                    ``route_global.odb``,          Global route (fails over 10 overflow),
                                              ``route.odb``, SPEF at slow    repair on global routes, antenna
                                              and fast                       repair, decap and fill, detailed
                                                                             route, antenna rounds, extraction
@@ -310,13 +314,17 @@ Stage          Settings
 Placement      Density 0.25, fences for global placement only, timing-driven
                and routability modes off, repair with gain buffering,
                800 um longest wire, 10% slew and capacitance margins
-Clock tree     Trunk and legs of ``clkinv_16`` on double-width, double-spaced
-               met3 and met4, one stage for each 550 um, every leg of a level
-               as long as the longest. Taps of at most 300 um and 100
-               registers, gate taps of at most ten gates within 500 um, legs
-               shared by at most six taps within 1,400 um. A ``clkbuf_16``
-               root and leaves of at most 16 pins within 80 um below each tap
-               and gate, SRAM clock pins on a leaf within 60 um
+Clock tree     Spine of two ``clkbuf_16`` stages on double-width, double-spaced
+               met3 and met4 to a hub in channel A, a ``clkbuf_16`` branch for
+               each region and for each leg of at most 12 gates within 800 um.
+               A gate is cloned for each further group of at least 8 of its
+               registers in another region or over 700 um away, and sized to
+               ``sdlclkp_4`` above 64 registers. Builder clusters of 16 pins
+               within 60 um, buffers at most 500 um apart. SRAM clock pins on
+               a leaf within 150 um, otherwise on a ``clkbuf_8`` of their own.
+               Pads at one for each 0.25 ns of lead, in passes down to leads of
+               0.15 ns. Repair with 10% slew and capacitance margins, 20 setup
+               passes, hold to 0.1 ns, and shift-mode hold to 0.1 ns
 Route          Signals on met1 to met4, clock nets on met3 and met4,
                global-route capacity held back by 0.30 on met1, 0.20 on met2
                and 0.10 on met3, 40 congestion rounds. Repair with 10% slew
@@ -349,9 +357,9 @@ antennas were repaired on the global routes only (435 nets left).
 7 Block settings
 ================
 
-``flow/settings.tcl`` holds every setting, by stage. Some of its settings
-describe Manatee-EVB and must be set afresh for another block, while the
-rest belong to the flow and carry over. They are divided in the following
+``flow/settings.tcl`` holds the settings by stage. Some of them describe
+Manatee-EVB and must be set afresh for another block, while the rest
+belong to the flow and carry over. They are divided in the following
 table.
 
 ==============  ======  ==========================================================================
@@ -368,10 +376,6 @@ Banks           Block   ``ram_rows``, ``ram_row_orients``, ``ram_channel_um``, `
 Pins            Block   ``link_pin_layers``, ``east_pin_layer``, ``south_pin_layer`` and
                         ``west_pin_layer`` set the layer of each edge
 Fences          Block   ``fence_density`` and ``fence_gap_um`` size the fences of the bands
-Clock tree      Block   ``clock_tap_limits``, ``clock_clone_limits``, ``clock_apb_limits``,
-                        ``clock_gate_limits``, ``clock_group_limits``, ``clock_cluster_size``,
-                        ``clock_cluster_um`` and ``clock_ram_leaf_um`` size the taps, gate
-                        clones, leg groups and leaf clusters for this floorplan
 Routing         Block   ``route_layer_adjustments`` holds back global-route capacity on each
                         layer, set against this placement's congestion (section 6.3)
 Margins         Flow    ``synth_margin_ns``, ``place_margin_ns`` and ``cts_margin_ns`` are the
@@ -379,8 +383,7 @@ Margins         Flow    ``synth_margin_ns``, ``place_margin_ns`` and ``cts_margi
 Port model      Flow    ``abc_driver`` and ``abc_load_ff`` model the chip's drivers and loads
 Kit             Flow    ``macro_halo_um``, ``route_cell_um`` and ``ram_top_offset_um`` follow
                         from the kit and the SRAM, and keep the SRAM pins out of blocked
-                        global-route cells. ``clock_trunk_cell`` and ``clock_stage_um`` set the
-                        trunk stage, which keeps the slew near 0.1 ns at tt_025C_1v80
+                        global-route cells
 Grid            Flow    ``rail_width_um``, ``strap4_width_um``, ``strap4_pitch_um``,
                         ``strap5_width_um`` and ``strap5_pitch_um`` set the supply grid
 Method          Flow    ``place_density``, ``place_timing_driven``, ``place_routability``,
@@ -389,6 +392,8 @@ Method          Flow    ``place_density``, ``place_timing_driven``, ``place_rout
 Run             Flow    ``threads``
 ==============  ======  ==========================================================================
 
+The clock tree has no settings beyond ``cts_margin_ns`` and
+``clock_layer``. Its limits (section 6.3) are written into ``cts.tcl``.
 ``core_margin_um``, ``fence_min_depth_um`` and ``ram_instance`` are set
 but read by no script in this version. The core origin (15.64, 10.88 um)
 is set in the floorplan script, where the site grid meets the met1 to met4
@@ -396,9 +401,9 @@ track grids.
 
 Apart from ``settings.tcl``, four scripts are written for Manatee-EVB and
 not for the flow: ``floorplan.tcl`` (bank rows and pin order),
-``place.tcl`` (read data flops and fences by unit), ``cts.tcl`` (regions
-from the bank rows and fences, which decide the taps and so the hub and
-legs) and ``scan_stitch.tcl`` (chains in strips, and the place of the
+``place.tcl`` (read data flops and fences by unit), ``cts.tcl`` (regions,
+spine and hub from the bank rows and fences, and every limit of the
+tree) and ``scan_stitch.tcl`` (chains in strips, and the place of the
 ``pclk`` group in one chain). Another block starts from them as examples. The other scripts,
 the stage runner in the Makefile and ``flow/backend.mk`` carry over
 unchanged.

@@ -146,18 +146,24 @@ about 1 mA for each strap end.
 
 The core clock ``clk`` enters on met3 at the south end of the west edge
 (y = 15.98 um), at the south-west corner where the chip's spine ends.
-``pclk`` enters on met2 on the south edge with the APB pins. The tree of
-route_03 has since been replaced by the structure of run cts_03, which is
-the one the flow now builds. A trunk of ``clkinv_16`` stages on
-double-width met3 and met4 runs from the ``clk`` pin to a hub on the
-south band at x = 744 um. One splitter level there drives 36 legs of
-equal length (3,487 um in 7 stages), and legs of one stage lead on to
-160 taps. Below each tap and each clock gate, a ``clkbuf_16`` root
-drives ``clkbuf_16`` leaves of at most 16 clock pins. ``pclk`` has the
-same structure from a ``clkbuf_16`` at its pin.
+``pclk`` enters on met2 on the south edge with the APB pins.
+
+The flow builds the clock tree of run cts_02, which route_03 also used.
+A spine of two ``clkbuf_16`` stages on double-width, double-spaced met3
+and met4 runs from the ``clk`` pin east along the south band and north up
+the channel between banks 6 and 7 to a hub in channel A. Each placement
+region and each leg of at most 12 clock gates within 800 um is driven by
+a ``clkbuf_16`` of its own, at the hub or, for the south band and
+channel B, at the spine. The stock tree builder of OpenROAD builds the
+trees below these taps and below each clock gate, and the ``pclk`` tree
+from its pin. A clock gate whose registers lie apart is cloned, so that
+no gated tree crosses a bank row. An SRAM clock pin hangs on a leaf
+within 150 um or gets a ``clkbuf_8`` of its own beside the bank. Sinks
+that arrive early are then padded with ``clkbuf_2`` and ``clkbuf_8``
+stages up to the latest.
 
 The clock pins present the loads in the following table, taken from the
-block's Liberty models of route_03, whose tree the new one replaces.
+block's Liberty models of route_03.
 
 =======  ============  ==============  ============
 Pin      Slow, fF      Typical, fF     Fast, fF
@@ -166,11 +172,11 @@ clk      10.7          10.5            10.4
 pclk     362.0         340.0           310.7
 =======  ============  ==============  ============
 
-``pclk`` loads the chip's driver with about 0.36 pF in route_03, which
-the chip's ``pclk`` driver must be sized for. The new tree places a
-``clkinv_16`` stage at the ``clk`` pin and a ``clkbuf_16`` at the
-``pclk`` pin, so each pin drives one cell beside it, but no model of that
-tree has been written yet and both loads stay to be measured.
+The ``clk`` pin drives the first spine buffer, which stands beside it.
+``pclk`` loads the chip's driver with about 0.36 pF, which the chip's
+``pclk`` driver must be sized for. Run route_03 built the same tree on
+the earlier netlist, and the loads of the current netlist stay to be
+measured.
 
 4.2 Insertion delay
 -------------------
@@ -183,7 +189,9 @@ route_03), but the extracted figures miss it. The insertion from the
 ``clk`` pin after extraction is given in the following table. The model
 columns are the clock tree paths of the block's Liberty models (rising
 edge, no derate), and the check columns are the project's clock check with
-the 5% late derate of sign-off.
+the 5% late derate of sign-off. All of these figures are for the earlier
+netlist of route_03. The flow now builds the same tree on the current
+netlist, and its extracted figures are not yet known.
 
 =============  ================  ==================  =============  ===========
 Corner         Model, ns         Check, ns           Skew, ns       Run
@@ -204,20 +212,21 @@ it replaces them. The cause is the length of the leaf and branch wires
 round the banks, which placement estimates read at about 0.37 of their
 extracted capacitance.
 
-The tree of cts_03 has only placement estimates with the fitted layer RC,
-on route_03's placement. They give 4.412 to 5.053 ns of insertion and
-0.640 ns of skew at ss_100C_1v60, 0.424 ns of skew at tt_025C_1v80 and
-0.218 ns at ff_n40C_1v95. It has not been routed or extracted, so it has
-no figure that can replace those of the table above.
-
 ``pclk`` sees 3.381 to 3.637 ns at ss_100C_1v60 and 1.166 to 1.264 ns at
 ff_n40C_1v95 (check, signoff_01). Since ``clk`` and ``pclk`` are
 asynchronous, the chip needs no balance between them.
 
 The clock slew at the clock pins was 280.9 ps at tt_025C_1v80 on 179 of
-10,449 pins, against a limit of 150 ps (signoff_01). On placement
-estimates the tree of cts_03 has one ``clk`` pin and no ``pclk`` pin over
-150 ps at that corner.
+10,449 pins, against a limit of 150 ps (signoff_01).
+
+A tree built by structure was tried and dropped (run cts_03). Its
+equal-length ``clkinv_16`` legs from a hub on the south band gave
+0.640 ns of skew at ss_100C_1v60 and one clock pin over 150 ps at
+tt_025C_1v80 on placement estimates, but its 36 legs overflowed global
+routing. With the wide rule on the legs, route_04a started at 130,776
+overflows and still had 59,095 after 19 of 40 rounds. With the wide rule
+on the trunk and hub splitters only, route_04c had 219 after 26 rounds
+and rising. Both runs were stopped.
 
 5 Port timing
 =============
@@ -443,7 +452,8 @@ its figure in the pending list of the sign-off configuration.
 
 - Setup at ss_100C_1v60 is -6.704 ns on 745 endpoints, and hold is
   -0.147 ns at tt_025C_1v80 and -0.120 ns at ff_n40C_1v95 (signoff_01).
-- Insertion and skew exceed 3.5 ns and 0.6 ns after extraction
+- Insertion and skew exceed 3.5 ns and 0.6 ns after extraction in
+  signoff_01, and the tree has not been extracted on the current netlist
   (section 4.2).
 - Detailed routing left 13,588 violations and 435 antenna nets, and DRC
   and LVS fail (route_03, signoff_01), so the GDS of route_03 is not fit

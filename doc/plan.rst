@@ -478,42 +478,29 @@ SRAM.
 
 The clock enters at the south-west corner, and most flip-flops and all
 sixteen SRAM clock pins are far from it, about 5 mm away at the farthest
-sink along the wires. The tree is built by structure, and the stock tree
-builder is not used. The trunk and legs are ``clkinv_16`` stages, one
-for each 550 um, on double-width, double-spaced met3 and met4. The trunk
-runs from the pin to a hub on the south band, where the free column at
-x = 744 um crosses it. The hub is the crossing of a free column and band
-that gives the shortest path from the pin to the farthest group of taps.
-
-The regions of the tree follow the placement bands of section 11, with
-the east strip split at the north row. Registers of one region share a
-tap of at most 300 um and 100 registers, and clock gates take their clock
-from taps of their own, at most ten gates within 500 um. A gate whose
-registers lie apart is cloned for each further group of at most 300 um
-and 100 registers, so that no gated tree crosses a bank row. The taps of
-a region are grouped by at most 1,400 um and six taps. One splitter level
-at the hub drives a leg to each group, and every leg has the length and
-stage count of the longest (3,487 um in 7 stages for 36 legs in run
-cts_03), a shorter leg being made up by a spur out and back. Tap legs,
-matched in the same way (one stage in cts_03), run from each group to its
-taps. The count of inverting stages is even, so the taps see the clock's
-own polarity.
-
-Below each register tap and each gate, a ``clkbuf_16`` root at the centre
-of the loads drives a ``clkbuf_16`` leaf for each cluster of at most 16
-clock pins within 80 um, so every register sits two buffers below its
-tap or gate. An SRAM clock pin hangs on a leaf within 60 um. A pin
-farther away gets a ``clkbuf_8`` beside the bank, fed from the tap of the
-nearest leaf, and is padded level with the leaves. ``pclk`` has the same
-structure from a ``clkbuf_16`` at its pin.
+sink along the wires. A spine of two ``clkbuf_16`` stages on double-width,
+double-spaced met3 and met4 runs east along the south band and north up
+the channel between banks 6 and 7 to a hub in channel A. Each region of
+section 11 (with the east strip split at the north row) and each leg of
+at most 12 clock gates and 800 um leaves the hub, or the spine on its way
+there, through a buffer of its own. The stock tree builder builds the
+trees below the taps. Gates whose registers lie apart are cloned, so that
+no gated tree crosses a bank row. SRAM clock pins hang on a leaf within
+150 um, or get a ``clkbuf_8`` beside the bank fed from two levels above
+the nearest leaf. Groups of sinks that lead the latest are then padded
+with ``clkbuf_2`` and ``clkbuf_8`` stages.
 
 The budgets at ss_100C_1v60 are 1.8 ns for the trunk, 1.2 ns below the
 taps, 3.5 ns insertion (aim 3.0) and 0.6 ns skew over every register and
 SRAM clock pin (aim 0.4). Registers on port paths lie within 0.4 ns of
 the mean arrival at every corner, because sign-off holds them to 0.5 ns
-of it. On placement estimates the leg ends of cts_03 arrive at 2.6 to
-2.8 ns and insertion reaches 5.053 ns, so the trunk and insertion
-budgets are not yet met.
+of it.
+
+A tree built by structure (run cts_03) met skew and clock-pin slew on
+placement estimates with equal-length ``clkinv_16`` legs from a hub on
+the south band, but 36 such legs overflowed global routing, with the wide
+rule on them (route_04a) and without it (route_04c), so the flow keeps
+the tree described above.
 
 13 Timing budgets
 =================
