@@ -93,7 +93,7 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 set overflow [global_overflow $congestion]
 puts "route: overflow after repair_design $overflow"
 
@@ -113,7 +113,7 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 set overflow [global_overflow $congestion]
 puts "route: overflow after repair $overflow"
