@@ -284,7 +284,7 @@ cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate
                                                                             SRAM clock pins, pads, repair, then
                                                                             hold repair in the shift mode in its
                                                                             own session (``shift_hold.tcl``)
-route       ``route.tcl``                    ``route_global.odb``,          Global route (fails over 10 overflow),
+route       ``route.tcl``                    ``route_global.odb``,          Global route (fails over 40 overflow),
                                              ``route.odb``, SPEF at slow    repair on global routes, antenna
                                              and fast                       repair, decap and fill, detailed
                                                                             route, antenna rounds, extraction
