@@ -111,15 +111,19 @@ check-floorplan-fails:
 # Pictures and housekeeping
 # ----------------------------------------------------------------------------
 
-.PHONY: picture readme-picture clean-flow
+.PHONY: picture routed-picture readme-picture clean-flow
 
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	@ls -l $(FLOW_DIR)/place.png
 
 # The README's picture: the placed layout, reduced to 800 pixels and 64 colours
-readme-picture: picture
-	convert $(FLOW_DIR)/place.png -resize 800x -colors 64 doc/images/layout.png
+routed-picture: finish
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+	@ls -l $(FLOW_DIR)/final.png
+
+readme-picture: routed-picture
+	convert $(FLOW_DIR)/final.png -resize 800x -colors 64 doc/images/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -97,7 +97,7 @@ foreach net [dict values $rerouted] {
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 filler_placement -prefix FILLER_ $fill_cells

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# picture.tcl  Layout picture of the placed block
+# picture.tcl  Layout picture of the placed or routed block
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
-read_db $flow_dir/place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_db $flow_dir/$stage.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,4 +14,4 @@ set area  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { e
 # Supply nets hide the cells, so the picture leaves them out
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1200 [file normalize $flow_dir/place.png]
+save_image -area $area -width 1200 [file normalize $flow_dir/$stage.png]

@@ -131,8 +131,10 @@ report_slack
 # ----------------------------------------------------------------------------
 
 # The margin covers the SRAM inputs, whose antenna area is the run-time
-# LEF's estimate
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# LEF's estimate. The repair reroutes its diodes incrementally and, unless
+# told to allow congestion, stops with GRT-0232 on the overflows that the
+# route above let through (run route_05c, after 40 minutes).
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -169,7 +171,7 @@ set round 0
 while {$antennas > 0 && $round < $route_antenna_rounds} {
     incr round
     remove_fillers
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     check_placement -verbose
     filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
     connect_supplies

@@ -26,3 +26,13 @@ cts_02h,cts,8,59377,2853.84x2137.92,51,0.146,0.000,0.103,,,,cts_02_leaf_balance.
 cts_02i,cts,8,60931,2853.84x2137.92,51,0.211,0.000,0.097,,,,cts_02_leaf_balance.rst
 route_03,route,8,,2853.84x2137.92,,-6.704,-794.722,-0.120,0,13588,,route_03_first_full_pass.rst
 signoff_01,signoff,8,,2853.84x2137.92,,-6.704,-790.6,-0.147,0,13588,,signoff_01_first_full_pass.rst
+cts_03,cts,8,,2853.84x2137.92,,,,,,,,cts_03_structural_tree.rst
+route_04a,route,8,46771,2853.84x2137.92,,,,,59095,,,route_04_tree_congestion.rst
+route_04c,route,8,46771,2853.84x2137.92,,,,,219,,,route_04_tree_congestion.rst
+route_04b,route,8,46771,2853.84x2137.92,,,,,2,,,route_04_tree_congestion.rst
+route_05,place,8,46771,2853.84x2137.92,53,-1.402,-13.692,0.046,,,3227038,route_05_repair_at_global_route.rst
+route_05,cts,8,46771,2853.84x2137.92,54,-0.463,-1.080,0.092,,,3301042,route_05_repair_at_global_route.rst
+route_05a,route,8,46771,2853.84x2137.92,,-4.652,-258.350,-1.156,2,,,route_05_repair_at_global_route.rst
+route_05b,route,8,46771,2853.84x2137.92,,,,,12,,,route_05_repair_at_global_route.rst
+route_05c,route,8,46771,2853.84x2137.92,,-2.344,-40.669,0.083,12,,,route_05_repair_at_global_route.rst
+route_dr_01,route,8,46554,2853.84x2137.92,,,,,0,0,,route_dr_01_convergence.rst
