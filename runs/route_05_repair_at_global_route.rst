@@ -80,10 +80,28 @@ e9605d9 gives it to each ``repair_antennas`` too. Antenna repair on the
 global routes found 2,473 and then 1,391 violations and took 40 minutes,
 against about 6 for the repairs before it.
 
-The ``access_rdata`` path has two core cycles in the RTL: the address is
-captured at the request strobe and held until the next access, and
-``access_rdata`` loads two edges later. A two-cycle exception with a
-testbench assertion is the next step there.
+The ``access_rdata`` path from the address has two core cycles in the
+RTL: the address is captured at the request strobe and held until the
+next access, and ``access_rdata`` loads two edges later. A trial
+two-cycle exception from ``u_cdc_handshake/access_address*`` to
+``u_config_regs/access_rdata*``, timed on the saved global-route database
+of 05c in a fresh session, gave the figures in the following table.
+
+=======================================  ============  ============
+Figure                                   Without       With
+=======================================  ============  ============
+Worst setup                              -2.344 ns     -1.950 ns
+Address to ``access_rdata``, setup       -2.344 ns     +10.131 ns
+TNS                                      -40.640 ns    -30.448 ns
+=======================================  ============  ============
+
+The worst path then runs from ``link[4].u_settings/read_value[0]``, a
+link's registered read word, into ``access_rdata``, a true single-cycle
+path across the die, and address paths into the counters miss by up to
+0.847 ns. An assertion that holds the address stable was seen to fire on
+an RTL copy that moves it (at 817 ns in two bench runs), but ``signoff``
+rejects a bench that binds into the design, so it must sit in the RTL.
+Neither the exception nor the assertion is committed.
 
 4 Not run
 =========

@@ -96,12 +96,16 @@ Open:
   run). That repair also took 40 minutes, against 6 for the timing repair
   before it.
 - Setup: on global-route estimates after repair, route_05 misses by
-  2.344 ns at `access_rdata`. On placement estimates the path to it runs
-  from the captured access address through the register read multiplexer
-  of `config_regs`. The address is captured two core cycles before
-  `access_rdata` loads and held until the next access, so the next step is
-  a two-cycle path with a testbench assertion that holds the address
-  stable, which needs no RTL change.
+  2.344 ns at `access_rdata`, from the captured access address through the
+  register read multiplexer of `config_regs`. The address is captured two
+  core cycles before `access_rdata` loads and held until the next access.
+  A trial two-cycle exception on route_05's global-route database took
+  the worst slack only to -1.950 ns, now from a link's registered read
+  word into `access_rdata`, which is a true single-cycle path across the
+  die, and from the address into the counters (-0.847 ns). The exception's
+  assertion must sit in the RTL, since `signoff` allows no bench that
+  reaches inside the design. Neither is committed. The read words need
+  one more register stage or placement beside `config_regs`.
 - Clock tree: the tree of `cts_02` stays. A tree built by structure
   (`cts_03`) met skew and clock-pin slew on placement estimates, but its
   36 equal-length legs overflowed global routing (`route_04`). Insertion
