@@ -496,11 +496,11 @@ SRAM clock pin (aim 0.4). Registers on port paths lie within 0.4 ns of
 the mean arrival at every corner, because sign-off holds them to 0.5 ns
 of it.
 
-A tree built by structure (run cts_03) met skew and clock-pin slew on
-placement estimates with equal-length ``clkinv_16`` legs from a hub on
-the south band, but 36 such legs overflowed global routing, with the wide
-rule on them (route_04a) and without it (route_04c), so the flow keeps
-the tree described above.
+A tree built by structure (run cts_03), with equal-length ``clkinv_16``
+legs from a hub on the south band, brought skew to 0.640 ns and met
+clock-pin slew on placement estimates, but 36 such legs overflowed global
+routing, with the wide rule on them (route_04a) and without it
+(route_04c), so the flow keeps the tree described above.
 
 13 Timing budgets
 =================

@@ -48,7 +48,7 @@ current RTL and flow yet, and its figures are flow estimates.
 | Antennas | none | 435 nets over (missed) | `signoff_01` |
 | Static IR drop | <= 3% per rail | 0.47% on each rail (8.5 mV) | `signoff_01` |
 | Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 43.1% of nets, 68 of 100 paths with the fitted RC on global routes (missed) | `rcfit_01` |
-| Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | 1.74 ns optimistic at ss with the fitted RC (was 6.914 ns) | `rcfit_01` |
+| Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | 1.74 ns optimistic at ss with the fitted RC, was 6.914 ns (missed) | `rcfit_01` |
 | Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 | bench `workload` |
 | Bank read to header | <= 6 cycles | 5 | bench `workload` |
 | Truncated crossings in the workload | 0 | 0 | bench `workload` |
@@ -107,9 +107,10 @@ Open:
   reaches inside the design. Neither is committed. The read words need
   one more register stage or placement beside `config_regs`.
 - Clock tree: the tree of `cts_02` stays. A tree built by structure
-  (`cts_03`) met skew and clock-pin slew on placement estimates, but its
-  36 equal-length legs overflowed global routing (`route_04`). Insertion
-  misses 3.5 ns on both.
+  (`cts_03`) brought skew to 0.640 ns (from 1.593 ns) and met clock-pin
+  slew on the same fitted placement estimates, but its 36 equal-length
+  legs overflowed global routing (`route_04`). Insertion misses 3.5 ns on
+  both.
 - Correlation: per-layer unit R and C cannot put 90% of nets within 10% of
   extraction on this block (79.3% at best, on routed lengths).
 - Detailed routing, antennas, DRC and LVS of the new layout.
