@@ -42,7 +42,7 @@ current RTL and flow yet, and its figures are flow estimates.
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | sign-off reads 0.578 ns on 2 of 475 (missed); 0.085 ns on placement estimates | `signoff_01`, `route_05` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 280.9 ps, 179 of 10,449 pins (missed) | `signoff_01` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
-| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of f102954 |
+| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 1d053b9 |
 | Scan | four chains within 5%, lockups at clock changes | chains open and close on plain `clk` registers, two lockup latches round the `pclk` group; shift simulation passes all four | `scan_02` |
 | Signal layers | met1 to met4 | 13,588 router violations after four passes (missed); global route of the new RTL 12 overflows after repair | `route_03`, `route_05` |
 | Antennas | none | 435 nets over (missed) | `signoff_01` |
@@ -84,8 +84,8 @@ Closed:
   and hold on extracted parasitics.
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit f102954 with an
-  empty HOME passed 3 of 3 steps in 874 s.
+- CI: a trial of `.ci/run` from a clean clone of commit 1d053b9 with an
+  empty HOME passed 3 of 3 steps in 742 s.
 
 Open:
 
