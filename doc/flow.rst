@@ -291,8 +291,9 @@ route       ``route.tcl``                    ``route_global.odb``,          Glob
                                              and fast                       repair, decap and fill, detailed
                                                                             route, antenna rounds, extraction
 eco         ``eco.tcl``                      ``eco.odb``, SPEF at slow      One round of electrical, setup and
-                                             and fast                       hold repair on extracted timing,
-                                                                            changed nets routed again
+                                             and fast                       hold repair on global-route
+                                                                            estimates, changed nets routed
+                                                                            again, kept only if it gains
 finish      ``finish.tcl``,                  ``final.odb``, ``final.def``,  Fill, final checks, GDS
             ``stream_gds.py``                ``final.v``, ``final.gds``
 views       ``views.tcl``                    ``views/``                     Netlist, abstract LEF, Liberty and
@@ -337,13 +338,19 @@ Route          Signals on met1 to met4, clock nets on met3 and met4,
                rounds with a 10% margin, each with its own detailed route.
                The stage fails on any router violation, and leaves nets
                still over the antenna ratio to the ECO stage
-ECO            Skipped, with the database saved unchanged, when setup, hold
-               with its 0.1 ns margin, slew, capacitance and antennas all
-               pass, otherwise electrical repair with 5% margins, setup
-               repair of five passes and hold repair to 0.1 ns, antenna
+ECO            Skipped, with the route stage's database and extraction passed
+               on, when setup, hold with its 0.1 ns margin, slew, capacitance
+               and antennas all pass. Otherwise the fill comes out, the block
+               is routed globally with the route stage's settings, and
+               electrical repair with 10% margins, setup repair of five passes
+               and hold repair to 0.1 ns on delay cells run on that estimate,
+               leaving out nets whose global route misses a pin. Then antenna
                repair on the incremental global route, decap and fill, the
-               detailed router (from the guides for every net if the
-               incremental route stops with DRT-1231) and one antenna round
+               detailed router (from the guides for every signal net if the
+               incremental route stops with DRT-1231, and for the clock nets
+               as well if it stops again) and one antenna round. The round is
+               kept only if, extracted, no class of violation is worse and
+               one is better; otherwise the route stage's result is passed on
 =============  ==================================================================
 
 Timing-driven placement stays off because it repeats electrical repair

@@ -21,83 +21,165 @@ read_spef -corner fast $flow_dir/route.fast.spef
 # load, and there the skew between neighbouring leaves reads up to 0.03 ns
 # worse than at the fast corner, so the fast corner is repaired with margin
 set hold_margin_ns 0.1
-# The timer returns seconds
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-# The fanout count crashes the timer when no fanout limit is set, and the
-# library and SDC set none, so only slew and capacitance are counted
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: before, $electrical slew and capacitance violations"
-check_antennas -report_file $reports/eco_antennas_before.rpt
-set antennas_before [ant::antenna_violation_count]
-puts "eco: before, $antennas_before antenna violations"
+
+# Setup and hold slack, slew and capacitance violations and antenna nets
+# on the parasitics loaded. The fanout count crashes the timer when no
+# fanout limit is set, and the library and SDC set none, so only slew and
+# capacitance are counted. The timer returns seconds.
+proc eco_figures {{antenna_report ""}} {
+    set antennas 0
+    if {$antenna_report ne ""} {
+        check_antennas -report_file $antenna_report
+        set antennas [ant::antenna_violation_count]
+    }
+    return [dict create \
+        setup [expr {[sta::worst_slack_cmd max] * 1e9}] \
+        hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+        antennas $antennas]
+}
+proc eco_print {label figures} {
+    puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d antenna violations" \
+        $label [dict get $figures setup] [dict get $figures hold] [dict get $figures electrical] [dict get $figures antennas]]
+}
+
+set before [eco_figures $reports/eco_antennas_before.rpt]
+eco_print before $before
+report_clock_arrivals clk
+report_clock_arrivals pclk
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# The stage passes the route stage's database and extraction on unchanged
+# when there is nothing to repair, or when the round below leaves any class
+# of violation worse than it found it (run route_07: the round sized its
+# repeaters on no wire at all, and setup went from -2.159 to -4.889 ns)
+proc eco_keep_route {reason} {
+    global flow_dir reports
+    puts "eco: $reason; the route stage's database and extraction are kept"
+    file copy -force $flow_dir/route.odb $flow_dir/eco.odb
+    foreach corner {slow fast} {
+        file copy -force $flow_dir/route.$corner.spef $flow_dir/eco.$corner.spef
+    }
+    file copy -force $reports/route.rpt $reports/eco.rpt
+}
+
+# A round is kept only when no class is worse after it and one is better.
+# Setup or hold that moves by less than 0.02 ns counts as neither.
+proc eco_better {before after} {
+    set tolerance 0.02
+    set worse [expr {
+        [dict get $after setup] < [dict get $before setup] - $tolerance ||
+        [dict get $after hold] < min([dict get $before hold], 0.0) ||
+        [dict get $after electrical] > [dict get $before electrical] ||
+        [dict get $after antennas] > [dict get $before antennas]}]
+    set gain [expr {
+        [dict get $after setup] > [dict get $before setup] + $tolerance ||
+        [dict get $after hold] > [dict get $before hold] + $tolerance ||
+        [dict get $after electrical] < [dict get $before electrical] ||
+        [dict get $after antennas] < [dict get $before antennas]}]
+    return [expr {!$worse && $gain}]
+}
+
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin_ns &&
+    [dict get $before electrical] == 0 && [dict get $before antennas] == 0} {
+    eco_keep_route "nothing to repair"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Estimates for what the round changes
+# ----------------------------------------------------------------------------
+
+# The resizer estimates every net that it adds or changes. With only the
+# extraction loaded it has no estimate and takes those nets as bare pins
+# (EST-0027, run route_07). So the block is routed globally with the route
+# stage's settings and the round works on that estimate, which each net
+# that the resizer touches gets again on its new global route. On
+# route_07's database the estimate reads setup -1.311 ns, hold -0.003 ns
+# and 3,143 slew and capacitance violations, where the extraction reads
+# -1.139 ns, 0.039 ns and 3,136 (run eco_01).
+#
+# The resizer refuses to start when a net has changed since the estimate
+# (EST-0104), and taking the fill out changes the supply nets, so the fill
+# comes out first. The resizer opens its own incremental global route, and
+# the legalization below opens another.
+set block [ord::get_db_block]
+
+# Cells as they stand, to find what the repair adds, resizes or moves
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $reports/eco_global.rpt
+utl::teeStringBegin
+estimate_parasitics -global_routing
+set estimate_log [utl::teeStringEnd]
+eco_print "global-route estimate, antennas not counted" [eco_figures]
+
+# On the routed database the global router leaves a pin or so unreached on
+# a few reset nets (EST-0026: six nets on route_07's), and the resizer
+# stops on any net whose route misses a pin (RSZ-0074). Those nets are
+# left out of the round and listed.
+set unreached {}
+foreach {match name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
+    dict set unreached $name [$block findNet $name]
+}
+dict for {name net} $unreached {
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    $net setDoNotTouch 1
+}
+puts "eco: [dict size $unreached] nets with a pin off their global route left out of the round: [dict keys $unreached]"
 
 # ----------------------------------------------------------------------------
 # Round
 # ----------------------------------------------------------------------------
 
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin_ns && $electrical == 0 && $antennas_before == 0} {
-    puts "eco: nothing to repair"
-    save_stage eco
-    exit
-}
-
-set block [ord::get_db_block]
-
-# Cells as they stand, to find what the repair adds, resizes or moves
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Slew and capacitance on the extracted wires first, then setup, then hold.
-# repair_design warns that it estimates the wires it adds (EST-0027).
-repair_design -slew_margin 5 -cap_margin 5
-if {$setup_slack < 0} { repair_timing -setup -repair_tns 100 -max_passes 5 }
+# Slew and capacitance first, then setup, then hold on delay cells only, as
+# in the route stage
+repair_design -slew_margin 10 -cap_margin 10
+if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -repair_tns 100 -max_passes 5 }
 if {[sta::worst_slack_cmd min] * 1e9 < $hold_margin_ns} {
+    set plain_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__clkbuf_*}]
+    set_dont_use $plain_buffers
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+    unset_dont_use $plain_buffers
 }
+eco_print "after repair on the estimate, antennas not counted" [eco_figures]
 
 # Only new and resized cells move in legalization
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {![dict exists $cells_before $name]} {
         lappend changed $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
+grt::set_congestion_iterations 2
+global_route -start_incremental
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
         lappend changed $inst
     }
 }
 
-# Nets on the changed cells lose their wires and are routed again
-set rerouted {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set rerouted [$net getName] $net
-    }
-}
-foreach net [dict values $rerouted] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted"
+puts "eco: [llength $changed] cells added, resized or moved"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
@@ -116,23 +198,35 @@ proc eco_violations {report} {
     close $channel
     return $count
 }
-# The router can find no access point on pins beside the changed cells,
-# whose neighbours keep their wires (DRT-1231, run route_07). Every signal
-# and clock wire is then taken off and routed again from the guides.
-proc eco_detailed_route {report} {
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
-    if {![string match *DRT-1231* $message]} { error $message }
+
+# A detailed route started on the database that the route stage saved
+# finds no access point on a few pins whose wires it keeps (DRT-1231): 6
+# pins in route_07's round and 12 in eco_01's, 5 of them the same although
+# the two rounds changed different cells. In eco_01 it failed again with
+# every signal wire taken off, on clock buffers whose wires it kept. So
+# every wire comes
+# off after the round and the block is routed again from the guides of the
+# global route above. Within that session the router then finds its access
+# points, and the antenna round routes incrementally, falling back to the
+# same full route if it stops with DRT-1231 all the same.
+proc eco_destroy_wires {} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
-    puts "eco: DRT-1231 on the incremental route, $destroyed nets routed again from their guides"
+    return $destroyed
+}
+proc eco_detailed_route {report} {
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
+    if {![string match *DRT-1231* $message]} { error $message }
+    puts "eco: DRT-1231 on the incremental route, [eco_destroy_wires] nets routed again from their guides"
     detailed_route -output_drc $report -verbose 1
 }
 
-eco_detailed_route $drc_report
+puts "eco: [eco_destroy_wires] nets routed again from their guides"
+detailed_route -output_drc $drc_report -verbose 1
 set violations [eco_violations $drc_report]
 check_antennas -report_file $reports/eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
@@ -161,19 +255,36 @@ check_placement -verbose
 puts "eco: detailed route violations $violations"
 puts "eco: antenna violations $antennas"
 
-save_stage eco
+dict for {name net} $unreached { $net setDoNotTouch 0 }
+save_stage eco_round
 
 # ----------------------------------------------------------------------------
 # Timing after the round
 # ----------------------------------------------------------------------------
 
+# Extraction drops the router's patches, so it follows the save
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach corner {slow fast} rules {max min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $flow_dir/eco.$corner.spef
+    write_spef $flow_dir/eco_round.$corner.spef
 }
-read_spef -corner slow $flow_dir/eco.slow.spef
-read_spef -corner fast $flow_dir/eco.fast.spef
-puts [format "eco: after, setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}]]
-report_stage eco
+read_spef -corner slow $flow_dir/eco_round.slow.spef
+read_spef -corner fast $flow_dir/eco_round.fast.spef
+set after [eco_figures $reports/eco_antennas_after.rpt]
+report_clock_arrivals clk
+report_clock_arrivals pclk
+eco_print before $before
+eco_print after $after
+
+if {$violations > 0} {
+    eco_keep_route "the round left $violations router violations"
+} elseif {![eco_better $before $after]} {
+    eco_keep_route "the round made a class worse or none better"
+} else {
+    puts "eco: the round is kept"
+    file copy -force $flow_dir/eco_round.odb $flow_dir/eco.odb
+    foreach corner {slow fast} {
+        file copy -force $flow_dir/eco_round.$corner.spef $flow_dir/eco.$corner.spef
+    }
+    report_stage eco
+}
