@@ -218,15 +218,22 @@ proc eco_destroy_wires {} {
     }
     return $destroyed
 }
+#
+# The router is held to 25 passes. Full routes of this block have reached
+# zero in 11 to 14 (route_07), and a round that leaves violations is
+# dropped below, so a route that does not converge (eco_01: 59,959
+# violations after seven passes) costs at most those passes.
+set eco_route_passes 25
 proc eco_detailed_route {report} {
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
+    global eco_route_passes
+    if {![catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_passes} message]} return
     if {![string match *DRT-1231* $message]} { error $message }
     puts "eco: DRT-1231 on the incremental route, [eco_destroy_wires] nets routed again from their guides"
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_passes
 }
 
 puts "eco: [eco_destroy_wires] nets routed again from their guides"
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_passes
 set violations [eco_violations $drc_report]
 check_antennas -report_file $reports/eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
