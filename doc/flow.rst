@@ -345,12 +345,14 @@ ECO            Skipped, with the route stage's database and extraction passed
                electrical repair with 10% margins, setup repair of five passes
                and hold repair to 0.1 ns on delay cells run on that estimate,
                leaving out nets whose global route misses a pin. Then antenna
-               repair on the incremental global route, decap and fill, the
-               detailed router (from the guides for every signal net if the
-               incremental route stops with DRT-1231, and for the clock nets
-               as well if it stops again) and one antenna round. The round is
-               kept only if, extracted, no class of violation is worse and
-               one is better; otherwise the route stage's result is passed on
+               repair on the incremental global route, decap and fill, a full
+               detailed route of every net from the guides (an incremental
+               route on the saved database stops with DRT-1231), held to 25
+               passes, and one antenna round. The round is kept only if,
+               extracted, no class of violation is worse and one is better;
+               otherwise the route stage's result is passed on. On route_08
+               the full route converged slowly (896 violations after ten
+               passes) and was stopped
 =============  ==================================================================
 
 Timing-driven placement stays off because it repeats electrical repair

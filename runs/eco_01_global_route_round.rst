@@ -83,11 +83,15 @@ Commit 4c02716 takes the fill out before the estimate, leaves out nets
 whose global route misses a pin, takes every wire off after the round and
 routes the block once from the guides of the ECO's own global route, and
 keeps the round only if, extracted, no class is worse and one is better.
-It was not run to the end here. Run eco_02 repeats it on the same
-database.
+Run eco_02 ran that commit on the same database at 3 threads. The repair
+gave the same figures as above, and the full route, the first of its
+session, did not stop on DRT-1231, but it converged slowly: 78,790,
+42,216, 38,900, 8,596, 3,317, 2,015, 1,577, 1,283 and 1,185 violations in
+its first nine passes. It was stopped there, and the ECO stage of run
+route_08 showed the same slow convergence on its own database.
 
 5 Not run
 =========
 
 Extraction after the round, the antenna round, and the comparison that
-keeps or drops the round.
+keeps or drops the round, in either run.

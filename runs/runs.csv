@@ -41,3 +41,5 @@ route_06,route,8,46771,2853.84x2137.92,55,-1.759,-10.256,-0.349,12,0,3325966,rou
 cts_05,cts,8,46771,2853.84x2137.92,,-0.640,-1.397,0.089,,,,cts_05_clock_pin_slew.rst
 route_07,route,8,46771,2853.84x2137.92,55,-2.159,-10.445,0.039,8,0,,route_07_fitted_clock_rc.rst
 signoff_02,signoff,8,46763,2853.84x2137.92,55,-4.889,-312.6,0.094,,0,998868,signoff_02_route_07.rst
+eco_01,eco,8,46771,2853.84x2137.92,,,,,,,,eco_01_global_route_round.rst
+route_08,route,8,46771,2853.84x2137.92,55,-0.722,-4.698,-0.062,13,0,,route_08_read_exception.rst

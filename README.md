@@ -20,32 +20,36 @@ compactor in the east strip, where the routing is densest.
 
 The targets of the specification are listed against the measured figures
 below. Every figure names the run that gave it, and the runs are recorded
-in [runs/](runs/). The newest layout, run `route_07`, is `make signoff`
-from a clean clone of commit ab92609 (the RTL of b7d7e32), which pulled
-the route and ECO fixes up to commit 4e7bc8b before the stages that they
-touch. Its sign-off run `signoff_02` judged the final database after the
-ECO round. Sign-off's timing of the same layout before that round (an
-`--only` run on the route-stage database) is given where it differs,
-because the round made setup and the worst slews worse. Commits after
-4e7bc8b (the read exception and its assertion, a02b359) have not been
-through a layout run.
+in [runs/](runs/). The last full sign-off run, `signoff_02`, judged the
+final database of run `route_07` (`make signoff` from a clean clone of
+commit ab92609, which pulled the route and ECO fixes up to commit 4e7bc8b
+before the stages that they touch), after an ECO round that made setup
+and the worst slews worse. The newest layout, run `route_08`, is
+`make signoff` from a clean clone of commit e98e29c, the first with the
+read exception, which pulled the new ECO stage (commits 4c02716 and
+878cf78) before that stage started. Its ECO stage was stopped in its
+detailed route, so it has no final database; sign-off judged its
+route-stage database in an `--only` run (slack, electrical, clocks,
+corners, parasitics, antenna), and those figures are given as
+`route_08`. Commits after 878cf78 change only records and documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Links | 8 to 10, nearest 40,000 cells | 8 links | `synth_01` |
 | Cells | about 40,000 (ceiling 80,000) | 46,763 synthesized; size check passes | `route_07`, `signoff_02` |
-| Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | -4.889 ns on 444 endpoints after the ECO round (missed); -2.159 ns on 33 before it, -1.139 ns with the read exception | `signoff_02`, `route_07` |
-| Hold, every corner, both modes | slack >= 0 | passes | `signoff_02` |
+| Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | -0.681 ns on 12 endpoints, route stage with the read exception (missed); -4.889 ns on 444 after route_07's ECO round | `route_08`, `signoff_02` |
+| Hold, every corner, both modes | slack >= 0 | -0.071 ns at tt and -0.062 ns at ff on 4 scan inputs, route stage (missed); passes after route_07's ECO round | `route_08`, `signoff_02` |
 | Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_02` |
 | Insertion delay from the corner pin | <= 3.5 ns | 5.008 to 6.028 ns at ss on sign-off's parasitics (missed); 1.807 to 2.185 ns at ff | `signoff_02` (`make check-clock`) |
 | Skew with SRAM clock pins | <= 0.6 ns | 1.019 ns at ss (missed), 0.378 ns at ff | `signoff_02` (`make check-clock`) |
-| Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | sign-off passes after the ECO round; 0.502 ns on 2 of 476 before it | `signoff_02`, `route_07` |
-| Clock-pin slew at typical | <= 150 ps (sign-off) | 727.7 ps, 389 of 10,776 pins (missed) | `signoff_02` |
+| Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | sign-off passes at every corner | `route_08`, `signoff_02` |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | 879.8 ps on 342 of 10,776 pins (missed); 727.7 ps on 389 | `route_08`, `signoff_02` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
-| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 87a8616 |
+| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 878cf78 |
 | Scan | four chains within 5%, lockups at clock changes | chains open and close on plain `clk` registers; crossings failed only on its stale pending row | `scan_02`, `signoff_02` |
 | Signal layers | met1 to met4 | zero router violations; routing failed only on its stale pending row | `route_07`, `signoff_02` |
-| Antennas | none | 10 nets over, worst ratio 573.5 against 400 on met2 (missed) | `signoff_02` |
+| Antennas | none | 2 nets over at the route stage, worst ratio 773.8 against 400 (missed); 10 after route_07's ECO round | `route_08`, `signoff_02` |
+| Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 3,085 pins and capacitance on 17 at ss, route stage (missed); 2,446 and 85 after route_07's ECO round | `route_08`, `signoff_02` |
 | LVS | clean | clean; the check failed only on its stale pending row, now removed | `signoff_02` |
 | DRC | no markers of the kit's deck | no markers (density not checked by sign-off); failed only on its stale pending row | `signoff_02` |
 | Static IR drop | <= 3% per rail | ir passes | `signoff_02` |
@@ -57,12 +61,14 @@ through a layout run.
 
 ## Status
 
-The block is **not signed off**. Sign-off run `signoff_02` of run
-`route_07` gave SIGNOFF FAIL with 20 checks passed. Crossings, routing,
-DRC and LVS failed only because their pending rows from `signoff_01` no
-longer failed, and those rows are now removed. Antenna, slack, clocks and
-electrical stay open, and their misses stand in
-[signoff/pending](signoff/pending) with their figures.
+The block is **not signed off**. The last full sign-off run, `signoff_02`
+of run `route_07`, gave SIGNOFF FAIL with 20 checks passed. Crossings,
+routing, DRC and LVS failed only because their pending rows from
+`signoff_01` no longer failed, and those rows are now removed. Antenna,
+slack, clocks and electrical stay open. The newest layout, `route_08`,
+has been judged by sign-off only at its route stage, where the same four
+checks are open. The misses stand in [signoff/pending](signoff/pending)
+with their figures.
 
 Closed:
 
@@ -84,41 +90,53 @@ Closed:
   runs `route_06` and `route_07`).
 - Detailed routing to zero violations, DRC, LVS and the crossings (each
   failed only on its stale pending row), hold in both modes,
-  port-register skew, IR drop and power (`signoff_02`).
+  port-register skew, IR drop and power (`signoff_02`). Hold at the
+  route stage of `route_08` misses on 4 scan inputs (below).
 - The project's own checks on the `signoff_02` layout: the scan shift
   passes all four chains and the four-state reset check passes, and the
   scan, clock and reset checks each failed their bad input. Clock
   insertion and skew and the correlation check fail (below).
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 87a8616 with an
-  empty HOME passed 3 of 3 steps in 909 s.
+- CI: a trial of `.ci/run` from a clean clone of commit 878cf78 with an
+  empty HOME passed 3 of 3 steps in 908 s (function 187 s, flow 615 s,
+  early sign-off 106 s).
 
 Open:
 
-- ECO round: in `route_07` it cut slew misses from 3,115 to 2,446 pins
-  but took setup from -2.159 to -4.889 ns and the worst slew from 5.404 to
-  8.969 ns, since it sized new repeaters on placement estimates of their
-  nets. Its incremental detailed route also stopped with DRT-1231, and the
-  stage now routes every net again from the guides in that case. The stage
-  must keep a round only where its extraction improves, and size repeaters
-  on the wires they drive.
-- Setup: the read multiplexer from the captured access address into
-  `access_rdata` has two core cycles, and commit a02b359 gives it a
-  multicycle exception with an assertion in `config_regs` (review row T3).
-  On the route-stage database that leaves -1.139 ns at the pedestal stage
-  of link 6, whose result register sits behind about 2.5 ns of wire. No
-  layout has been built with the exception yet.
+- ECO round: in `route_07` the round took setup from -2.159 to -4.889 ns,
+  since the resizer had no estimate for the nets that it touched. Since
+  commit 4c02716 the stage routes the block globally and repairs on that
+  estimate, which sees the slew misses that extraction sees (3,048 against
+  3,102 on `route_08`; after the repair 192 remain on the estimate), and
+  it keeps a round only if, extracted, no class is worse and one is
+  better. On `route_08` and in the side run `eco_02` the full detailed
+  route after the round converged slowly (896 and 1,185 violations after
+  ten and nine passes), and both were stopped, so no round has yet been
+  judged on extraction. The router is held to 25 passes since commit
+  878cf78.
+- Setup: the read exception of commit a02b359 (review row T3) took setup
+  on the route-stage database from -2.159 ns (`route_07`) to -0.681 ns on
+  12 endpoints (`route_08`, sign-off `--only` run), all at the pedestal
+  stage of link 6, whose result register sits behind about 2.5 ns of
+  wire.
+- Hold: -0.071 ns at tt and -0.062 ns at ff on 4 scan inputs at the
+  route stage of `route_08`, for the ECO round.
 - Clock tree: insertion 5.008 to 6.028 ns against 3.5 ns and skew
   1.019 ns against 0.6 ns at ss on sign-off's parasitics. Four trees have missed insertion (`cts_02`,
   `cts_03`, `cts_04`, and `cts_02` rebuilt on the fitted RC in
   `route_07`), so it stays listed with its best figure. Skew grows by
   about 0.5 ns between the tree's placement estimates and the routed
-  clock wires. Clock-pin slew misses 150 ps at typical on 389 pins, where
-  the builder hangs far-apart sinks on one net. Regrouping them (`cts_05`)
-  cured the slew on estimates but not the routed skew.
-- Antennas: 10 nets over the ratio after the ECO round.
-- Electrical: slew on 2,446 pins and capacitance on 85 at ss.
+  clock wires. Clock-pin slew misses 150 ps at typical on 342 pins
+  (`route_08`), where the builder hangs far-apart sinks of the gated link
+  clocks on one net. Regrouping them (`cts_05`) cured the slew on
+  estimates but not the routed skew.
+- Antennas: 2 nets over the ratio at the route stage of `route_08`, for
+  the ECO round.
+- Electrical: slew on 3,085 pins and capacitance on 17 at ss at the route
+  stage of `route_08`. The route stage repairs slew on placement
+  estimates, which find 15 violations where the global routes of the
+  same layout show over 3,000 (`eco_01`).
 - Correlation: per-layer unit R and C cannot put 90% of nets within 10% of
   extraction on this block (79.3% at best, on routed lengths). Three
   estimates have missed it (rule-table RC, fitted RC on placement, fitted
@@ -127,8 +145,8 @@ Open:
 - Stage margins: slack after the tree less its margin read 4.526 ns more
   optimistic than `signoff_02` at ss, and 1.805 ns against sign-off's
   timing of the layout before the ECO round, mostly on the address paths
-  that the read exception now covers.
-  The margins are refitted once a layout with the exception has run.
+  that the read exception now covers. The margins are refitted once a
+  layout with the exception has been through sign-off in full.
 - SRAM timing and power rest on a typical-only model and are estimates.
 
 ## Documents
