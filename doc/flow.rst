@@ -332,8 +332,8 @@ Route          Signals on met1 to met4, clock nets on met3 and met4,
                global-route capacity held back by 0.30 on met1, 0.20 on met2
                and 0.10 on met3, 40 congestion rounds. Repair with 10% slew
                and capacitance margins and two congestion rounds for each
-               reroute, then setup (five passes) and hold (0.1 ns) on the
-               global routes. Antenna repair with a 30% ratio margin, the
+               reroute, the same repair again on the global routes, then
+               setup (five passes) and hold (0.1 ns) on the global routes. Antenna repair with a 30% ratio margin, the
                detailed router run to its own end, then up to three antenna
                rounds with a 10% margin, each with its own detailed route.
                The stage fails on any router violation, and leaves nets
@@ -361,10 +361,14 @@ Manatee-EVB. The fences are removed before repair and legalization,
 because legalization keeps every other cell out of a fence and the cells
 that settled inside one could not then be placed.
 
-Slew and capacitance are repaired on placement estimates inside an
+Slew and capacitance are repaired first on placement estimates inside an
 incremental global route, which then routes every new and changed net at
-once. On global-route estimates the resizer reroutes after each buffer,
-and that repair ran for over 45 minutes on Manatee-EVB. The route stage
+once, and then again on the global routes, where the resizer reroutes
+after each buffer. The placement estimate finds few of the misses: 15
+where the global routes of the same layout show over 3,000 (run eco_01).
+The second repair ran for about 45 minutes and took the slew misses at
+ss of the extracted route-stage database from 3,085 to 584 (runs route_08
+and cts_06, which also carried a clock-tree trial). The route stage
 saves its database and then fails when router violations or antenna
 violations are left. In route_03 the router was still bounded at four
 passes, which left 88,448, 59,909, 56,764 and 13,588 violations, and

@@ -99,6 +99,27 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 set overflow [global_overflow $congestion]
 puts "route: overflow after repair_design $overflow"
 
+# The placement estimate misses long nets that the global routes see: on
+# route_07's routed database the global-route estimate reads 3,143 slew and
+# capacitance violations and the extraction 3,136, where the repair above
+# had found 15 on placement estimates (run eco_01). So slew and capacitance
+# are repaired again on the global routes. The resizer routes each net
+# that it touches itself, and the legalization opens an incremental route
+# of its own. In run cts_06 this repair found 1,328 slew and 28
+# capacitance violations and ran for about 45 minutes, and sign-off then
+# counted 584 slew misses at ss on the extracted route-stage database,
+# against 3,085 on route_08's.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+connect_supplies
+detailed_placement
+check_placement -verbose
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow [global_overflow $congestion]
+puts "route: overflow after repair_design on global routes $overflow"
+
 # Timing is repaired on the routes
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5

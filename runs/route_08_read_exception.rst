@@ -112,7 +112,14 @@ antenna      2 nets over the ratio, worst 773.8 against 400 on met1
 
 Against sign-off's timing of route_07's route-stage database (-1.139 ns
 with the exception, an ``--only`` run), setup gained 0.458 ns and kept
-the same worst stage, the pedestal stage of link 6.
+the same worst stage, the pedestal stage of link 6. Its worst path
+leaves ``data_q[19]`` at 6.627 ns and passes a ``mux2i_4`` and a
+``mux4_4`` (2.9 ns with the 323 fF fan-out buffer before them), an
+``or2``, a ripple of seven ``maj3_4`` cells (4.8 ns) and a ``nor2b_4``
+driving 148 fF, then five wire buffers (1.7 ns) to ``candidate_hits[20]``,
+arriving at 17.940 ns. The ripple is the carry chain of the pedestal
+subtraction and the threshold compare, and the register sits about
+1.7 ns of wire away from it.
 
 5 Findings
 ==========

@@ -43,3 +43,4 @@ route_07,route,8,46771,2853.84x2137.92,55,-2.159,-10.445,0.039,8,0,,route_07_fit
 signoff_02,signoff,8,46763,2853.84x2137.92,55,-4.889,-312.6,0.094,,0,998868,signoff_02_route_07.rst
 eco_01,eco,8,46771,2853.84x2137.92,,,,,,,,eco_01_global_route_round.rst
 route_08,route,8,46771,2853.84x2137.92,55,-0.722,-4.698,-0.062,13,0,,route_08_read_exception.rst
+cts_06,route,8,46771,2853.84x2137.92,55,-2.042,-10.728,0.049,29,0,,cts_06_split_and_route_repair.rst

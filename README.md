@@ -31,7 +31,9 @@ read exception, which pulled the new ECO stage (commits 4c02716 and
 detailed route, so it has no final database; sign-off judged its
 route-stage database in an `--only` run (slack, electrical, clocks,
 corners, parasitics, antenna), and those figures are given as
-`route_08`. Commits after 878cf78 change only records and documents.
+`route_08`. After 878cf78 the route stage gained its second electrical
+repair on the global routes (trial `cts_06`); the other commits change
+only records and documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -130,13 +132,20 @@ Open:
   clock wires. Clock-pin slew misses 150 ps at typical on 342 pins
   (`route_08`), where the builder hangs far-apart sinks of the gated link
   clocks on one net. Regrouping them (`cts_05`) cured the slew on
-  estimates but not the routed skew.
+  estimates but not the routed skew. Trial `cts_06` regrouped them at
+  60 um before the SRAM clock pins are hung: on its extracted route-stage
+  database sign-off counts 1 pin over (187.2 ps), but the balance pads
+  each new group, and port registers reach 0.595 ns from the mean against
+  0.5 ns, with setup at -1.588 ns; that tree is not adopted.
 - Antennas: 2 nets over the ratio at the route stage of `route_08`, for
   the ECO round.
 - Electrical: slew on 3,085 pins and capacitance on 17 at ss at the route
-  stage of `route_08`. The route stage repairs slew on placement
-  estimates, which find 15 violations where the global routes of the
-  same layout show over 3,000 (`eco_01`).
+  stage of `route_08`. That route stage repaired slew on placement
+  estimates only, which find 15 violations where the global routes of the
+  same layout show over 3,000 (`eco_01`). The route stage now repairs
+  again on the global routes (since the commit that records `cts_06`); in trial `cts_06`
+  that left 584 slew pins and 2 capacitance pins at ss. No layout of the
+  committed flow has been built with it yet.
 - Correlation: per-layer unit R and C cannot put 90% of nets within 10% of
   extraction on this block (79.3% at best, on routed lengths). Three
   estimates have missed it (rule-table RC, fitted RC on placement, fitted
