@@ -117,11 +117,12 @@ Open:
   ten and nine passes), and both were stopped, so no round has yet been
   judged on extraction. The router is held to 25 passes since commit
   878cf78.
-- Setup: the read exception of commit a02b359 (review row T3) took setup
-  on the route-stage database from -2.159 ns (`route_07`) to -0.681 ns on
-  12 endpoints (`route_08`, sign-off `--only` run), all at the pedestal
-  stage of link 6, whose result register sits behind about 2.5 ns of
-  wire.
+- Setup: with the read exception of commit a02b359 (review row T3),
+  sign-off read -1.139 ns on `route_07`'s route-stage database (built
+  without it; -2.159 ns in the flow's extraction) and -0.681 ns on 12
+  endpoints on `route_08`'s, the first layout built with it. All 12 are
+  at the pedestal stage of link 6: about 8 ns of pedestal select, carry
+  chain and compare, then about 1.7 ns of wire to the result register.
 - Hold: -0.071 ns at tt and -0.062 ns at ff on 4 scan inputs at the
   route stage of `route_08`, for the ECO round.
 - Clock tree: insertion 5.008 to 6.028 ns against 3.5 ns and skew
@@ -143,9 +144,9 @@ Open:
   stage of `route_08`. That route stage repaired slew on placement
   estimates only, which find 15 violations where the global routes of the
   same layout show over 3,000 (`eco_01`). The route stage now repairs
-  again on the global routes (since the commit that records `cts_06`); in trial `cts_06`
-  that left 584 slew pins and 2 capacitance pins at ss. No layout of the
-  committed flow has been built with it yet.
+  again on the global routes (since the commit that records `cts_06`);
+  in trial `cts_06` that left 584 slew pins and 2 capacitance pins at
+  ss. No layout of the committed flow has been built with it yet.
 - Correlation: per-layer unit R and C cannot put 90% of nets within 10% of
   extraction on this block (79.3% at best, on routed lengths). Three
   estimates have missed it (rule-table RC, fitted RC on placement, fitted
