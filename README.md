@@ -121,7 +121,7 @@ Open:
   sign-off read -1.139 ns on `route_07`'s route-stage database (built
   without it; -2.159 ns in the flow's extraction) and -0.681 ns on 12
   endpoints on `route_08`'s, the first layout built with it. All 12 are
-  at the pedestal stage of link 6: about 8 ns of pedestal select, carry
+  at the pedestal stage of link 6: about 9.6 ns of pedestal select, carry
   chain and compare, then about 1.7 ns of wire to the result register.
 - Hold: -0.071 ns at tt and -0.062 ns at ff on 4 scan inputs at the
   route stage of `route_08`, for the ECO round.
