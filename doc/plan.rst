@@ -514,6 +514,17 @@ clock-pin slew on placement estimates, but 36 such legs overflowed global
 routing, with the wide rule on them (route_04a) and without it
 (route_04c), so the flow keeps the tree described above.
 
+Clock-pin slew misses sign-off's 150 ps at typical on 342 pins (879.8 ps
+at worst, route_08's route stage), on leaf nets of the gated link clocks
+of links 3 and 6 whose sinks span up to 1.3 mm, and on a few ``pclk``
+leaves. Regrouping such sinks within 60 um under a buffer of their own
+before the SRAM clock pins are hung (run cts_06) left one pin over
+(187.2 ps), but the balance then padded each new group: 9,094 pads
+against 5,420, port registers 0.595 ns from the mean at ss against
+sign-off's 0.5 ns, and 1.457 ns of extracted skew. The regrouping is to
+be balanced by where its buffers stand rather than by pads before it is
+adopted.
+
 13 Timing budgets
 =================
 
