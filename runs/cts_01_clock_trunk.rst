@@ -3,9 +3,9 @@
    cts_01_clock_trunk.rst  Scripted clock trunk against the stock tree
    -------------------------------------------------------------------------
 
-======================================
+=======================================
 Run cts_01: clock trunk and region taps
-======================================
+=======================================
 
 1 Purpose
 =========
@@ -77,19 +77,19 @@ repaired at both corners with 0.25 ns of setup margin and 0.1 ns of hold
 margin. The stage took 166 s. The figures are given in the following
 table.
 
-=============================  ==============================
-Figure                         Value
-=============================  ==============================
-Clock buffers from the builder 953, with 19 pads and 20 trunk stages
-Insertion ``clk``              3.09 to 3.88 ns, mean 3.63 ns
-Skew ``clk``                   0.79 ns
-SRAM clock pins                3.46 to 3.79 ns
-Port registers from the mean   0.38 ns at most
-Insertion ``pclk``             1.12 to 1.18 ns (0.06 ns skew)
-Setup, slow corner             +0.085 ns with the 0.25 ns margin
-Hold, both corners             +0.097 ns (margin 0.1 ns), 4 buffers
-Design area                    2,965,723 um2, 49%
-=============================  ==============================
+===============================  ======================================
+Figure                           Value
+===============================  ======================================
+Clock buffers from the builder   953, with 19 pads and 20 trunk stages
+Insertion ``clk``                3.09 to 3.88 ns, mean 3.63 ns
+Skew ``clk``                     0.79 ns
+SRAM clock pins                  3.46 to 3.79 ns
+Port registers from the mean     0.38 ns at most
+Insertion ``pclk``               1.12 to 1.18 ns (0.06 ns skew)
+Setup, slow corner               +0.085 ns with the 0.25 ns margin
+Hold, both corners               +0.097 ns (margin 0.1 ns), 4 buffers
+Design area                      2,965,723 um2, 49%
+===============================  ======================================
 
 Half of the skew is in the tails. The 1% to 99% spread of the register
 arrivals is 0.42 ns, and the extremes are the writer of link 4 (early)

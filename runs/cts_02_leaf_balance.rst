@@ -3,9 +3,9 @@
    cts_02_leaf_balance.rst  Clock trunk on the fenced placement
    -------------------------------------------------------------------------
 
-=========================================
+==========================================
 Run cts_02: trunk, gate legs and leaf pads
-=========================================
+==========================================
 
 1 Purpose
 =========

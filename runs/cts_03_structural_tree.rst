@@ -3,9 +3,9 @@
    cts_03_structural_tree.rst  Clock tree by structure with inverter legs
    -------------------------------------------------------------------------
 
-=============================================
+===============================================
 Run cts_03: equal-length legs, roots and leaves
-=============================================
+===============================================
 
 1 Cause
 =======

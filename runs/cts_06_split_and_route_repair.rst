@@ -10,7 +10,8 @@ Run cts_06: leaf split and slew repair on global routes
 1 Cause
 =======
 
-Two misses of run route_08 have causes found in this session's reading.
+Two misses of run route_08 have causes found in its reports and in route_07's
+routed database.
 Clock-pin slew (879.8 ps at typical on 342 pins) sits on leaf nets of the
 gated link clocks of links 3 and 6, whose 8 to 22 sinks span up to
 1,242 by 1,330 um, and on a few ``pclk`` leaves (route_07's route-stage
