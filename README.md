@@ -47,7 +47,7 @@ only records and documents.
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | sign-off passes at every corner | `route_08`, `signoff_02` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 879.8 ps on 342 of 10,776 pins (missed); 727.7 ps on 389 | `route_08`, `signoff_02` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
-| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 878cf78 |
+| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 305ce73 |
 | Scan | four chains within 5%, lockups at clock changes | chains open and close on plain `clk` registers; crossings failed only on its stale pending row | `scan_02`, `signoff_02` |
 | Signal layers | met1 to met4 | zero router violations; routing failed only on its stale pending row | `route_07`, `signoff_02` |
 | Antennas | none | 2 nets over at the route stage, worst ratio 773.8 against 400 (missed); 10 after route_07's ECO round | `route_08`, `signoff_02` |
@@ -100,9 +100,9 @@ Closed:
   insertion and skew and the correlation check fail (below).
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 878cf78 with an
-  empty HOME passed 3 of 3 steps in 908 s (function 187 s, flow 615 s,
-  early sign-off 106 s).
+- CI: a trial of `.ci/run` from a clean clone of commit 305ce73 with an
+  empty HOME passed 3 of 3 steps in 893 s (function 175 s, flow 622 s,
+  early sign-off 96 s).
 
 Open:
 
