@@ -344,15 +344,17 @@ ECO            Skipped, with the route stage's database and extraction passed
                is routed globally with the route stage's settings, and
                electrical repair with 10% margins, setup repair of five passes
                and hold repair to 0.1 ns on delay cells run on that estimate,
-               leaving out nets whose global route misses a pin. Then antenna
-               repair on the incremental global route, decap and fill, a full
-               detailed route of every net from the guides (an incremental
-               route on the saved database stops with DRT-1231), held to 25
-               passes, and one antenna round. The round is kept only if,
+               leaving out nets whose global route misses a pin. Then decap
+               and fill, and a detailed route, held to 25 passes, of the nets
+               that the round changed and of every net with a met1 pin that
+               reaches less than 0.2 um across a global-route cell edge
+               (those stop a route on the saved database with DRT-1231); every
+               other net keeps its wire. A start that still stops with
+               DRT-1231 is retried with the named nets unrouted, up to three
+               times. Up to four antenna rounds follow, each routing again
+               only the nets that gained a diode. The round is kept only if,
                extracted, no class of violation is worse and one is better;
-               otherwise the route stage's result is passed on. On route_08
-               the full route converged slowly (896 violations after ten
-               passes) and was stopped
+               otherwise the route stage's result is passed on
 =============  ==================================================================
 
 Timing-driven placement stays off because it repeats electrical repair

@@ -108,10 +108,22 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin_ns 
 # the legalization below opens another.
 set block [ord::get_db_block]
 
-# Cells as they stand, to find what the repair adds, resizes or moves
+# Cells and the pins of each net as they stand, to find what the repair
+# adds, resizes, moves or connects anew
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set net_pins_before [$net getName] [eco_net_pins $net] }
 }
 
 remove_fillers
@@ -181,8 +193,11 @@ foreach inst [$block getInsts] {
 
 puts "eco: [llength $changed] cells added, resized or moved"
 
+# No antenna repair on the global routes here: a global route of the whole
+# block reads every net as if unrouted, and in route_08's round it added
+# 679 diodes on nets whose routed wires met the rule. The rounds after the
+# detailed route below repair what the round's own nets break.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 # Decap and fill go back before the router, as in the route stage, so that
@@ -199,16 +214,94 @@ proc eco_violations {report} {
     return $count
 }
 
+# Only the nets whose pins the round added, resized or moved lose their
+# wires, and the detailed router routes them again from the guides of the
+# global route above; every other net keeps its wire. Routing every net
+# again from its guides took 10 passes from 75,685 violations to 896 in
+# route_08's round, at 5 to 15 minutes a pass.
+#
 # A detailed route started on the database that the route stage saved
-# finds no access point on a few pins whose wires it keeps (DRT-1231): 6
-# pins in route_07's round and 12 in eco_01's, 5 of them the same although
-# the two rounds changed different cells. In eco_01 it failed again with
-# every signal wire taken off, on clock buffers whose wires it kept. So
-# every wire comes
-# off after the round and the block is routed again from the guides of the
-# global route above. Within that session the router then finds its access
-# points, and the antenna round routes incrementally, falling back to the
-# same full route if it stops with DRT-1231 all the same.
+# stops with DRT-1231 (a pin without an access point) on pins of nets
+# whose wires it keeps: 6 pins in route_07's round, 12 in eco_01's, and
+# one in each of four starts on cts_06's database, on nets that the round
+# had not changed. Each pin checked so far (three reset pins of scan
+# flops) is a met1 pin that reaches less than 0.2 um across a
+# global-route cell edge, while its access points lie on the near side.
+# The router's source (FlexDRWorker::initNet_term_helper) keeps for a
+# router window only the access points inside it, so a window on the far
+# side that finds the net's wire on the pin has none; that reading of the
+# source was not traced further. The global router misses the same pins
+# (EST-0026 above: all five such nets of cts_06's database are among
+# them). So every net with a wire and such a pin is routed again from its
+# guide as well, as the route stage's first detailed route routed every
+# net without failing. In run eco_03 that was 248 nets, and no start
+# stopped. A start that still stops with DRT-1231
+# is started again with those nets' wires taken off as well, up to three
+# times; only then is every wire taken off, which within the session has
+# always found its access points.
+proc eco_sliver_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set reach [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+    set lines {}
+    foreach axis {x y} positions [list [$grid getGridX] [$grid getGridY]] {
+        set origin [lindex $positions 0]
+        set step [expr {[lindex $positions 1] - $origin}]
+        if {$step <= 0 || [lindex $positions end] != $origin + $step * ([llength $positions] - 1)} {
+            error "eco: global-route cells along $axis are not evenly spaced"
+        }
+        lappend lines $origin $step
+    }
+    lassign $lines x_origin x_step y_origin y_step
+    set met1_pins [dict create]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            set key "[$master getName]/[[$iterm getMTerm] getName]"
+            if {![dict exists $met1_pins $key]} {
+                set on_met1 0
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[[$box getTechLayer] getName] eq "met1"} { set on_met1 1 }
+                    }
+                }
+                dict set met1_pins $key $on_met1
+            }
+            if {![dict get $met1_pins $key]} continue
+            set box [$iterm getBBox]
+            foreach {low high origin step} [list [$box xMin] [$box xMax] $x_origin $x_step [$box yMin] [$box yMax] $y_origin $y_step] {
+                set line [expr {$origin + ($high - 1 - $origin) / $step * $step}]
+                if {$line > $low && min($high - $line, $line - $low) < $reach} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+proc eco_cell_nets {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+proc eco_destroy_net_wires {nets} {
+    set destroyed 0
+    dict for {name net} $nets {
+        if {[$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    return $destroyed
+}
 proc eco_destroy_wires {} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -221,34 +314,80 @@ proc eco_destroy_wires {} {
 #
 # The router is held to 25 passes. Full routes of this block have reached
 # zero in 11 to 14 (route_07), and a round that leaves violations is
-# dropped below, so a route that does not converge (eco_01: 59,959
-# violations after seven passes) costs at most those passes.
+# dropped below, so a route that does not converge costs at most those
+# passes.
 set eco_route_passes 25
+set eco_access_retries 3
 proc eco_detailed_route {report} {
-    global eco_route_passes
-    if {![catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_passes} message]} return
-    if {![string match *DRT-1231* $message]} { error $message }
-    puts "eco: DRT-1231 on the incremental route, [eco_destroy_wires] nets routed again from their guides"
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_passes
+    global eco_route_passes eco_access_retries
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_passes} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0} { error $message }
+        if {$attempt >= $eco_access_retries} {
+            puts "eco: DRT-1231 after $attempt retries, [eco_destroy_wires] nets routed again from their guides"
+            detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_passes
+            return
+        }
+        set nets [dict create]
+        foreach {match pin} $pins {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+            if {$iterm eq "NULL"} { set iterm [$block findITerm $pin] }
+            if {$iterm eq "NULL"} { error "eco: no pin $pin" }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+        puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, [eco_destroy_net_wires $nets] more nets routed again: [dict keys $nets]"
+    }
 }
 
-puts "eco: [eco_destroy_wires] nets routed again from their guides"
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_passes
+# Nets on a cell that the round or the antenna repair added, resized or
+# moved, and nets whose pins changed (a removed buffer joins two nets)
+set rerouted [eco_cell_nets $changed]
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        dict for {name net} [eco_cell_nets [list $inst]] { dict set rerouted $name $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [eco_net_pins $net]} {
+        dict set rerouted $name $net
+    }
+}
+set slivers [eco_sliver_nets]
+puts "eco: [eco_destroy_net_wires $rerouted] nets routed again from their guides, [dict size $rerouted] nets changed"
+puts "eco: [eco_destroy_net_wires $slivers] nets with a met1 pin just across a global-route cell edge routed again: [dict size $slivers] nets"
+eco_detailed_route $drc_report
 set violations [eco_violations $drc_report]
 check_antennas -report_file $reports/eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
 puts "eco: detailed route violations $violations, antenna violations $antennas"
 
-# Rerouted long nets can break the antenna rules again. Each round costs a
-# detailed route of the whole block (about 18 minutes in route_06), and the
-# repair on global routes above takes most of them, so one round is run.
-set eco_antenna_rounds 1
+# Rerouted long nets can break the antenna rules. Each round adds diodes
+# on the routed wires and routes again the nets that gained one; the
+# route stage needed four rounds (route_08: 206, 38, 8, 2 nets).
+set eco_antenna_rounds 4
 set round 0
 while {$antennas > 0 && $round < $eco_antenna_rounds} {
     incr round
     remove_fillers
+    set insts_before [dict create]
+    foreach inst [$block getInsts] { dict set insts_before [$inst getName] 1 }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     check_placement -verbose
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $insts_before [$inst getName]]} {
+            dict for {name net} [eco_cell_nets [list $inst]] { dict set diode_nets $name $net }
+        }
+    }
+    puts "eco: antenna round $round, [dict size $diode_nets] nets gained a diode, [eco_destroy_net_wires $diode_nets] of them still had a wire"
     filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
     connect_supplies
     eco_detailed_route $drc_report
