@@ -22,6 +22,24 @@ read_spef -corner fast $flow_dir/route.fast.spef
 # worse than at the fast corner, so the fast corner is repaired with margin
 set hold_margin_ns 0.1
 
+# The flow reads the functional constraints with scan_en free, so that
+# shift paths get hold repair. For setup that leaves paths from the
+# scan_en port, which the functional mode holds low, under the bound of
+# the clock crossing: on cts_06's database the worst of them, scan_en to
+# the first stage of the APB reset synchronizer, read -2.006 ns where the
+# worst functional path read -1.587 ns, and sign-off, which holds scan_en
+# low, -1.588 ns (shift mode has 15 ns to spare there). In run eco_03 the
+# round was dropped for that path alone (-2.006 to -2.577 ns) while the
+# functional setup went from -1.587 to -0.480 ns. So setup is counted and
+# repaired with scan_en held low as in the functional mode, and hold with
+# it free.
+proc eco_functional_setup {script} {
+    set_case_analysis 0 [get_ports scan_en]
+    set failed [catch {uplevel 1 $script} message options]
+    unset_case_analysis [get_ports scan_en]
+    return -options $options $message
+}
+
 # Setup and hold slack, slew and capacitance violations and antenna nets
 # on the parasitics loaded. The fanout count crashes the timer when no
 # fanout limit is set, and the library and SDC set none, so only slew and
@@ -32,14 +50,15 @@ proc eco_figures {{antenna_report ""}} {
         check_antennas -report_file $antenna_report
         set antennas [ant::antenna_violation_count]
     }
+    set setup [eco_functional_setup { sta::worst_slack_cmd max }]
     return [dict create \
-        setup [expr {[sta::worst_slack_cmd max] * 1e9}] \
+        setup [expr {$setup * 1e9}] \
         hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
         electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
         antennas $antennas]
 }
 proc eco_print {label figures} {
-    puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d antenna violations" \
+    puts [format "eco: %s, setup %.3f ns with scan_en low, hold %.3f ns, %d slew and capacitance violations, %d antenna violations" \
         $label [dict get $figures setup] [dict get $figures hold] [dict get $figures electrical] [dict get $figures antennas]]
 }
 
@@ -157,7 +176,9 @@ puts "eco: [dict size $unreached] nets with a pin off their global route left ou
 # Slew and capacitance first, then setup, then hold on delay cells only, as
 # in the route stage
 repair_design -slew_margin 10 -cap_margin 10
-if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -repair_tns 100 -max_passes 5 }
+eco_functional_setup {
+    if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -repair_tns 100 -max_passes 5 }
+}
 if {[sta::worst_slack_cmd min] * 1e9 < $hold_margin_ns} {
     set plain_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__clkbuf_*}]
     set_dont_use $plain_buffers
