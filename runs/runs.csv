@@ -46,3 +46,4 @@ route_08,route,8,46771,2853.84x2137.92,55,-0.722,-4.698,-0.062,13,0,,route_08_re
 cts_06,route,8,46771,2853.84x2137.92,55,-2.042,-10.728,0.049,29,0,,cts_06_split_and_route_repair.rst
 eco_03,eco,8,,2853.84x2137.92,,-0.480,,0.032,,0,,eco_03_incremental_reroute.rst
 cts_07,cts,8,,2853.84x2137.92,,-0.467,-0.813,,,,,cts_07_gate_clone_per_group.rst
+cts_08,cts,8,,2853.84x2137.92,,-0.735,-0.979,,,,,cts_08_balance_on_global_routes.rst
