@@ -47,3 +47,5 @@ cts_06,route,8,46771,2853.84x2137.92,55,-2.042,-10.728,0.049,29,0,,cts_06_split_
 eco_03,eco,8,,2853.84x2137.92,,-0.480,,0.032,,0,,eco_03_incremental_reroute.rst
 cts_07,cts,8,,2853.84x2137.92,,-0.467,-0.813,,,,,cts_07_gate_clone_per_group.rst
 cts_08,cts,8,,2853.84x2137.92,,-0.735,-0.979,,,,,cts_08_balance_on_global_routes.rst
+route_09,eco,8,,2853.84x2137.92,55,-0.626,-1.655,-0.003,34,0,,route_09_clean_checkout_incremental_eco.rst
+signoff_03,signoff,8,46763,2853.84x2137.92,55,-0.626,-1.244,-0.244,,4,1021250,signoff_03_route_09.rst

@@ -11,7 +11,7 @@ a 25 MHz APB port.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed block of run `route_07` after its ECO
+The picture shows the routed block of run `route_09` after its ECO
 round: eight banks in rows of 3, 2 and 3, the link front ends along the
 north edge, each reader and its settings at its bank's read edge, and the
 compactor in the east strip, where the routing is densest.
@@ -20,41 +20,34 @@ compactor in the east strip, where the routing is densest.
 
 The targets of the specification are listed against the measured figures
 below. Every figure names the run that gave it, and the runs are recorded
-in [runs/](runs/). The last full sign-off run, `signoff_02`, judged the
-final database of run `route_07` (`make signoff` from a clean clone of
-commit ab92609, which pulled the route and ECO fixes up to commit 4e7bc8b
-before the stages that they touch), after an ECO round that made setup
-and the worst slews worse. The newest layout, run `route_08`, is
-`make signoff` from a clean clone of commit e98e29c, the first with the
-read exception, which pulled the new ECO stage (commits 4c02716 and
-878cf78) before that stage started. Its ECO stage was stopped in its
-detailed route, so it has no final database; sign-off judged its
-route-stage database in an `--only` run (slack, electrical, clocks,
-corners, parasitics, antenna), and those figures are given as
-`route_08`. After 878cf78 the route stage gained its second electrical
-repair on the global routes (trial `cts_06`); the other commits change
-only records and documents.
+in [runs/](runs/). The last full sign-off run, `signoff_03`, judged the
+final database of run `route_09`: `make signoff` from a clean clone of
+commit 10c0ebb, which pulled commits 88da3b0 and d2ede0e (the ECO stage's
+incremental reroute and its functional setup count) before its ECO stage
+started. Those change only the ECO stage among the stages' inputs, so
+every stage ran on the inputs of commit fcada65. Commits after fcada65
+change only records and documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Links | 8 to 10, nearest 40,000 cells | 8 links | `synth_01` |
-| Cells | about 40,000 (ceiling 80,000) | 46,763 synthesized; size check passes | `route_07`, `signoff_02` |
-| Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | -0.681 ns on 12 endpoints, route stage with the read exception (missed); -4.889 ns on 444 after route_07's ECO round | `route_08`, `signoff_02` |
-| Hold, every corner, both modes | slack >= 0 | -0.071 ns at tt and -0.062 ns at ff on 4 scan inputs, route stage (missed); passes after route_07's ECO round | `route_08`, `signoff_02` |
-| Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_02` |
+| Cells | about 40,000 (ceiling 80,000) | 46,763 synthesized; size check passes | `route_09`, `signoff_03` |
+| Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | -0.626 ns on 4 endpoints, link 6 pedestal stage (missed) | `signoff_03` |
+| Hold, every corner, both modes | slack >= 0 | -0.244 ns at tt on 18 endpoints, -0.168 ns at ss, -0.103 ns at ff, from `paddr[2]` into a register on a late `pclk` leaf (missed) | `signoff_03` |
+| Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_03` |
 | Insertion delay from the corner pin | <= 3.5 ns | 5.008 to 6.028 ns at ss on sign-off's parasitics (missed); 1.807 to 2.185 ns at ff | `signoff_02` (`make check-clock`) |
 | Skew with SRAM clock pins | <= 0.6 ns | 1.019 ns at ss (missed), 0.378 ns at ff | `signoff_02` (`make check-clock`) |
-| Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | sign-off passes at every corner | `route_08`, `signoff_02` |
-| Clock-pin slew at typical | <= 150 ps (sign-off) | 879.8 ps on 342 of 10,776 pins (missed); 727.7 ps on 389 | `route_08`, `signoff_02` |
+| Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.747 ns at ss on 96 of 476 (missed); passes at tt and ff, and for `pclk` | `signoff_03` |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | 1675.2 ps on 373 of 10,776 pins (missed) | `signoff_03` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
 | Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 305ce73 |
 | Scan | four chains within 5%, lockups at clock changes | chains open and close on plain `clk` registers; crossings failed only on its stale pending row | `scan_02`, `signoff_02` |
-| Signal layers | met1 to met4 | zero router violations; routing failed only on its stale pending row | `route_07`, `signoff_02` |
-| Antennas | none | 2 nets over at the route stage, worst ratio 773.8 against 400 (missed); 10 after route_07's ECO round | `route_08`, `signoff_02` |
-| Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 3,085 pins and capacitance on 17 at ss, route stage (missed); 2,446 and 85 after route_07's ECO round | `route_08`, `signoff_02` |
-| LVS | clean | clean; the check failed only on its stale pending row, now removed | `signoff_02` |
-| DRC | no markers of the kit's deck | no markers (density not checked by sign-off); failed only on its stale pending row | `signoff_02` |
-| Static IR drop | <= 3% per rail | ir passes | `signoff_02` |
+| Signal layers | met1 to met4 | zero router violations, but `clock_spine_0` left open with 4 met3 pieces under the minimum area by the ECO round (missed); the route-stage database passes | `route_09`, `signoff_03` |
+| Antennas | none | none; the check failed only on its stale pending row, now removed | `signoff_03` |
+| Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 224 pins at ss, 56 at tt, 27 at ff, worst 2.397 ns on a `pclk` leaf; capacitance over on the `pclk` port by 1 fF (missed) | `signoff_03` |
+| LVS | clean | `clock_spine_0` in 3 pieces (missed) | `signoff_03` |
+| DRC | no markers of the kit's deck | 4 markers of m3.6 on the pieces of `clock_spine_0` (missed; density not checked by sign-off) | `signoff_03` |
+| Static IR drop | <= 3% per rail | ir passes | `signoff_03` |
 | Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 37.5% of 18,290 nets and 82 of 100 paths at ss, 36.6% and 87 at ff (missed) | `signoff_02` (`make correlation`) |
 | Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | -0.363 ns against -4.889 ns at ss, 4.526 ns optimistic (missed; 1.805 ns against the layout before the ECO round); 0.229 ns pessimistic at ff | `signoff_02` (`make correlation`) |
 | Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 | bench `workload` |
@@ -63,22 +56,22 @@ only records and documents.
 
 ## Status
 
-The block is **not signed off**. The last full sign-off run, `signoff_02`
-of run `route_07`, gave SIGNOFF FAIL with 20 checks passed. Crossings,
-routing, DRC and LVS failed only because their pending rows from
-`signoff_01` no longer failed, and those rows are now removed. Antenna,
-slack, clocks and electrical stay open. The newest layout, `route_08`,
-has been judged by sign-off only at its route stage, where the same four
-checks are open. The misses stand in [signoff/pending](signoff/pending)
-with their figures.
+The block is **not signed off**. The last full sign-off run, `signoff_03`
+of run `route_09`, gave SIGNOFF FAIL with 20 checks passed. Routing,
+parasitics, LVS and DRC failed on one defect that the ECO round made: it
+left the clock spine net `clock_spine_0` open, with four met3 pieces
+under the minimum area (the route-stage database passes routing).
+Antenna failed only because its pending row no longer failed; the row is
+removed. Slack, clocks and electrical stay open. The misses stand in
+[signoff/pending](signoff/pending) with their figures.
 
 Closed:
 
 - Specification, plan, review table and the two Murphi models.
 - RTL at 8 links, with the register-file access in the core domain and
   the read-slot difference formed one cycle earlier (review rows T1 and
-  T2). Bench, gate simulation, equivalence and the crossing search pass on
-  the `route_07` layout.
+  T2). Bench, gate simulation, equivalence, the crossing search and the
+  mutant bars pass on the `route_09` layout (`signoff_03`).
 - Testbench of twelve self-checking runs, passing, with line coverage
   99.35% and the mutant bars passing (30 of 30 over all modules, 19 of 20
   in control logic). The new run `late` reads back slots that late frames
@@ -87,17 +80,22 @@ Closed:
   Bad and Dropped flags of a crossing that is not good, which no port
   shows. That is an argument from the specification, not a proof.
 - Layer R and C fitted to this block's extraction (run `rcfit_01`), and
-  since commit ab92609 the clock tree is built and balanced on the fitted
-  clock-wire RC, which halved the extracted skew (1.928 to 1.092 ns,
-  runs `route_06` and `route_07`).
-- Detailed routing to zero violations, DRC, LVS and the crossings (each
-  failed only on its stale pending row), hold in both modes,
-  port-register skew, IR drop and power (`signoff_02`). Hold at the
-  route stage of `route_08` misses on 4 scan inputs (below).
-- The project's own checks on the `signoff_02` layout: the scan shift
-  passes all four chains and the four-state reset check passes, and the
-  scan, clock and reset checks each failed their bad input. Clock
-  insertion and skew and the correlation check fail (below).
+  the clock tree built and balanced on the fitted clock-wire RC.
+- Antennas: none on the final database (`signoff_03`); the ECO round's
+  antenna rounds took 11 nets to none.
+- Crossings, IR drop, power, port budgets and the constraints checks
+  (`signoff_03`).
+- ECO stage: it now routes again only the nets that the round changed
+  and the nets with a met1 pin that reaches less than 0.2 um across a
+  global-route cell edge, which stopped every incremental start with
+  DRT-1231 (run `eco_03`). In `route_09` the round's detailed route
+  reached zero violations in about 10 minutes, and the round took setup
+  (with `scan_en` held low, as in the functional mode) from -0.852 to
+  -0.626 ns, hold from -0.129 to -0.003 ns, slew and capacitance from 614
+  to 224 pins and antennas from 1 to none, on the flow's extraction.
+- Views: `make views` built the netlist, abstract LEF, Liberty and SPEF at
+  three corners and both SDC files from the final database of
+  `route_09`.
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
 - CI: a trial of `.ci/run` from a clean clone of commit 305ce73 with an
@@ -106,57 +104,47 @@ Closed:
 
 Open:
 
-- ECO round: in `route_07` the round took setup from -2.159 to -4.889 ns,
-  since the resizer had no estimate for the nets that it touched. Since
-  commit 4c02716 the stage routes the block globally and repairs on that
-  estimate, which sees the slew misses that extraction sees (3,048 against
-  3,102 on `route_08`; after the repair 192 remain on the estimate), and
-  it keeps a round only if, extracted, no class is worse and one is
-  better. On `route_08` and in the side run `eco_02` the full detailed
-  route after the round converged slowly (896 and 1,185 violations after
-  ten and nine passes), and both were stopped, so no round has yet been
-  judged on extraction. The router is held to 25 passes since commit
-  878cf78.
-- Setup: with the read exception of commit a02b359 (review row T3),
-  sign-off read -1.139 ns on `route_07`'s route-stage database (built
-  without it; -2.159 ns in the flow's extraction) and -0.681 ns on 12
-  endpoints on `route_08`'s, the first layout built with it. All 12 are
-  at the pedestal stage of link 6: about 9.6 ns of pedestal select, carry
-  chain and compare, then about 1.7 ns of wire to the result register.
-- Hold: -0.071 ns at tt and -0.062 ns at ff on 4 scan inputs at the
-  route stage of `route_08`, for the ECO round.
-- Clock tree: insertion 5.008 to 6.028 ns against 3.5 ns and skew
-  1.019 ns against 0.6 ns at ss on sign-off's parasitics. Four trees have missed insertion (`cts_02`,
-  `cts_03`, `cts_04`, and `cts_02` rebuilt on the fitted RC in
-  `route_07`), so it stays listed with its best figure. Skew grows by
-  about 0.5 ns between the tree's placement estimates and the routed
-  clock wires. Clock-pin slew misses 150 ps at typical on 342 pins
-  (`route_08`), where the builder hangs far-apart sinks of the gated link
-  clocks on one net. Regrouping them (`cts_05`) cured the slew on
-  estimates but not the routed skew. Trial `cts_06` regrouped them at
-  60 um before the SRAM clock pins are hung: on its extracted route-stage
-  database sign-off counts 1 pin over (187.2 ps), but the balance pads
-  each new group, and port registers reach 0.595 ns from the mean against
-  0.5 ns, with setup at -1.588 ns; that tree is not adopted.
-- Antennas: 2 nets over the ratio at the route stage of `route_08`, for
-  the ECO round.
-- Electrical: slew on 3,085 pins and capacitance on 17 at ss at the route
-  stage of `route_08`. That route stage repaired slew on placement
-  estimates only, which find 15 violations where the global routes of the
-  same layout show over 3,000 (`eco_01`). The route stage now repairs
-  again on the global routes (since the commit that records `cts_06`);
-  in trial `cts_06` that left 584 slew pins and 2 capacitance pins at
-  ss. No layout of the committed flow has been built with it yet.
+- Clock spine open: the ECO round's detailed route ripped up part of
+  `clock_spine_0` (double width and spacing) and left it in 3 pieces,
+  though the router reported no violation; this fails routing,
+  parasitics, LVS and DRC in `signoff_03`.
+- ECO round and the clock: its antenna rounds put diodes on
+  `clock_spine_1` and the global router rerouted it without its rule;
+  `clk` insertion rose by 0.3 to 0.4 ns and the port-register spread by
+  0.05 to 0.07 ns on the flow's extraction (`eco_03`, `route_09`). The
+  stage does not judge the clock.
+- Setup: -0.626 ns on 4 endpoints, all at the pedestal stage of link 6
+  (`data_q` to `candidate_hits`: pedestal select, carry chain and
+  compare, then about 1.7 ns of wire to the result register).
+- Hold: -0.244 ns at tt on 18 endpoints, from `paddr[2]` and the other
+  APB inputs into the APB request registers, whose `pclk` leaf arrives
+  late with up to 2.4 ns of slew. The flow repairs hold at the fast
+  corner only, where the same path read -0.003 ns after the round.
+- Clock tree: clock-pin slew 1675.2 ps against 150 ps at typical on 373
+  pins: 245 on the gated clocks of links 3 and 6, whose gates also clock
+  small groups of writer registers 1.2 mm away, and 75 on the `pclk` leaf
+  that joins the APB reset synchronizer to the APB registers. `clk` port
+  registers 0.747 ns from the mean at ss against 0.5 ns. Three trees cure
+  the gated-clock slew at its cause (`cts_05`, `cts_06`, `cts_07`) and
+  each fails on the balance that follows, since the pads are set on
+  estimates that the routed clock wires undo by up to 1 ns; padding again
+  on a global route (`cts_08`) did not hold on the next global route. The
+  clock nets are routed afresh with the data nets at every global route;
+  routing them first and keeping their wires is the next step.
+  Insertion and skew at ss: see the project's clock check below.
+- Electrical: slew over on 224 pins at ss, most on clock leaves, which
+  the resizer does not reach, and capacitance on the `pclk` port by
+  1 fF.
 - Correlation: per-layer unit R and C cannot put 90% of nets within 10% of
   extraction on this block (79.3% at best, on routed lengths). Three
   estimates have missed it (rule-table RC, fitted RC on placement, fitted
   RC on global routes), so it stays listed with its best figure, 43.1% on
-  route_03 (37.5% on `signoff_02`, 82 of the worst 100 paths within 5%).
-- Stage margins: slack after the tree less its margin read 4.526 ns more
-  optimistic than `signoff_02` at ss, and 1.805 ns against sign-off's
-  timing of the layout before the ECO round, mostly on the address paths
-  that the read exception now covers. The margins are refitted once a
-  layout with the exception has been through sign-off in full.
+  route_03.
+- Stage margins: not refitted; no layout with the read exception has yet
+  passed routing at sign-off.
+- The route and tree stages still repair setup with `scan_en` free, which
+  puts paths from the `scan_en` port under the clock-crossing bound
+  (`eco_03`).
 - SRAM timing and power rest on a typical-only model and are estimates.
 
 ## Documents
