@@ -35,21 +35,21 @@ change only records and documents.
 | Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | -0.626 ns on 4 endpoints, link 6 pedestal stage (missed) | `signoff_03` |
 | Hold, every corner, both modes | slack >= 0 | -0.244 ns at tt on 18 endpoints, -0.168 ns at ss, -0.103 ns at ff, from `paddr[2]` into a register on a late `pclk` leaf (missed) | `signoff_03` |
 | Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_03` |
-| Insertion delay from the corner pin | <= 3.5 ns | 5.008 to 6.028 ns at ss on sign-off's parasitics (missed); 1.807 to 2.185 ns at ff | `signoff_02` (`make check-clock`) |
-| Skew with SRAM clock pins | <= 0.6 ns | 1.019 ns at ss (missed), 0.378 ns at ff | `signoff_02` (`make check-clock`) |
+| Insertion delay from the corner pin | <= 3.5 ns | 5.260 to 6.573 ns at ss on sign-off's parasitics (missed); 1.881 to 2.329 ns at ff | `signoff_03` (`make check-clock`) |
+| Skew with SRAM clock pins | <= 0.6 ns | 1.312 ns at ss (missed), 0.448 ns at ff | `signoff_03` (`make check-clock`) |
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.747 ns at ss on 96 of 476 (missed); passes at tt and ff, and for `pclk` | `signoff_03` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 1675.2 ps on 373 of 10,776 pins (missed) | `signoff_03` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
 | Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 305ce73 |
-| Scan | four chains within 5%, lockups at clock changes | chains open and close on plain `clk` registers; crossings failed only on its stale pending row | `scan_02`, `signoff_02` |
+| Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes | `route_09` (`make scan-sim`), `signoff_03` |
 | Signal layers | met1 to met4 | zero router violations, but `clock_spine_0` left open with 4 met3 pieces under the minimum area by the ECO round (missed); the route-stage database passes | `route_09`, `signoff_03` |
 | Antennas | none | none; the check failed only on its stale pending row, now removed | `signoff_03` |
 | Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 224 pins at ss, 56 at tt, 27 at ff, worst 2.397 ns on a `pclk` leaf; capacitance over on the `pclk` port by 1 fF (missed) | `signoff_03` |
 | LVS | clean | `clock_spine_0` in 3 pieces (missed) | `signoff_03` |
 | DRC | no markers of the kit's deck | 4 markers of m3.6 on the pieces of `clock_spine_0` (missed; density not checked by sign-off) | `signoff_03` |
 | Static IR drop | <= 3% per rail | ir passes | `signoff_03` |
-| Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 37.5% of 18,290 nets and 82 of 100 paths at ss, 36.6% and 87 at ff (missed) | `signoff_02` (`make correlation`) |
-| Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | -0.363 ns against -4.889 ns at ss, 4.526 ns optimistic (missed; 1.805 ns against the layout before the ECO round); 0.229 ns pessimistic at ff | `signoff_02` (`make correlation`) |
+| Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 38.4% of 19,034 nets and 68 of 100 paths at ss, 37.1% and 97 at ff (missed) | `signoff_03` (`make correlation`) |
+| Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | -0.363 ns against -0.626 ns at ss, 0.262 ns optimistic (missed); 0.016 ns pessimistic at ff | `signoff_03` (`make correlation`) |
 | Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 | bench `workload` |
 | Bank read to header | <= 6 cycles | 5 | bench `workload` |
 | Truncated crossings in the workload | 0 | 0 | bench `workload` |
@@ -131,7 +131,12 @@ Open:
   on a global route (`cts_08`) did not hold on the next global route. The
   clock nets are routed afresh with the data nets at every global route;
   routing them first and keeping their wires is the next step.
-  Insertion and skew at ss: see the project's clock check below.
+  The project's clock check on sign-off's parasitics reads `clk`
+  insertion 5.260 to 6.573 ns and skew 1.312 ns at ss, missed, and
+  0.448 ns of skew at ff; `pclk`'s port registers lie up to 1.242 ns from
+  their mean at ss, against the plan's 0.4 ns. Insertion has been missed
+  by five trees (`cts_02`, `cts_03`, `cts_04`, `route_07`, `route_09`)
+  and stays listed with its best figure (5.008 to 6.028 ns, `signoff_02`).
 - Electrical: slew over on 224 pins at ss, most on clock leaves, which
   the resizer does not reach, and capacitance on the `pclk` port by
   1 fF.
@@ -139,9 +144,13 @@ Open:
   extraction on this block (79.3% at best, on routed lengths). Three
   estimates have missed it (rule-table RC, fitted RC on placement, fitted
   RC on global routes), so it stays listed with its best figure, 43.1% on
-  route_03.
-- Stage margins: not refitted; no layout with the read exception has yet
-  passed routing at sign-off.
+  route_03 (38.4% at ss on `signoff_03`, with 68 of the worst 100 paths
+  within 5%).
+- Stage margins: slack after the tree less its 0.25 ns margin read
+  -0.363 ns against sign-off's -0.626 ns at ss, 0.262 ns optimistic
+  (`signoff_03`; 4.526 ns in `signoff_02`), and 0.016 ns pessimistic at
+  ff. The tree stage's margin is to be refitted from this run; not done
+  yet.
 - The route and tree stages still repair setup with `scan_en` free, which
   puts paths from the `scan_en` port under the clock-crossing bound
   (`eco_03`).
