@@ -93,6 +93,8 @@ Closed:
   (with `scan_en` held low, as in the functional mode) from -0.852 to
   -0.626 ns, hold from -0.129 to -0.003 ns, slew and capacitance from 614
   to 224 pins and antennas from 1 to none, on the flow's extraction.
+- The project's scan shift simulation passes all four chains of
+  `route_09`'s final netlist (`make scan-sim`, 724 s of simulation).
 - Views: `make views` built the netlist, abstract LEF, Liberty and SPEF at
   three corners and both SDC files from the final database of
   `route_09`.
