@@ -93,8 +93,12 @@ Closed:
   (with `scan_en` held low, as in the functional mode) from -0.852 to
   -0.626 ns, hold from -0.129 to -0.003 ns, slew and capacitance from 614
   to 224 pins and antennas from 1 to none, on the flow's extraction.
-- The project's scan shift simulation passes all four chains of
-  `route_09`'s final netlist (`make scan-sim`, 724 s of simulation).
+- The project's own checks within `make signoff` of `route_09`: the scan
+  shift simulation passes all four chains of the final netlist (724 s of
+  simulation), the four-state reset check passes on the synthesized and
+  the final netlist, and the scan, clock and reset checks each failed
+  their bad input. Clock insertion and skew and the correlation check
+  fail (below).
 - Views: `make views` built the netlist, abstract LEF, Liberty and SPEF at
   three corners and both SDC files from the final database of
   `route_09`.
