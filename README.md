@@ -113,7 +113,11 @@ Open:
 - Clock spine open: the ECO round's detailed route ripped up part of
   `clock_spine_0` (double width and spacing) and left it in 3 pieces,
   though the router reported no violation; this fails routing,
-  parasitics, LVS and DRC in `signoff_03`.
+  parasitics, LVS and DRC in `signoff_03`. The next step is to route the
+  nets with a non-default rule again whole from their guides before each
+  detailed route of the round, with their rule put back where the global
+  router dropped it; a trial of that on `route_09`'s route-stage database
+  had not finished its antenna rounds when these figures were written.
 - ECO round and the clock: its antenna rounds put diodes on
   `clock_spine_1` and the global router rerouted it without its rule;
   `clk` insertion rose by 0.3 to 0.4 ns and the port-register spread by
