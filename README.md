@@ -104,9 +104,11 @@ Closed:
   `route_09`.
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 305ce73 with an
-  empty HOME passed 3 of 3 steps in 893 s (function 175 s, flow 622 s,
-  early sign-off 96 s).
+- CI: a trial of `.ci/run` from a clean clone of commit b75ac00 with an
+  empty HOME passed 3 of 3 steps in 1,210 s (function 234 s, flow 859 s,
+  early sign-off 117 s), while a 6-thread side run and the end of
+  `make signoff` shared the machine; 893 s at commit 305ce73 on a quiet
+  machine. The aim is 20 minutes.
 
 Open:
 
