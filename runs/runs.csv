@@ -60,3 +60,5 @@ eco_05c,eco,8,,2853.84x2137.92,,-0.198,,0.092,,0,,eco_05_extraction_round.rst
 eco_05d,eco,8,,2853.84x2137.92,,-0.100,,0.095,,0,,eco_05_extraction_round.rst
 eco_05f,eco,8,,2853.84x2137.92,,-0.169,-0.491,0.100,,0,,eco_05_extraction_round.rst
 cts_10,cts,8,,2853.84x2137.92,,,,,,,,cts_10_builder_options.rst
+place_04,place,8,46763,2853.84x2137.92,53,-0.572,-3.264,0.046,,,3229520,place_04_settings_at_banks.rst
+place_04,route,8,46763,2853.84x2137.92,,-4.348,,-0.165,168,,,place_04_settings_at_banks.rst
