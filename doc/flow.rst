@@ -284,10 +284,9 @@ floorplan   ``floorplan.tcl``,               ``floorplan.odb``              Outl
             ``scan_swap.tcl``                                               blockages, pins, scan flops, taps
 pdn         ``pdn.tcl``                      ``pdn.odb``                    Rails, met4 and met5 straps, SRAM
                                                                             connections, supply pin check
-place       ``place.tcl``,                   ``place_global.odb``,          Read data and some settings flops
-            ``scan_stitch.tcl``,             ``place.odb``                  held at the SRAMs, fenced global
-            ``scan_check.tcl``                                              placement, scan stitch, port
-                                                                            buffers, repair, legalization
+place       ``place.tcl``,                   ``place_global.odb``,          Read data flops at the SRAMs, fenced
+            ``scan_stitch.tcl``,             ``place.odb``                  global placement, scan stitch, port
+            ``scan_check.tcl``                                              buffers, repair, legalization
 cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate clones, spine, hub and branch
             ``shift_hold.tcl``                                              buffers, stock trees below the taps,
                                                                             SRAM clock pins, pads, repair, then
@@ -458,7 +457,7 @@ track grids.
 
 Apart from ``settings.tcl``, four scripts are written for Manatee-EVB and
 not for the flow: ``floorplan.tcl`` (bank rows and pin order),
-``place.tcl`` (read data and settings flops held at the banks, fences by unit), ``cts.tcl`` (regions,
+``place.tcl`` (read data flops and fences by unit), ``cts.tcl`` (regions,
 spine and hub from the bank rows and fences, and every limit of the
 tree) and ``scan_stitch.tcl`` (chains in strips, and the place of the
 ``pclk`` group in one chain). Another block starts from them as examples. The other scripts,

@@ -454,11 +454,10 @@ from the compactor's cell area at a density of 0.25, which gives 574 by
 1,298 um, and is centred on the middle row, so it reaches past channels
 A and B to the level of the north and south rows. Each bank's 32 read
 data flip-flops are placed beside their ``dout1`` pins before global placement,
-which keeps the ``dout1`` wires short. Every eighth flop of each link's
-settings is placed in two rows beyond them, spread over the bank's width,
-and held there too. With the read data flops alone, the settings of links
-0 and 3 settled under bank 2 and those of links 5 and 6 changed places,
-and link 6's pedestal and threshold path then missed setup (place_04). A
+which keeps the ``dout1`` wires short. The rest of each reader and its
+settings settle between the bank and the compactor, so those of links 0
+and 3 lie at the east end of channel A and those of links 5 and 6 have
+changed places (run place_04). A
 fence is a whole band rather than a strip for each link, because the
 placer subtracts every blocked gap of the core from a fence's area, and a
 fence under about 0.2 mm2 then reads as full (GPL-0305 in place_03). Read

@@ -30,7 +30,6 @@ set row_step   [dbu 2.72]
 set halo_step  [dbu [expr {$macro_halo_um + 2.72}]]
 
 set anchored {}
-set read_edge_below {}
 foreach ram [$block getInsts] {
     if {![[$ram getMaster] isBlock]} continue
     set bank [$ram getBBox]
@@ -44,8 +43,6 @@ foreach ram [$block getInsts] {
         set flop [[lindex $loads 0] getInst]
 
         set pin [$iterm getBBox]
-        regexp {\[(\d+)} [$ram getName] -> index
-        dict set read_edge_below $index [expr {[$pin yMin] <= ([$bank yMin] + [$bank yMax]) / 2}]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
         set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}]
         set row [expr {$bit % 2}]
@@ -62,50 +59,6 @@ foreach ram [$block getInsts] {
     }
 }
 puts "place: [llength $anchored] read data flops placed beside dout1"
-
-# ----------------------------------------------------------------------------
-# Link settings at their banks
-# ----------------------------------------------------------------------------
-
-# With only the read data held, the placer left the settings of links 0 and
-# 3 under bank 2 and swapped those of links 5 and 6, so that link 6's
-# pedestal select and threshold ran from x = 131 um to 2,220 um and missed
-# setup (signoff_04). Every eighth settings flop is therefore held in two
-# rows beyond its bank's read data flops, spread over the bank's width
-# (run place_04).
-set settings_step 8
-foreach modinst [$block getModInsts] {
-    if {![string match "link_settings\$*" [[$modinst getMaster] getName]]} continue
-    regexp {\[(\d+)\\?\]} [$modinst getHierarchicalName] -> index
-    set bank [[$block findInst "link\\\[$index\\\].u_bank/u_sram"] getBBox]
-    set below [dict get $read_edge_below $index]
-    set flops {}
-    set held {}
-    foreach inst [[$modinst getMaster] getInsts] {
-        if {![[$inst getMaster] isSequential]} continue
-        lappend flops $inst
-        if {[llength $flops] % $settings_step == 0} { lappend held $inst }
-    }
-    set width [expr {[$bank xMax] - [$bank xMin]}]
-    set position 0
-    foreach flop $held {
-        set x [expr {[$bank xMin] + round(($position + 0.5) * $width / [llength $held])}]
-        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}]
-        set row [expr {4 + $position % 2}]
-        if {$below} {
-            set y [expr {[$bank yMin] - $halo_step - ($row + 1) * $row_step}]
-            set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
-        } else {
-            set y [expr {[$bank yMax] + $halo_step + $row * $row_step}]
-            set y [expr {[$core yMin] + ($y - [$core yMin] + $row_step - 1) / $row_step * $row_step}]
-        }
-        $flop setLocation $x $y
-        $flop setPlacementStatus FIRM
-        lappend anchored $flop
-        incr position
-    }
-    puts "place: settings of link $index, [llength $held] of [llength $flops] flops held at the bank"
-}
 
 # ----------------------------------------------------------------------------
 # Fences

@@ -19,8 +19,8 @@ to x = 2,221 um (``candidate_hits[3]``), with five wire repeaters on it,
 while bank 6 spans x = 788 to 1,471 um. Only the read data flops were
 held at the banks, and the placer put the settings of links 0 and 3
 under bank 2 and swapped those of links 5 and 6. The medians of the cell
-x positions in route_10's and route_11's placements (identical for the
-units below) were:
+x positions in route_12's placement (route_10's lie within 30 um of them)
+were:
 
 =====  ===============  ===========  =============
 Link   Bank x (um)      Reader (um)  Settings (um)
@@ -83,7 +83,49 @@ where the cell density after the tree reached 50 to 59% in 100 um
 squares against at most 50% before. The route stage's result on this
 placement is given in section 4.
 
-4 Route stage
-=============
+4 Route stage and variants
+==========================
 
-Not finished when this record was written.
+The route stage on this placement stopped at its own guard on the first
+global route:
+
+.. code-block:: text
+
+   route: global route overflow 168
+   Error: route.tcl, 74 global route left 168 overflow
+
+The overflow nets in that area are the readers' and settings' own nets
+of links 1 and 4, the tree's channel A nets, and nets of the compactor
+and the registers passing through. Holding the settings moved the
+readers of links 0 and 3 from the east end of channel A to their banks
+at the west edge, so their 53 output bits each now cross channel A to
+the compactor. That is the likely cause, but the nets were not counted
+one by one.
+Two variants were judged the same way (place, tree and the global-route
+judge script, 4 threads):
+
+=====================================  ===========  ==============  =========  ==================
+Variant                                Place WNS    Global route    Overflow   ``clk`` on a global
+                                                    setup                      route, skew
+=====================================  ===========  ==============  =========  ==================
+Settings of the south row only         -0.593 ns    -4.291 ns       31         3.319 ns (10.322 ns
+                                                                               max), hold
+                                                                               -2.226 ns
+Every link, reader and settings cells  -0.540 ns    -1.093 ns       101        2.739 ns (one SRAM
+padded by one site each side                                                   pin at 8.174 ns)
+=====================================  ===========  ==============  =========  ==================
+
+Holding only the south row changed the tree stage's gate clones and legs
+enough to take ``clk`` insertion to 6.832 to 7.590 ns on the placement
+estimate. Padding relieved channel A but left 101 overflow, above the
+route stage's bound of 40, and one SRAM clock net detoured on the global
+route.
+
+5 Decision
+==========
+
+Not taken: the change was reverted, so the flow places as in route_12.
+Link 6's setup miss stays a placement cause. A held placement needs room
+for the readers' outputs along channel A first, for example by holding
+the readers' output registers towards the compactor as well, and that has
+not been tried.
