@@ -565,10 +565,10 @@ the address is loaded two edges before the result and held until the
 acknowledge returns. An assertion in ``config_regs`` checks the hold in
 every bench run.
 Each stage up to the clock tree carries a setup margin: 1.2 ns at
-synthesis, 0.6 ns at placement and 0.25 ns after the tree. These are
-refitted from the first routed run, so that slack after the tree less its
-margin is never more optimistic than extracted sign-off slack and at most
-0.5 ns more pessimistic. Per-layer R and C for pre-route estimates are
+synthesis, 0.6 ns at placement and 0.33 ns after the tree. The margin
+after the tree is refitted from routed runs, so that slack after the tree
+less its margin is never more optimistic than extracted sign-off slack and
+at most 0.5 ns more pessimistic (section 13.3). Per-layer R and C for pre-route estimates are
 fitted to extraction of this block.
 
 13.1 Layer RC
@@ -703,9 +703,37 @@ ss_100C_1v60 against -6.704 ns at sign-off, so 1.74 ns optimistic (it was
 0.108 ns pessimistic, within the limit. The scale factors of 2.7 on C and
 1.6 on R drawn from the first medians must not be applied on top of the
 fitted RC, because the fit already covers the unit values that caused
-most of that gap. The stage margins are refitted once slack after
-global-route repair and extracted slack are both known. Until then the
-margins above stand.
+most of that gap. Section 13.3 refits the margin after the tree on two
+later runs.
+
+13.3 Stage margin after the tree
+--------------------------------
+
+Slack after the tree is read on the tree stage's database with placement
+estimates, the stage margin added to the setup uncertainty and
+``scan_en`` held low, and compared with sign-off's extracted setup slack
+at the same corner. The two runs that reached sign-off with the current
+estimates gave the figures in the following table, both with a margin of
+0.25 ns.
+
+=========  =========  ================  ==============  =================
+Run        Corner     After the tree,   Sign-off slack  Tree less
+                      less 0.25 ns                      sign-off
+=========  =========  ================  ==============  =================
+route_10   ss         -0.691 ns         -0.300 ns       -0.391 ns
+route_10   ff         4.172 ns          4.110 ns        +0.061 ns
+route_12   ss         -0.718 ns         -0.464 ns       -0.254 ns
+route_12   ff         4.186 ns          4.180 ns        +0.006 ns
+=========  =========  ================  ==============  =================
+
+A margin m moves every figure in the last column by 0.25 - m. The fast
+corner needs m of at least 0.311 ns (route_10) to be never optimistic,
+and the slow corner allows at most 0.359 ns (route_10) to stay within
+0.5 ns of pessimism. The margin is set to 0.33 ns, the middle of that
+range, which gives 0.019 to 0.074 ns of pessimism at ff and 0.334 to
+0.471 ns at ss on these two runs. That holds only to first order, since
+the tree stage repairs against the margin and its own slack then moves,
+and no full run has used 0.33 ns yet.
 
 14 Size and outline
 ===================

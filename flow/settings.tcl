@@ -105,7 +105,8 @@ set max_wire_length_um  800
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_margin_ns       0.25
+# Refitted on route_10 and route_12 (design plan, section 13.3)
+set cts_margin_ns       0.33
 set clock_layer         met3
 
 # ----------------------------------------------------------------------------
