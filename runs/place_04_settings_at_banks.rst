@@ -115,6 +115,17 @@ Every link, reader and settings cells  -0.540 ns    -1.093 ns       101        2
 padded by one site each side                                                   pin at 8.174 ns)
 =====================================  ===========  ==============  =========  ==================
 
+Timing-driven global placement (``place_timing_driven`` 1, on the flow as
+it stands, without held settings) was tried as well. Its virtual repair
+kept its buffers, which grew the placed area by 177,157 um2 (31%), and
+the scan stitch then stopped, because those buffers sat between flops'
+``Q`` and ``SCD`` pins:
+
+.. code-block:: text
+
+   [INFO GPL-1014] Final placement area: 742013.89 (+31.36%)
+   Error: place.tcl, 183 link\[0\].u_front_end/channel\[30\]$_DFFE_PP_ is already stitched: its SCD is not its own Q
+
 Holding only the south row changed the tree stage's gate clones and legs
 enough to take ``clk`` insertion to 6.832 to 7.590 ns on the placement
 estimate. Padding relieved channel A but left 101 overflow, above the

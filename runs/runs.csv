@@ -62,3 +62,6 @@ eco_05f,eco,8,,2853.84x2137.92,,-0.169,-0.491,0.100,,0,,eco_05_extraction_round.
 cts_10,cts,8,,2853.84x2137.92,,,,,,,,cts_10_builder_options.rst
 place_04,place,8,46763,2853.84x2137.92,53,-0.572,-3.264,0.046,,,3229520,place_04_settings_at_banks.rst
 place_04,route,8,46763,2853.84x2137.92,,-4.348,,-0.165,168,,,place_04_settings_at_banks.rst
+route_12,route,8,46763,2853.84x2137.92,55,-1.083,,-0.060,30,0,,route_12_split_tree_full_run.rst
+route_12,eco,8,46763,2853.84x2137.92,55,-0.464,-1.409,0.101,,0,1031848,route_12_split_tree_full_run.rst
+eco_06,eco,8,,2853.84x2137.92,,-0.247,,0.100,,77,,eco_06_second_round.rst
