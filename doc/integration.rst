@@ -20,9 +20,10 @@ high-density library only. What the ports and registers do is given in
 the Manatee-EVB interface specification.
 
 The block is not signed off. Each figure below names the run that gave
-it. Layout figures come from run route_03 and its sign-off run
-signoff_01, which gave SIGNOFF FAIL, and they will be replaced by those of
-a later run. Where a figure misses its target, both are given.
+it. Layout figures come from run route_12 (``make signoff`` from a clean
+clone of commit 7c013c9) and its sign-off run signoff_05, which gave
+SIGNOFF FAIL with setup, port-register skew and slew still open (section
+12). Where a figure misses its target, both are given.
 
 2 Outline and pins
 ==================
@@ -49,7 +50,7 @@ strap ends and no cells.
 
 Each signal pin sits on the die edge and reaches 1 um into the block
 (1.2 um on met4). The pin groups are listed in the following table, as
-measured on the abstract of route_03.
+measured on the abstract of route_12.
 
 ==========  =====  =================  =========  ===================  ==========================================
 Group       Edge   Layer              Pitch, um  Span, um             Ports, in order
@@ -121,7 +122,7 @@ and the block has no other way in.
 
 The block takes 3% of the supply (54 mV) per rail for the static drop
 inside it. The drop of the chip grid up to the strap ends adds to it and
-must be budgeted by the chip. Sign-off in run signoff_01 measured the
+must be budgeted by the chip. Sign-off in run signoff_05 measured the
 static drop with ideal supplies on the 70 ``VPWR`` and 72 ``VGND`` pin
 shapes, on the power of the workload run (section 9). The result is given
 in the following table.
@@ -129,14 +130,15 @@ in the following table.
 ======  ===========  ===========  ============
 Rail    Drop         Limit        Run
 ======  ===========  ===========  ============
-VPWR    8.40 mV      54 mV (3%)   signoff_01
-        (0.466%)
-VGND    8.48 mV      54 mV (3%)   signoff_01
-        (0.471%)
+VPWR    9.41 mV      54 mV (3%)   signoff_05
+        (0.523%)
+VGND    9.53 mV      54 mV (3%)   signoff_05
+        (0.529%)
 ======  ===========  ===========  ============
 
-The mean supply current on that run is about 73 mA (131.7 mW at 1.80 V),
-about 1 mA for each strap end.
+The worst points lie at the north edge, among link 4's input registers.
+The mean supply current on that run is about 85 mA (152.2 mW at 1.80 V),
+a little over 1 mA for each strap end.
 
 4 Clocks
 ========
@@ -148,7 +150,6 @@ The core clock ``clk`` enters on met3 at the south end of the west edge
 (y = 15.98 um), at the south-west corner where the chip's spine ends.
 ``pclk`` enters on met2 on the south edge with the APB pins.
 
-The flow builds the clock tree of run cts_02, which route_03 also used.
 A spine of two ``clkbuf_16`` stages on double-width, double-spaced met3
 and met4 runs from the ``clk`` pin east along the south band and north up
 the channel between banks 6 and 7 to a hub in channel A. Each placement
@@ -158,66 +159,62 @@ channel B, at the spine. The stock tree builder of OpenROAD builds the
 trees below these taps and below each clock gate, and the ``pclk`` tree
 from its pin. A clock gate whose registers lie apart is cloned, so that
 no gated tree crosses a bank row. An SRAM clock pin hangs on a leaf
-within 150 um or gets a ``clkbuf_8`` of its own beside the bank. Sinks
-that arrive early are then padded with ``clkbuf_2`` and ``clkbuf_8``
-stages up to the latest.
+within 150 um or gets a buffer of its own, balanced on its own net. A
+leaf that spreads or reaches over 300 um is split. Sinks that arrive
+early are then padded with ``clkbuf_2`` and ``clkbuf_8`` stages up to the
+latest. ``pclk`` enters through a buffer beside its pin, and its tree is
+balanced on its own.
 
 The clock pins present the loads in the following table, taken from the
-block's Liberty models of route_03.
+block's Liberty models of route_12.
 
 =======  ============  ==============  ============
 Pin      Slow, fF      Typical, fF     Fast, fF
 =======  ============  ==============  ============
-clk      10.7          10.5            10.4
-pclk     362.0         340.0           310.7
+clk      10.6          10.5            10.4
+pclk     10.8          10.4            10.2
 =======  ============  ==============  ============
 
-The ``clk`` pin drives the first spine buffer, which stands beside it.
-``pclk`` loads the chip's driver with about 0.36 pF, which the chip's
-``pclk`` driver must be sized for. Run route_03 built the same tree on
-the earlier netlist, and the loads of the current netlist stay to be
-measured.
+Each clock pin drives one buffer beside it.
 
 4.2 Insertion delay
 -------------------
 
 The specification allows at most 3.5 ns of insertion from the ``clk`` pin
 and 0.6 ns of skew over every register and SRAM clock pin at ss_100C_1v60,
-and the chip balances the neighbouring blocks to that figure. The tree met
-it on placement estimates (2.960 to 3.271 ns and 0.310 ns of skew in
-route_03), but the extracted figures miss it. The insertion from the
-``clk`` pin after extraction is given in the following table. The model
-columns are the clock tree paths of the block's Liberty models (rising
-edge, no derate), and the check columns are the project's clock check with
-the 5% late derate of sign-off. All of these figures are for the earlier
-netlist of route_03. The flow now builds the same tree on the current
-netlist, and its extracted figures are not yet known.
+and the chip balances the neighbouring blocks to that figure. The
+extracted figures miss it. The insertion from the ``clk`` pin after
+extraction is given in the following table. The model columns are the
+clock tree paths of the block's Liberty models (rising edge, no derate),
+and the check columns are the project's clock check with the 5% late
+derate of sign-off.
 
 =============  ================  ==================  =============  ===========
 Corner         Model, ns         Check, ns           Skew, ns       Run
-               (route_03)        (signoff_01)        (signoff_01)
+               (route_12)        (signoff_05)        (signoff_05)
 =============  ================  ==================  =============  ===========
-ss_100C_1v60   3.486 to 4.577    3.660 to 4.806      1.146          route_03,
-                                 (mean 4.348)                       signoff_01
-tt_025C_1v80   1.924 to 2.603    not measured        not measured   route_03
-ff_n40C_1v95   1.265 to 1.701    1.329 to 1.786      0.457          route_03,
-                                 (mean 1.595)                       signoff_01
+ss_100C_1v60   4.157 to 6.279    5.274 to 6.593      1.319          route_12,
+                                 (mean 5.637)                       signoff_05
+tt_025C_1v80   2.286 to 3.493    not measured        not measured   route_12
+ff_n40C_1v95   1.486 to 2.246    1.916 to 2.358      0.442          route_12,
+                                 (mean 2.038)                       signoff_05
 =============  ================  ==================  =============  ===========
 
-At ss_100C_1v60 the sixteen SRAM clock pins see 3.723 to 4.790 ns and
-the insertion misses 3.5 ns by 1.306 ns, and the skew misses 0.6 ns. The
-chip should therefore time the block with its Liberty models, which carry
-these figures, rather than with the 3.5 ns target, until a run that meets
-it replaces them. The cause is the length of the leaf and branch wires
-round the banks, which placement estimates read at about 0.37 of their
-extracted capacitance.
+At ss_100C_1v60 the sixteen SRAM clock pins see 5.356 to 5.885 ns, the
+insertion misses 3.5 ns by 3.093 ns, and the skew misses 0.6 ns. The chip
+should therefore time the block with its Liberty models, which carry
+these figures, rather than with the 3.5 ns target. The cause is the
+length of the branch and leg wires that one buffer drives from the hub,
+which route up to twice their Steiner length round the banks, and the
+delay pads that balance the shorter branches to them. Seven trees have
+missed the target, the best at 5.008 to 6.028 ns (signoff_02).
 
-``pclk`` sees 3.381 to 3.637 ns at ss_100C_1v60 and 1.166 to 1.264 ns at
-ff_n40C_1v95 (check, signoff_01). Since ``clk`` and ``pclk`` are
+``pclk`` sees 3.168 to 3.586 ns at ss_100C_1v60 and 1.167 to 1.303 ns at
+ff_n40C_1v95 (check, signoff_05). Since ``clk`` and ``pclk`` are
 asynchronous, the chip needs no balance between them.
 
-The clock slew at the clock pins was 280.9 ps at tt_025C_1v80 on 179 of
-10,449 pins, against a limit of 150 ps (signoff_01).
+The clock slew at the clock pins is at most 147.6 ps at tt_025C_1v80,
+within the limit of 150 ps (signoff_05).
 
 A tree built by structure was tried and dropped (run cts_03). Its
 equal-length ``clkinv_16`` legs from a hub on the south band gave
@@ -265,24 +262,20 @@ asynchronous.
 ------------------
 
 Sign-off holds each port register within 0.5 ns of the mean arrival of
-its clock. The figures of signoff_01 are given in the following table.
+its clock. The figures of signoff_05 are given in the following table.
 
 =============  =======================  ===========================  ========
-Corner         ``clk``, 475 registers   ``pclk``, 79 registers       Limit
+Corner         ``clk``, 476 registers   ``pclk``, 79 registers       Limit
 =============  =======================  ===========================  ========
-ss_100C_1v60   0.578 ns, 2 over         0.124 ns                     0.5 ns
-tt_025C_1v80   0.332 ns                 0.074 ns                     0.5 ns
-ff_n40C_1v95   0.217 ns                 0.049 ns                     0.5 ns
+ss_100C_1v60   0.603 ns, 4 over         0.254 ns                     0.5 ns
+tt_025C_1v80   0.342 ns                 0.159 ns                     0.5 ns
+ff_n40C_1v95   0.202 ns                 0.082 ns                     0.5 ns
 =============  =======================  ===========================  ========
 
-The worst register over the limit at ss_100C_1v60 is a pedestal register
-of link 7, which counts as a port register because it is the first flop
-of chain 2 and ``scan_in[2]`` reaches it. The port budgets themselves
-hold in both modes apart from ``scan_out[1]``, which misses its 5.0 ns in
-the functional mode by 0.188 ns because chain 1 ends on a ``pclk``
-register. Every chain now starts and ends on a plain ``clk`` register
-(section 7.2), and on placement estimates ``scan_out[1]`` then has
-5.733 ns of setup slack at the slow corner (scan_02).
+The four registers over the limit at ss_100C_1v60 are input registers of
+link 3 (``pin_word`` bits 22, 24, 27 and 29), whose gated clock reaches
+every leaf 0.56 to 0.98 ns after the mean. The port budgets themselves
+hold in both modes at every corner (signoff_05), ``scan_out`` included.
 
 6 Resets
 ========
@@ -310,11 +303,10 @@ ignores link words and reads and writes no bank until the first ``bc0``,
 so the chip must send ``bc0`` after each core reset.
 
 In the shift mode ``scan_mode`` bypasses both synchronizers, so the
-resets reach their registers directly. Sign-off of signoff_01 read
--2.170 ns of recovery slack on that path in the shift mode, against a
-bound of one core period. The shift constraints have since bounded the
+resets reach their registers directly. The shift constraints bound the
 resets at one shift period (40 ns), since the tester holds them for a
-whole cycle.
+whole cycle, and sign-off reads at least 24.112 ns of recovery slack
+there at ss_100C_1v60 (signoff_05).
 
 7 Scan
 ======
@@ -345,24 +337,23 @@ never on a ``pclk`` register or a synchronizer stage. The 88 ``pclk``
 flops form one run in chain 1, just before its last register, with a
 lockup latch at each change of clock, so chain 1 holds two latches. The
 chains are given in the following table, from the chain list of run
-scan_02.
+route_12.
 
 =====  ===============  ================  =======  ========
 Chain  Input            Output            Flops    Lockups
 =====  ===============  ================  =======  ========
-0      ``scan_in[0]``   ``scan_out[0]``   2,612    0
-1      ``scan_in[1]``   ``scan_out[1]``   2,612    2
-2      ``scan_in[2]``   ``scan_out[2]``   2,612    0
-3      ``scan_in[3]``   ``scan_out[3]``   2,612    0
+0      ``scan_in[0]``   ``scan_out[0]``   2,694    0
+1      ``scan_in[1]``   ``scan_out[1]``   2,694    2
+2      ``scan_in[2]``   ``scan_out[2]``   2,693    0
+3      ``scan_in[3]``   ``scan_out[3]``   2,693    0
 =====  ===============  ================  =======  ========
 
-The project's shift simulation shifted 2,676 bits through each chain and
-passed all four, on the final netlist of route_03 with the earlier chains
-(signoff_01) and on a netlist written from the placement of scan_02. In
-shift mode the paths through both latches have at least 0.772 ns of hold
-on placement estimates (scan_02). Sign-off has not yet judged the new
-chains, and the tester patterns must be taken from the chain list of the
-release run, not of route_03 or scan_02.
+The project's shift simulation shifted 2,758 bits through each chain of
+route_12's final netlist and passed all four, and sign-off's crossings
+check, which would fail a chain ending on a synchronizer's first stage,
+passes (signoff_05). Hold in the shift mode is at least 0.101 ns at
+ff_n40C_1v95. The tester patterns must be taken from the chain list of
+the run that is handed over, since the chains are stitched by location.
 
 8 Blockages and keep-outs
 =========================
@@ -381,21 +372,21 @@ to met4, so the signals between the bands run round them.
 =======
 
 Sign-off measured the power of the sustained workload run of the testbench
-(Poisson hits of mean 4 per crossing, ``out_ready`` high, 108.7 us
+(Poisson hits of mean 4 per crossing, ``out_ready`` high, 109.4 us
 simulated) in the functional mode at tt_025C_1v80, with activity on all
-224,761 pins. The result of signoff_01 is given in the following table.
+250,668 pins. The result of signoff_05 is given in the following table.
 
 =======================  ===========
 Part                     Power, mW
 =======================  ===========
-Clock network            32.6
-Sequential cells         26.2
-Combinational cells      32.7
+Clock network            44.4
+Sequential cells         25.8
+Combinational cells      41.8
 SRAMs (8)                40.2
-Total                    131.7
+Total                    152.2
 =======================  ===========
 
-Of the total, 84.9 mW is internal, 42.2 mW switching and 0.14 mW
+Of the total, 97.8 mW is internal, 49.7 mW switching and 0.14 mW
 leakage, and the remaining 4.5 mW is the SRAM power that the sign-off
 configuration adds (section 10). The activity comes from a simulation
 without cell delays, so glitch power is left out.
@@ -413,8 +404,8 @@ it are estimates. They are:
   and carries a 10% derate on the SRAM delays.
 - The SRAM arcs inside the block's slow and fast Liberty models, which use
   the typical view at those corners.
-- The 27.6 fF load limit of ``dout1``, against which bank 4 reads 94.9 fF
-  at ff_n40C_1v95 (signoff_01).
+- The 27.6 fF load limit of ``dout1``, against which bank 4 reads at most
+  25.98 fF at ss_100C_1v60 (signoff_05).
 
 11 Views
 ========
@@ -450,13 +441,14 @@ where that command is installed.
 The misses that bear on integration are the following, each listed with
 its figure in the pending list of the sign-off configuration.
 
-- Setup at ss_100C_1v60 is -6.704 ns on 745 endpoints, and hold is
-  -0.147 ns at tt_025C_1v80 and -0.120 ns at ff_n40C_1v95 (signoff_01).
-- Insertion and skew exceed 3.5 ns and 0.6 ns after extraction in
-  signoff_01, and the tree has not been extracted on the current netlist
-  (section 4.2).
-- Detailed routing left 13,588 violations and 435 antenna nets, and DRC
-  and LVS fail (route_03, signoff_01), so the GDS of route_03 is not fit
-  for chip assembly.
-- Sign-off has not yet judged the scan chains as now stitched, with
-  their ends on plain ``clk`` registers (section 7.2).
+- Setup at ss_100C_1v60 is -0.464 ns on 7 endpoints, all inside link 6's
+  reader; hold is met at every corner in both modes (signoff_05).
+- Insertion and skew exceed 3.5 ns and 0.6 ns after extraction (section
+  4.2), and four input registers of link 3 lie 0.603 ns from the port
+  register mean at ss_100C_1v60 against 0.5 ns (section 5.2).
+- Slew exceeds 0.75 ns on 237 pins at ss_100C_1v60, 24 at tt_025C_1v80
+  and 3 at ff_n40C_1v95 (signoff_05), on clock nets above the leaves and
+  on signal wires round the banks.
+- Routing, antennas, DRC (the kit's deck) and LVS are clean on route_12
+  (signoff_05), so its GDS can be used for trial assembly, but it is not
+  signed off.
