@@ -16,15 +16,15 @@ for Yosys and OpenROAD, one script per stage under ``flow/``, driven by
 make. Each stage reads the database of the stage before, saves its own,
 and runs again only when the content of its inputs changes. Manatee-EVB
 is the first block to use it, and the flow becomes the baseline for the
-chip's other blocks once Manatee-EVB signs off on it. This document
-describes the scripts as they now stand. The route, ECO and scan stitch
-scripts have changed since run route_03, the first full pass, and the
-clock-tree stage now also repairs hold in the shift mode. None of these
-has been run to GDS since, so figures from route_03 describe the earlier
-form of those stages. The clock tree itself is again the one that
-route_03 built (run cts_02).
+chip's other blocks once Manatee-EVB signs off on it. Flow version 0.12
+is the flow inputs of commit 82e7ffd, which run route_12 took to GDS and
+sign-off (signoff_05). This document describes the scripts as they now
+stand. Later commits refit the tree stage's margin to 0.33 ns (section 5)
+and clone a clock gate for every group of its registers (section 6.3),
+and no full run has used them yet. Figures from earlier runs name their
+run.
 
-The tools of route_03 are given in the following table.
+The tools of route_12 are given in the following table.
 
 ================  ==========================  ======================================
 Tool              Version                     Use
@@ -230,7 +230,7 @@ Stage          Setup, ns    Applied as
 Synthesis      1.2          ABC delay target of 11.275 ns
 Placement      0.6          Setup uncertainty of 0.975 ns, also read
                             by the floorplan
-Clock tree     0.25         Setup uncertainty of 0.625 ns
+Clock tree     0.33         Setup uncertainty of 0.705 ns
 Route, ECO     0            Constraints as written, on global-route
                             estimates and then extracted parasitics
 =============  ===========  ===========================================
@@ -239,11 +239,11 @@ Hold is repaired to 0.1 ns after the clock tree, in the shift mode after
 the clock tree, on the global routes and in the ECO round. The margins
 must be refitted for each block, so that slack after the clock tree less
 its margin is never more optimistic than extracted sign-off slack and at
-most 0.5 ns more pessimistic. On Manatee-EVB, slack after the clock tree
-less its margin read 6.914 ns more optimistic than extracted slack at
-ss_100C_1v60 (signoff_01). The route stage now repairs on the global
-routes, and the margins are refitted once a routed run of it has been
-extracted (Manatee-EVB design plan, section 13).
+most 0.5 ns more pessimistic. On Manatee-EVB the clock tree's margin was
+0.25 ns in route_10 and route_12. It read 0.061 and 0.006 ns optimistic
+at ff_n40C_1v95 and 0.391 and 0.254 ns pessimistic at ss_100C_1v60, so it
+was refitted to 0.33 ns (Manatee-EVB design plan, section 13.3), which no
+full run has used yet.
 
 6 Stages
 ========
@@ -332,8 +332,8 @@ Placement      Density 0.25, fences for global placement only, timing-driven
 Clock tree     Spine of two ``clkbuf_16`` stages on double-width, double-spaced
                met3 and met4 to a hub in channel A, a ``clkbuf_16`` branch for
                each region and for each leg of at most 12 gates within 800 um.
-               A gate is cloned for each further group of at least 8 of its
-               registers in another region or over 700 um away, and sized to
+               A gate is cloned for each further group of its registers in
+               another region or over 700 um away, and sized to
                ``sdlclkp_4`` above 64 registers. Builder clusters of 16 pins
                within 60 um, buffers at most 500 um apart. SRAM clock pins on
                a leaf within 150 um, otherwise on a ``clkbuf_8`` of their own.

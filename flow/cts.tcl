@@ -91,10 +91,12 @@ proc split_by_x {iterms span count} {
 }
 
 # The registers of a gate split by region and then by x into groups no
-# wider than 700 um. The gate is cloned for every group but its largest that
-# holds at least 8 registers, so that no gated tree crosses a bank row or
-# spans most of a band. The link gates need it, since the writers of the
-# middle and south rows sit apart from their front ends.
+# wider than 700 um. The gate is cloned for every group but its largest, so
+# that no gated tree crosses a bank row or spans most of a band. The link
+# gates need it, since the writers of the middle and south rows sit apart
+# from their front ends. Groups under 8 registers once stayed on the gate,
+# and link 3's tree then spanned 1.9 mm and put its input registers 0.6 ns
+# after the mean (route_12, run cts_11).
 set clone_count 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -107,7 +109,6 @@ foreach iterm [$clock_net getITerms] {
     dict for {region loads} $by_region { lappend groups {*}[split_by_x $loads 700 1000000] }
     set groups [lsort -command { apply {{a b} { expr {[llength $b] - [llength $a]}} } } $groups]
     foreach loads [lrange $groups 1 end] {
-        if {[llength $loads] < 8} continue
         set clone [odb::dbInst_create $block [$inst getMaster] clock_gate_clone_$clone_count]
         foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
         set clone_net [odb::dbNet_create $block clock_gate_clone_net_$clone_count]

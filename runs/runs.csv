@@ -65,3 +65,4 @@ place_04,route,8,46763,2853.84x2137.92,,-4.348,,-0.165,168,,,place_04_settings_a
 route_12,route,8,46763,2853.84x2137.92,55,-1.083,,-0.060,30,0,,route_12_split_tree_full_run.rst
 route_12,eco,8,46763,2853.84x2137.92,55,-0.464,-1.409,0.101,,0,1031848,route_12_split_tree_full_run.rst
 eco_06,eco,8,,2853.84x2137.92,,-0.247,,0.100,,77,,eco_06_second_round.rst
+cts_11,route,8,46763,2853.84x2137.92,,-7.250,,-0.214,,,,cts_11_clone_every_group.rst
