@@ -38,7 +38,7 @@ stage run by `make` in that clone and nothing pulled into it.
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.603 ns at ss on 4 of 476 registers (link 3's `pin_word`), missed; met at tt and ff; `pclk` met at every corner | `signoff_05` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 147.6 ps, met (861.9 ps in `signoff_04`) | `signoff_05` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
-| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 2fac25b |
+| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 183a294 |
 | Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes | `route_12` (`make scan-sim`), `signoff_05` |
 | Signal layers | met1 to met4 | zero router violations; routing passes | `signoff_05` |
 | Antennas | none | none; the check failed only on its stale pending row, now removed | `signoff_05` |
@@ -57,11 +57,19 @@ stage run by `make` in that clone and nothing pulled into it.
 The block is **not signed off**. `signoff_05` gave SIGNOFF FAIL with 24
 checks passed: antenna failed only on its pending row (no net over the
 ratio), and slack, clocks and electrical stay open on theirs. The misses
-stand in [signoff/pending](signoff/pending) with their figures. Later
-commits change the flow in one place only: the tree stage's margin,
-refitted from 0.25 to 0.33 ns on `route_10` and `route_12` (design plan,
-section 13.3), which no full run has used yet. The held settings of
-commit 2fac25b were reverted (run `place_04`).
+stand in [signoff/pending](signoff/pending) with their figures.
+
+The flow of `route_12` is flow version 0.12 (the flow inputs of commit
+82e7ffd). Later commits change it in two places, which no full run has
+used yet: the tree stage's margin, refitted from 0.25 to 0.33 ns on
+`route_10` and `route_12` (design plan, section 13.3), and a clock gate
+clone for every group of a gate's registers, which on `route_12`'s
+placement took the `clk` port registers from 0.665 to 0.522 ns of the
+mean and the skew from 1.347 to 0.955 ns on a global route (run
+`cts_11`). The held settings of commit 2fac25b were reverted (run
+`place_04`). Release 1.0 has not been made: setup, port-register skew
+and slew are still open, and the last two have not yet had three
+attempts.
 
 Closed:
 
@@ -101,8 +109,8 @@ Closed:
   final database of `route_12`.
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 2fac25b with an
-  empty HOME passed 3 of 3 steps in 697 s, while trial runs shared the
+- CI: a trial of `.ci/run` from a clean clone of commit 183a294 with an
+  empty HOME passed 3 of 3 steps in 809 s, while trial runs shared the
   machine. The aim is 20 minutes.
 
 Open:
@@ -122,8 +130,10 @@ Open:
   `clk` port-register mean at ss against sign-off's 0.5 ns. Every leaf of
   link 3's gated tree arrives 0.56 to 0.98 ns after the mean, because the
   gate's tree spans 1.9 mm from the front end to the writer beside bank 3,
-  so no ECO move within the gate can help (run `eco_06`); the tree stage
-  must give the front end's input registers a branch of their own.
+  so no ECO move within the gate can help (run `eco_06`). Commit f307164
+  clones the gate for every group of its registers, judged on a global
+  route only (run `cts_11`, 0.522 ns, which may still miss 0.5 ns once
+  extracted).
 - Electrical: slew over on 237 pins at ss, 24 at tt and 3 at ff. About
   70 of the 117 pins at ss that are not diodes lie on clock nets above
   the leaves (two branch nets of link 7's gated tree with a diode at each
