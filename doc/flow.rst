@@ -19,9 +19,10 @@ is the first block to use it, and the flow becomes the baseline for the
 chip's other blocks once Manatee-EVB signs off on it. Flow version 0.12
 is the flow inputs of commit 82e7ffd, which run route_12 took to GDS and
 sign-off (signoff_05). This document describes the scripts as they now
-stand. Later commits refit the tree stage's margin to 0.33 ns (section 5)
-and clone a clock gate for every group of its registers (section 6.3),
-and no full run has used them yet. Figures from earlier runs name their
+stand. Later commits refit the tree stage's margin to 0.33 ns (section 5),
+clone a clock gate for every group of its registers, and run the ECO in
+two rounds with buffers at the bank corners (section 6.3), and no full
+run has used them yet. Figures from earlier runs name their
 run.
 
 The tools of route_12 are given in the following table.
@@ -296,11 +297,11 @@ route       ``route.tcl``                    ``route_global.odb``,          Glob
                                              ``route.odb``, SPEF at slow    repair on global routes, antenna
                                              and fast                       repair, decap and fill, detailed
                                                                             route, antenna rounds, extraction
-eco         ``eco.tcl``                      ``eco.odb``, SPEF at slow      One round of clock leaf driver
-                                             and fast                       sizing, electrical, setup and hold
-                                                                            repair on the route stage's
-                                                                            extraction, changed nets routed
-                                                                            again, kept only if it gains
+eco1, eco   ``eco.tcl``                      ``eco1.odb``, ``eco.odb``,     Two rounds of clock leaf driver
+                                             SPEF at slow and fast          sizing, electrical, setup and hold
+                                                                            repair, each on the extraction of
+                                                                            the stage before, changed nets
+                                                                            routed again, kept only if it gains
 finish      ``finish.tcl``,                  ``final.odb``, ``final.def``,  Fill, final checks, GDS
             ``stream_gds.py``                ``final.v``, ``final.gds``
 views       ``views.tcl``                    ``views/``                     Netlist, abstract LEF, Liberty and
@@ -358,17 +359,21 @@ Route          Signals on met1 to met4, clock nets on met3 and met4,
                cells' padding (route_11 stopped on it, DPL-0033).
                The stage fails on any router violation, and leaves nets
                still over the antenna ratio to the ECO stage
-ECO            Skipped, with the route stage's database and extraction passed
-               on, when setup, hold with its 0.1 ns margin, slew, capacitance
-               and antennas all pass. Otherwise the drivers of clock leaves
+ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
+               database and extraction. A round is skipped, with the
+               database and extraction before it passed on, when setup, hold
+               with its 0.1 ns margin, slew, capacitance and antennas all
+               pass. Otherwise the drivers of clock leaves
                whose register clock pins reach 0.2 ns of slew at ss are sized
                up (``clkbuf_16``, ``sdlclkp_4``, ``dlclkp_4``), the fill comes
                out, each signal net with a slew miss on the extraction gets a
                ``buf_12`` halfway between its driver and the centre of its
-               loads (outside the banks' halos), and electrical repair with
+               loads (outside the banks' halos), or at the corner of the bank
+               that the straight line between them crosses, where the way
+               round is shortest, and electrical repair with
                10% margins, setup repair of ten passes that may remove
                buffers, and hold repair to 0.1 ns on delay cells run on the
-               route stage's extraction, with placement estimates for the
+               extraction of the stage before, with placement estimates for the
                nets that the round adds or changes. After legalization of the
                new and resized cells alone, the block is routed globally with
                the route stage's settings for the guides. Then decap
@@ -387,8 +392,8 @@ ECO            Skipped, with the route stage's database and extraction passed
                leaves a router violation or a net of two pins or more without
                a wire; otherwise it is kept only if, extracted, no class of
                violation is worse and one is better (setup that stays met
-               counts as no worse), and else the route stage's result is
-               passed on
+               counts as no worse), and else the result of the stage before
+               is passed on
 =============  ==================================================================
 
 Timing-driven placement stays off because it repeats electrical repair

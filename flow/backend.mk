@@ -8,7 +8,7 @@ KLAYOUT := klayout -zz
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco1 eco finish views
 
 cts: place
 	$(call run_stage,cts,flow/cts.tcl flow/shift_hold.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/place.stamp,\
@@ -21,8 +21,15 @@ route: cts
 	@grep "^route:" $(FLOW_DIR)/logs/route.log
 	@head -4 $(FLOW_DIR)/reports/route.rpt
 
-eco: route
-	$(call run_stage,eco,flow/eco.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/route.stamp,$(OPENROAD) flow/eco.tcl)
+# Two ECO rounds, the second on the first round's extraction
+eco1: route
+	$(call run_stage,eco1,flow/eco.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/route.stamp,\
+	    ECO_INPUT=route ECO_OUTPUT=eco1 $(OPENROAD) flow/eco.tcl)
+	@grep "^eco:" $(FLOW_DIR)/logs/eco1.log
+
+eco: eco1
+	$(call run_stage,eco,flow/eco.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/eco1.stamp,\
+	    ECO_INPUT=eco1 ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(FLOW_DIR)/logs/eco.log
 
 finish: eco

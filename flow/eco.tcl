@@ -4,8 +4,14 @@
 
 source flow/common.tcl
 source flow/clock_report.tcl
+
+# Each round repairs the database of the stage before it, so a second round
+# sees the first round's extraction
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+
 read_views
-read_db $flow_dir/route.odb
+read_db $flow_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints 0.0
 apply_dont_use
@@ -14,8 +20,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set reports $flow_dir/reports
 
-read_spef -corner slow $flow_dir/route.slow.spef
-read_spef -corner fast $flow_dir/route.fast.spef
+read_spef -corner slow $flow_dir/$eco_input.slow.spef
+read_spef -corner fast $flow_dir/$eco_input.fast.spef
 
 # Sign-off also times hold at the typical corner, which the flow does not
 # load, and there the skew between neighbouring leaves reads up to 0.03 ns
@@ -44,7 +50,7 @@ proc eco_print {label figures} {
         $label [dict get $figures setup] [dict get $figures hold] [dict get $figures electrical] [dict get $figures antennas]]
 }
 
-set before [eco_figures $reports/eco_antennas_before.rpt]
+set before [eco_figures $reports/${eco_output}_antennas_before.rpt]
 eco_print before $before
 report_clock_arrivals clk
 report_clock_arrivals pclk
@@ -58,13 +64,13 @@ report_clock_arrivals pclk
 # of violation worse than it found it (run route_07: the round sized its
 # repeaters on no wire at all, and setup went from -2.159 to -4.889 ns)
 proc eco_keep_route {reason} {
-    global flow_dir reports
-    puts "eco: $reason; the route stage's database and extraction are kept"
-    file copy -force $flow_dir/route.odb $flow_dir/eco.odb
+    global flow_dir reports eco_input eco_output
+    puts "eco: $reason; the database and extraction of $eco_input are kept"
+    file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
     foreach corner {slow fast} {
-        file copy -force $flow_dir/route.$corner.spef $flow_dir/eco.$corner.spef
+        file copy -force $flow_dir/$eco_input.$corner.spef $flow_dir/$eco_output.$corner.spef
     }
-    file copy -force $reports/route.rpt $reports/eco.rpt
+    file copy -force $reports/$eco_input.rpt $reports/$eco_output.rpt
 }
 
 # A round is kept only when no class is worse after it and one is better.
@@ -182,8 +188,8 @@ eco_print "after the clock leaf drivers, antennas not counted" $sized
 # (route_10's round).
 remove_fillers
 estimate_parasitics -placement
-read_spef -corner slow $flow_dir/route.slow.spef
-read_spef -corner fast $flow_dir/route.fast.spef
+read_spef -corner slow $flow_dir/$eco_input.slow.spef
+read_spef -corner fast $flow_dir/$eco_input.fast.spef
 set loaded [eco_figures]
 eco_print "extraction loaded for the round, antennas not counted" $loaded
 foreach key {setup hold electrical} {
@@ -230,7 +236,43 @@ proc eco_outside_banks {x y} {
     return [list $x $y]
 }
 
-set violation_report $reports/eco_slew_before.rpt
+# A straight line from the driver to its loads that crosses a bank cannot
+# be routed, and a buffer at its middle left one half round the bank's
+# corner long once routed (run eco_06). Such a net gets its buffer at the
+# corner of the bank's keep-out that makes the way round shortest.
+proc eco_crosses {x0 y0 x1 y1 box} {
+    lassign $box left bottom right top
+    set low 0.0
+    set high 1.0
+    foreach p [list [expr {$x0 - $x1}] [expr {$x1 - $x0}] [expr {$y0 - $y1}] [expr {$y1 - $y0}]] \
+            q [list [expr {$x0 - $left}] [expr {$right - $x0}] [expr {$y0 - $bottom}] [expr {$top - $y0}]] {
+        if {$p == 0} {
+            if {$q <= 0} { return 0 }
+            continue
+        }
+        set ratio [expr {double($q) / $p}]
+        if {$p < 0} {
+            set low [expr {max($low, $ratio)}]
+        } else {
+            set high [expr {min($high, $ratio)}]
+        }
+    }
+    return [expr {$low < $high}]
+}
+proc eco_detour_corner {x0 y0 x1 y1} {
+    set best {}
+    foreach box $::keep_outs {
+        if {![eco_crosses $x0 $y0 $x1 $y1 $box]} continue
+        lassign $box left bottom right top
+        foreach {x y} [list $left $bottom $left $top $right $bottom $right $top] {
+            set length [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)}]
+            if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $x $y] }
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+set violation_report $reports/${eco_output}_slew_before.rpt
 report_check_types -max_slew -violators > $violation_report
 set channel [open $violation_report r]
 set wire_nets {}
@@ -244,6 +286,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 set wire_buffers 0
+set wire_corners 0
 set wire_left {}
 dict for {name net} $wire_nets {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -260,13 +303,19 @@ dict for {name net} $wire_nets {
     set driver_x [um $driver_x]
     set driver_y [um $driver_y]
     if {abs($x - $driver_x) + abs($y - $driver_y) < 100.0} { lappend wire_left $name; continue }
-    lassign [eco_outside_banks [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] x y
+    set corner [eco_detour_corner $driver_x $driver_y $x $y]
+    if {[llength $corner]} {
+        lassign $corner x y
+        incr wire_corners
+    } else {
+        lassign [eco_outside_banks [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] x y
+    }
     set net_option [expr {[llength $loads] > 1 ? [list -net $net] : {}}]
     insert_buffer -buffer_cell $eco_wire_buffer {*}$net_option -load_pins $loads -location [list $x $y] \
-        -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
+        -buffer_name ${eco_output}_wire_buffer_$wire_buffers -net_name ${eco_output}_wire_net_$wire_buffers
     incr wire_buffers
 }
-puts "eco: [dict size $wire_nets] signal nets with a slew miss, $wire_buffers of them buffered halfway; left: $wire_left"
+puts "eco: [dict size $wire_nets] signal nets with a slew miss, $wire_buffers of them buffered, $wire_corners at a bank corner; left: $wire_left"
 eco_print "after the long wires, antennas not counted" [eco_figures]
 
 # ----------------------------------------------------------------------------
@@ -334,7 +383,7 @@ puts "eco: [llength $changed] cells added, resized or moved"
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $reports/eco_global.rpt
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $reports/${eco_output}_global.rpt
 check_placement -verbose
 
 # Decap and fill go back before the router, as in the route stage, so that
@@ -342,7 +391,7 @@ check_placement -verbose
 filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
 connect_supplies
 
-set drc_report $reports/eco_drc.rpt
+set drc_report $reports/${eco_output}_drc.rpt
 proc eco_violations {report} {
     if {![file exists $report]} { error "no detailed-route report $report" }
     set channel [open $report r]
@@ -524,7 +573,7 @@ puts "eco: [eco_destroy_net_wires $slivers] nets with a met1 pin just across a g
 puts "eco: [eco_route_ndr_nets_again] nets with a non-default rule routed again: [dict keys $ndr_nets]"
 eco_detailed_route $drc_report
 set violations [eco_violations $drc_report]
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${eco_output}_antennas.rpt
 set antennas [ant::antenna_violation_count]
 puts "eco: detailed route violations $violations, antenna violations $antennas"
 
@@ -552,7 +601,7 @@ while {$antennas > 0 && $round < $eco_antenna_rounds} {
     connect_supplies
     eco_detailed_route $drc_report
     set violations [eco_violations $drc_report]
-    check_antennas -report_file $reports/eco_antennas.rpt
+    check_antennas -report_file $reports/${eco_output}_antennas.rpt
     set antennas [ant::antenna_violation_count]
     puts "eco: antenna round $round, $violations violations, $antennas antenna violations"
 }
@@ -570,7 +619,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $unrouted] nets with two pins or more and no wire: [lrange $unrouted 0 19]"
 
-save_stage eco_round
+save_stage ${eco_output}_round
 
 # ----------------------------------------------------------------------------
 # Timing after the round
@@ -580,11 +629,11 @@ save_stage eco_round
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach corner {slow fast} rules {max min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $flow_dir/eco_round.$corner.spef
+    write_spef $flow_dir/${eco_output}_round.$corner.spef
 }
-read_spef -corner slow $flow_dir/eco_round.slow.spef
-read_spef -corner fast $flow_dir/eco_round.fast.spef
-set after [eco_figures $reports/eco_antennas_after.rpt]
+read_spef -corner slow $flow_dir/${eco_output}_round.slow.spef
+read_spef -corner fast $flow_dir/${eco_output}_round.fast.spef
+set after [eco_figures $reports/${eco_output}_antennas_after.rpt]
 report_clock_arrivals clk
 report_clock_arrivals pclk
 eco_print before $before
@@ -598,9 +647,9 @@ if {$violations > 0} {
     eco_keep_route "the round made a class worse or none better"
 } else {
     puts "eco: the round is kept"
-    file copy -force $flow_dir/eco_round.odb $flow_dir/eco.odb
+    file copy -force $flow_dir/${eco_output}_round.odb $flow_dir/$eco_output.odb
     foreach corner {slow fast} {
-        file copy -force $flow_dir/eco_round.$corner.spef $flow_dir/eco.$corner.spef
+        file copy -force $flow_dir/${eco_output}_round.$corner.spef $flow_dir/$eco_output.$corner.spef
     }
-    report_stage eco
+    report_stage $eco_output
 }

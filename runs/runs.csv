@@ -66,3 +66,5 @@ route_12,route,8,46763,2853.84x2137.92,55,-1.083,,-0.060,30,0,,route_12_split_tr
 route_12,eco,8,46763,2853.84x2137.92,55,-0.464,-1.409,0.101,,0,1031848,route_12_split_tree_full_run.rst
 eco_06,eco,8,,2853.84x2137.92,,-0.247,,0.100,,77,,eco_06_second_round.rst
 cts_11,route,8,46763,2853.84x2137.92,,-7.250,,-0.214,,,,cts_11_clone_every_group.rst
+eco_07,eco,8,,2853.84x2137.92,,-0.457,,0.101,,0,,eco_07_bank_corners_two_rounds.rst
+eco_07,eco,8,,2853.84x2137.92,,-0.292,,0.100,,0,,eco_07_bank_corners_two_rounds.rst

@@ -60,8 +60,13 @@ ratio), and slack, clocks and electrical stay open on theirs. The misses
 stand in [signoff/pending](signoff/pending) with their figures.
 
 The flow of `route_12` is flow version 0.12 (the flow inputs of commit
-82e7ffd). Later commits change it in two places, which no full run has
-used yet: the tree stage's margin, refitted from 0.25 to 0.33 ns on
+82e7ffd). Later commits change it in three places, which no full run
+has used yet. The ECO now runs two rounds, the second on the first's
+extraction, and buffers a long wire that would cross a bank at the
+bank's corner; on `route_12`'s route-stage database the two rounds
+reached setup -0.292 ns and 190 slew and capacitance violations on the
+flow's extraction, against -0.464 ns and 237 for `route_12`'s one round
+(run `eco_07`). The other two are the tree stage's margin, refitted from 0.25 to 0.33 ns on
 `route_10` and `route_12` (design plan, section 13.3), and a clock gate
 clone for every group of a gate's registers, which on `route_12`'s
 placement took the `clk` port registers from 0.665 to 0.522 ns of the
@@ -141,7 +146,8 @@ Open:
   signal wires that turn round a bank corner. A second ECO round on
   `route_12`'s extraction took setup to -0.247 ns and the count to 189,
   but left 77 shorts of one net against bank 1 and was dropped (run
-  `eco_06`).
+  `eco_06`). With buffers at the bank corners both rounds routed clean
+  (run `eco_07`, committed, not yet in a full run).
 - Clock tree insertion and skew: `clk` insertion 5.274 to 6.593 ns and
   skew 1.319 ns at ss on sign-off's parasitics, against 3.5 and 0.6 ns.
   The branches and legs of 1 to 2 mm that one buffer drives from the
@@ -193,7 +199,7 @@ needs `rumur` (Debian package), which it does not install.
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, each check's failing case), and `signoff run --early` on the placed database |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
-| `make cts route eco finish views` | Clock tree, routing, the ECO round, fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
+| `make cts route eco finish views` | Clock tree, routing, the two ECO rounds, fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
 | `make signoff` | The full flow to GDS and the views, the full `signoff` run, and the project's own checks with their failing cases (hours, outside CI) |
 | `make scan-sim`, `check-clock`, `reset-xcheck`, `correlation` | The project's own checks: scan shift through every chain, clock insertion and skew at each corner, the four-state reset check, and estimate against extraction |
 | `make picture`, `make routed-picture` | The layout picture of the placed or the routed database |
