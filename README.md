@@ -38,7 +38,7 @@ stage run by `make` in that clone and nothing pulled into it.
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.603 ns at ss on 4 of 476 registers (link 3's `pin_word`), missed; met at tt and ff; `pclk` met at every corner | `signoff_05` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | 147.6 ps, met (861.9 ps in `signoff_04`) | `signoff_05` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
-| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 183a294 |
+| Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 651bd78 |
 | Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes | `route_12` (`make scan-sim`), `signoff_05` |
 | Signal layers | met1 to met4 | zero router violations; routing passes | `signoff_05` |
 | Antennas | none | none; the check failed only on its stale pending row, now removed | `signoff_05` |
@@ -114,9 +114,9 @@ Closed:
   final database of `route_12`.
 - Integration notes and flow notes ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 183a294 with an
-  empty HOME passed 3 of 3 steps in 809 s, while trial runs shared the
-  machine. The aim is 20 minutes.
+- CI: a trial of `.ci/run` from a clean clone of commit 651bd78 with an
+  empty HOME passed 3 of 3 steps in 896 s (flow 611 s, early sign-off
+  116 s). The aim is 20 minutes.
 
 Open:
 
