@@ -21,8 +21,9 @@ is the flow inputs of commit 82e7ffd, which run route_12 took to GDS and
 sign-off (signoff_05). This document describes the scripts as they now
 stand. Later commits refit the tree stage's margin to 0.33 ns (section 5),
 clone a clock gate for every group of its registers, and run the ECO in
-two rounds with buffers at the bank corners (section 6.3), and no full
-run has used them yet. Figures from earlier runs name their
+two rounds with buffers at the bank corners and a pull of setup-missing
+registers to their input cones (section 6.3); no full run had used them
+when this was written. Figures from earlier runs name their
 run.
 
 The tools of route_12 are given in the following table.
@@ -366,7 +367,13 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                pass. Otherwise the drivers of clock leaves
                whose register clock pins reach 0.2 ns of slew at ss are sized
                up (``clkbuf_16``, ``sdlclkp_4``, ``dlclkp_4``), the fill comes
-               out, each signal net with a slew miss on the extraction gets a
+               out, and each register at a setup miss with at least 2 ns to
+               spare on its output and at least 100 um from the last gate of
+               its input cone moves onto that gate, with the buffers that
+               carried the gate to it and their diodes taken out and its
+               clock pin on the nearest leaf of the same clock gate (or of
+               the port); the nets whose driver moved get new names and a
+               placement estimate. Then each signal net with a slew miss on the extraction gets a
                ``buf_12`` halfway between its driver and the centre of its
                loads (outside the banks' halos), or at the corner of the bank
                that the straight line between them crosses, where the way

@@ -199,6 +199,209 @@ foreach key {setup hold electrical} {
 }
 
 # ----------------------------------------------------------------------------
+# Register pull
+# ----------------------------------------------------------------------------
+
+# In signoff_05 every setup miss (-0.464 ns on 7 endpoints) was a register
+# of link 6's reader that the placer had put 0.3 to 1.4 mm from the last
+# gate of its input cone, towards the compactor that it feeds: four
+# repeaters on the way took 1.2 ns, and the leaf that clocked it reached
+# it 0.69 ns before the leaf of the launching register. The same
+# registers had 4.9 to 9.2 ns to spare on their outputs. A register at a
+# setup endpoint with at least eco_pull_q_margin_ns to spare on its output
+# and at least eco_pull_min_um from that gate therefore moves onto the
+# gate (legalization below places it beside), the buffers that each
+# drove only the next on the way to it are taken out with their antenna
+# diodes, and its clock pin joins the leaf of the nearest register whose
+# clock comes through the same clock gate, or straight from the port. Its
+# output wire is then long instead of its input wire, and the repair below
+# buffers it. The nets whose driver moved are made again under new names,
+# so that the extraction, which knows only the old names, gives way to an
+# estimate on them (run eco_08).
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+set eco_pull_q_margin_ns 2.0
+set eco_pull_min_um 100.0
+proc eco_is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+# Sinks other than antenna diodes
+proc eco_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+proc eco_diodes {net} {
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { lappend diodes [$iterm getInst] }
+    }
+    return $diodes
+}
+# The antenna repair names its diodes ANTENNA_1 onwards from the first free
+# number, and then takes the numbers after it without a check: with a gap
+# below the last diode its new diode took a name that was in use, and the
+# repair crashed on the cell that it could not make (the first trial of run
+# eco_08). The diodes with the highest numbers therefore take the numbers
+# of those taken out.
+proc eco_close_diode_gaps {} {
+    set block [ord::get_db_block]
+    set diodes [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} { dict set diodes $number $inst }
+    }
+    set count [dict size $diodes]
+    set gaps {}
+    for {set number 1} {$number <= $count} {incr number} {
+        if {![dict exists $diodes $number]} { lappend gaps $number }
+    }
+    set high [lsort -integer [lmap number [dict keys $diodes] { expr {$number > $count ? $number : [continue]} }]]
+    foreach gap $gaps number $high { [dict get $diodes $number] rename ANTENNA_$gap }
+    if {[llength $gaps]} { puts "eco: [llength $gaps] antenna diodes renamed to close the gaps in their numbers" }
+}
+proc eco_inst_um {inst} {
+    lassign [$inst getLocation] x y
+    return [list [um $x] [um $y]]
+}
+# The first cell above a clock net that is not a buffer (a clock gate), or
+# the port
+proc eco_clock_origin {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "port" }
+        set inst [$driver getInst]
+        if {![eco_is_buffer $inst]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "none" }
+    }
+}
+# A net whose driver moves is made again under a new name, so that the
+# extraction, which knows only the old name, gives way to an estimate
+proc eco_renew_net {net name} {
+    set block [ord::get_db_block]
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $fresh }
+    odb::dbNet_destroy $net
+    return $fresh
+}
+proc eco_pull_registers {prefix} {
+    global eco_pull_q_margin_ns eco_pull_min_um
+    set block [ord::get_db_block]
+    # Endpoints first, all in the timer's terms, then the edits
+    set candidates {}
+    functional_setup {
+        set ends {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.0] {
+            lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+        }
+        foreach end $ends {
+            lassign $end pin slack
+            set cell [get_cells -of_objects $pin]
+            set q [get_pins -quiet -of_objects $cell -filter "lib_pin_name==Q"]
+            set q_slack [expr {$q eq "" ? "none" : [get_property $q slack_max]}]
+            lappend candidates [list [sta::sta_to_db_pin $pin] $slack $q_slack]
+        }
+    }
+    set pulled {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+        set net [$clock getNet]
+        if {$net eq "NULL"} continue
+        lappend leaves [list $inst $net]
+    }
+    set origins [dict create]
+    set index 0
+    foreach candidate $candidates {
+        lassign $candidate iterm slack q_slack
+        set flop [$iterm getInst]
+        set name [$flop getName]
+        if {[[$iterm getMTerm] getName] ne "D" || $q_slack eq "none"} {
+            puts "eco: pull: $name left, the endpoint is not a register's D pin"; continue
+        }
+        if {$q_slack < $eco_pull_q_margin_ns} {
+            puts [format "eco: pull: %s left, %.3f ns to spare on its output" $name $q_slack]; continue
+        }
+        # The buffers that carry the input cone's last gate to the register,
+        # each driving only the next
+        set chain {}
+        set net [$iterm getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![eco_is_buffer $inst] || [llength [eco_sinks $net]] != 1} break
+            lappend chain $inst
+            set net [[$inst findITerm A] getNet]
+        }
+        set gate [[$net getFirstOutput] getInst]
+        lassign [eco_inst_um $gate] gate_x gate_y
+        lassign [eco_inst_um $flop] flop_x flop_y
+        set distance [expr {abs($gate_x - $flop_x) + abs($gate_y - $flop_y)}]
+        if {$distance < $eco_pull_min_um} {
+            puts [format "eco: pull: %s left, %.0f um from %s" $name $distance [$gate getName]]; continue
+        }
+        # The register takes the place of its last gate, on the nearest leaf
+        # of its own clock
+        set clock_net [[$flop findITerm CLK] getNet]
+        set origin [eco_clock_origin $clock_net]
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf other other_net
+            if {$other eq $flop || [lsearch -exact $pulled [$other getName]] >= 0} continue
+            lassign [eco_inst_um $other] x y
+            set d [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$best ne "" && $d >= [lindex $best 0]} continue
+            set key [$other_net getName]
+            if {![dict exists $origins $key]} { dict set origins $key [eco_clock_origin $other_net] }
+            if {[dict get $origins $key] ne $origin} continue
+            set best [list $d $other_net [$other getName]]
+        }
+        if {$best eq ""} { puts "eco: pull: $name left, no leaf of $origin"; continue }
+        lassign $best leaf_distance leaf_net leaf_reg
+        # Edits
+        set diodes 0
+        foreach diode [eco_diodes [$iterm getNet]] { odb::dbInst_destroy $diode; incr diodes }
+        $iterm disconnect
+        foreach buffer $chain {
+            set out [[$buffer findITerm X] getNet]
+            foreach diode [eco_diodes $out] { odb::dbInst_destroy $diode; incr diodes }
+            odb::dbInst_destroy $buffer
+            if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} { odb::dbNet_destroy $out }
+        }
+        set input_net [eco_renew_net $net ${prefix}_pull_d_$index]
+        $iterm connect $input_net
+        set clock_iterm [$flop findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect $leaf_net
+        eco_renew_net [[$flop findITerm Q] getNet] ${prefix}_pull_q_$index
+        $flop setLocation [expr {round($gate_x * [$block getDbUnitsPerMicron])}] [expr {round($gate_y * [$block getDbUnitsPerMicron])}]
+        $flop setPlacementStatus PLACED
+        puts [format "eco: pull: %s (%.3f ns, %.3f ns on its output) moved %.0f um to %s, %d buffers and %d diodes taken out, clock from %s to %s (leaf of %s, %.0f um)" \
+            $name $slack $q_slack $distance [$gate getName] [llength $chain] $diodes [$clock_net getName] [$leaf_net getName] $leaf_reg $leaf_distance]
+        lappend pulled $name
+        incr index
+    }
+    eco_close_diode_gaps
+    puts "eco: pull: [llength $pulled] of [llength $candidates] failing endpoints moved to their input cones"
+    return $pulled
+}
+
+set pulled [eco_pull_registers $eco_output]
+if {[llength $pulled]} {
+    estimate_parasitics -placement
+    read_spef -corner slow $flow_dir/$eco_input.slow.spef
+    read_spef -corner fast $flow_dir/$eco_input.fast.spef
+    eco_print "after the register pull, antennas not counted" [eco_figures]
+}
+
+# ----------------------------------------------------------------------------
 # Long signal wires
 # ----------------------------------------------------------------------------
 
@@ -213,7 +416,6 @@ foreach key {setup hold electrical} {
 # inside a bank or its halo moves to the nearest edge outside it. Nets
 # whose loads lie within 100 um of the driver are listed and left.
 set eco_wire_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_12] 0]
-proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 set keep_outs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -343,7 +545,7 @@ if {[sta::worst_slack_cmd min] * 1e9 < $hold_margin_ns} {
 }
 eco_print "after repair on the estimate, antennas not counted" [eco_figures]
 
-# Only new and resized cells move in legalization
+# Only new, resized and pulled cells move in legalization
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -351,7 +553,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $pulled $name] < 0} {
         $inst setPlacementStatus LOCKED
     }
 }
