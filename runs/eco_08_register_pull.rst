@@ -55,31 +55,42 @@ and ``hit_valid`` by 355 to 1,394 um, one of link 5's by 891 um, with 1
 to 7 buffers each taken out, and every clock pin on a leaf within 70 um
 of the gate. The figures are the round's own, on its own extraction.
 
-==========================================  ===============  ===============
-Figure                                      eco_07 round 1   eco_08 round 1
-==========================================  ===============  ===============
-Setup with ``scan_en`` low, before          -1.083 ns        -1.083 ns
-Setup after the pull, estimate              n/a              0.046 ns
-Setup after the round, extracted            -0.457 ns        -0.017 ns
-Hold, fast corner, extracted                0.101 ns         0.077 ns
-Slew and capacitance violations (flow)      248              247
-Router violations, antenna nets             0, 0             0, 0
-Round kept                                  yes              yes
-==========================================  ===============  ===============
+==========================================  ===============  ===============  ===============  ===============
+Figure                                      eco_07 round 1   eco_08 round 1   eco_07 round 2   eco_08 round 2
+==========================================  ===============  ===============  ===============  ===============
+Setup with ``scan_en`` low, before          -1.083 ns        -1.083 ns        -0.457 ns        -0.017 ns
+Registers pulled                            n/a              11               n/a              1
+Setup after the pull, estimate              n/a              0.046 ns         n/a              0.004 ns
+Setup after the round, extracted            -0.457 ns        -0.017 ns        -0.292 ns        0.017 ns
+Hold, fast corner, extracted                0.101 ns         0.077 ns         0.100 ns         0.098 ns
+Slew and capacitance violations (flow)      248              247              190              195
+Router violations, antenna nets             0, 0             0, 0             0, 0             0, 0
+Round kept                                  yes              yes              yes              yes
+==========================================  ===============  ===============  ===============  ===============
 
 Both first rounds began from the same database and extraction, which
-route_12's single round took to -0.464 ns. The round took 95 minutes at 6 threads, four antenna rounds included
-(33, 5, 1 and 2 nets).
+route_12's single round took to -0.464 ns. The first round took 95 minutes at 6 threads, four antenna rounds
+included (33, 5, 1 and 2 nets), and the second 64 minutes; its one pull
+was link 6's ``candidate_hits[0]`` (-0.017 ns), moved 1,139 um. The
+``clk`` sinks stayed within 5.294 to 6.626 ns at ss on the flow's
+extraction after the second round (5.283 to 6.603 ns after eco_07's), so
+the pulled registers' new leaves did not change the tree's spread.
 
 .. code-block:: text
 
    eco: before, setup -1.083 ns with scan_en low, hold -0.060 ns, 470 slew and capacitance violations, 1 antenna violations
    eco: after, setup -0.017 ns with scan_en low, hold 0.077 ns, 247 slew and capacitance violations, 0 antenna violations
    eco: the round is kept
+   eco: before, setup -0.017 ns with scan_en low, hold 0.077 ns, 247 slew and capacitance violations, 0 antenna violations
+   eco: after, setup 0.017 ns with scan_en low, hold 0.098 ns, 195 slew and capacitance violations, 0 antenna violations
+   eco: the round is kept
 
 4 Decision
 ==========
 
 Taken: the pull is committed in the ECO script, so both rounds of
-``make signoff`` run it. Sign-off has not judged the result, and the
-second round of the trial is recorded below when it ends.
+``make signoff`` run it. After two rounds setup is met on the flow's
+extraction (0.017 ns), where it had read equal to sign-off's in route_12;
+sign-off itself has not judged the result, and no full run has used the
+pull yet. Slew and capacitance are no better than without it (195
+against 190 on the flow's count), and remain open.

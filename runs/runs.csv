@@ -70,3 +70,4 @@ eco_07,eco,8,,2853.84x2137.92,,-0.457,,0.101,,0,,eco_07_bank_corners_two_rounds.
 eco_07,eco,8,,2853.84x2137.92,,-0.292,,0.100,,0,,eco_07_bank_corners_two_rounds.rst
 cts_12,route,8,,2853.84x2137.92,,-5.789,,-0.482,,,,cts_12_clock_repeaters.rst
 eco_08,eco,8,,2853.84x2137.92,,-0.017,,0.077,,0,,eco_08_register_pull.rst
+eco_08,eco,8,,2853.84x2137.92,,0.017,,0.098,,0,,eco_08_register_pull.rst
