@@ -21,9 +21,10 @@ is the flow inputs of commit 82e7ffd, which run route_12 took to GDS and
 sign-off (signoff_05). This document describes the scripts as they now
 stand. Later commits refit the tree stage's margin to 0.33 ns (section 5),
 clone a clock gate for every group of its registers, and run the ECO in
-two rounds with buffers at the bank corners and a pull of setup-missing
-registers to their input cones (section 6.3); no full run had used them
-when this was written. Figures from earlier runs name their
+two rounds with buffers at the bank corners (section 6.3); run route_13
+took those to GDS and sign-off (signoff_06) from commit e00844d. The pull
+of setup-missing registers to their input cones in the ECO rounds
+(commit 2e1db25, section 6.3) has not been in a full run. Figures from earlier runs name their
 run.
 
 The tools of route_12 are given in the following table.

@@ -732,8 +732,13 @@ and the slow corner allows at most 0.359 ns (route_10) to stay within
 0.5 ns of pessimism. The margin is set to 0.33 ns, the middle of that
 range, which gives 0.019 to 0.074 ns of pessimism at ff and 0.334 to
 0.471 ns at ss on these two runs. That holds only to first order, since
-the tree stage repairs against the margin and its own slack then moves,
-and no full run has used 0.33 ns yet.
+the tree stage repairs against the margin and its own slack then moves.
+Run route_13, the first with 0.33 ns, read -0.735 ns after the tree
+against sign-off's -0.613 ns at ss (0.121 ns pessimistic) and 4.109 ns
+against 4.212 ns at ff (0.102 ns pessimistic), both within the bound
+(signoff_06, ``make correlation``). The tree stage's repair against the
+larger margin took the slow corner's pessimism below the first-order
+range.
 
 14 Size and outline
 ===================

@@ -71,3 +71,5 @@ eco_07,eco,8,,2853.84x2137.92,,-0.292,,0.100,,0,,eco_07_bank_corners_two_rounds.
 cts_12,route,8,,2853.84x2137.92,,-5.789,,-0.482,,,,cts_12_clock_repeaters.rst
 eco_08,eco,8,,2853.84x2137.92,,-0.017,,0.077,,0,,eco_08_register_pull.rst
 eco_08,eco,8,,2853.84x2137.92,,0.017,,0.098,,0,,eco_08_register_pull.rst
+route_13,route,8,46763,2853.84x2137.92,55,-0.917,,0.063,25,0,,route_13_full_run_clones_two_rounds.rst
+route_13,eco,8,46763,2853.84x2137.92,55,-0.613,-2.018,0.102,,0,1035785,route_13_full_run_clones_two_rounds.rst
