@@ -74,7 +74,7 @@ extraction, against -0.292 ns without it (run `eco_08`). Repeaters on
 long clock wires cut the clock-net slew misses on a global route from
 33 to 25 but put `pclk` out of balance, and were not taken (run
 `cts_12`). Release 1.0 has not been made: setup waits for a full run
-with the pull, and slew and port-register skew are still open.
+with the pull, and slew is still open.
 
 Closed:
 
