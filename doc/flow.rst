@@ -31,8 +31,13 @@ changed net before the round's global route. Those rules were tried by
 hand on route_14's databases (runs eco_11 to eco_14). Version 1.2, the
 flow inputs of commit c11d85f, moves registers that placement left far
 from their input cones before the clock tree is built (section 6.3, run
-place_05). Run route_16 is the first full run of versions 1.1 and 1.2
-and has not reached sign-off yet. Figures from earlier runs name their
+place_05). Version 1.3, the flow inputs of the commit that brings this
+sentence, changes the ECO rounds' global route and retries the nets of
+the router's last violations (section 6.3), after route_16's first round
+was dropped with a detoured worst path and five shorts at a bank corner.
+Run route_16 is the first full run of versions 1.1 to 1.3: its stages up
+to the route stage ran on version 1.2, whose inputs for them version 1.3
+leaves unchanged. Figures from earlier runs name their
 run.
 
 The tools of route_14 are given in the following table.
@@ -403,8 +408,12 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                new and resized cells alone, each changed net whose wire is
                longer than twice its pin span plus 100 um loses that wire,
                which it kept from the net that a buffer cut, and the block
-               is routed globally with the route stage's settings for the
-               guides. Then decap
+               is routed globally for the guides, with no capacity held
+               back on any layer and 5 congestion iterations (version 1.3:
+               with the route stage's settings, 58 of the 518 nets on
+               route_16's first round's new cells took guides over twice
+               their pin span, and one of them made the round's worst path;
+               with these, 10). Then decap
                and fill, and a detailed route, held to 25 passes, of the nets
                that the round changed and of every net with a met1 pin that
                reaches less than 0.2 um across a global-route cell edge
@@ -416,7 +425,10 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                DRT-1231 is retried with the named nets unrouted, up to three
                times. Up to four antenna rounds follow, each routing again
                only the nets that gained a diode, with the diodes legalized
-               again under the tie cells' padding. The round is dropped if it
+               again under the tie cells' padding. Violations left after
+               them send the nets that the markers name back to the router,
+               from their guides, up to twice (version 1.3). The round is
+               dropped if it
                leaves a router violation or a net of two pins or more without
                a wire; otherwise it is kept only if, extracted, no class of
                violation is worse and one is better (setup that stays met
@@ -480,6 +492,11 @@ Method          Flow    ``place_density``, ``place_timing_driven``, ``place_rout
                         ``max_wire_length_um``, ``clock_layer`` and ``route_antenna_rounds``
 Run             Flow    ``threads``
 ==============  ======  ==========================================================================
+
+The ECO rounds' own settings stand in ``eco.tcl``, since every stage
+reads the block settings: among them ``eco_route_layer_adjustments`` and
+``eco_congestion_iterations`` for the rounds' global route, and
+``eco_violation_retries`` (section 6.3).
 
 The clock tree has no settings beyond ``cts_margin_ns`` and
 ``clock_layer``. Its limits (section 6.3) are written into ``cts.tcl``.

@@ -665,10 +665,27 @@ puts "eco: [llength $stale_nets] of [dict size $stale_candidates] changed nets l
 # block reads every net as if unrouted, and in route_08's round it added
 # 679 diodes on nets whose routed wires met the rule. The rounds after the
 # detailed route below repair what the round's own nets break.
-foreach {layer adjustment} $route_layer_adjustments {
+#
+# The route stage's layer adjustments and 40 congestion iterations gave the
+# round's nets long detours here: in route_16's first round the global
+# router, which had only what the routed block left, sent 58 of the 518
+# nets on the round's new cells over twice their pin span (56 mm of guide
+# in all), mostly in the compactor and beside the east edge of bank 2;
+# u_hit_compactor/net18420, 91 um between its pins, took 1.4 mm and 349 fF
+# once routed, and made the round's worst path (-0.558 ns against -0.116
+# before it). On that round's database, with those nets' wires taken off,
+# adjustments of zero and 5 iterations left 10 such nets (6.6 mm), against
+# 39 with zero adjustments and 40 iterations, and 21 with the route
+# stage's adjustments and 5 iterations; the global router then leaves more
+# cells over capacity, which the detailed router settles or the round is
+# dropped below. These settings stand here rather than in the block
+# settings, which every stage reads.
+set eco_route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set eco_congestion_iterations 5
+foreach {layer adjustment} $eco_route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $reports/${eco_output}_global.rpt
+global_route -congestion_iterations $eco_congestion_iterations -allow_congestion -congestion_report_file $reports/${eco_output}_global.rpt
 check_placement -verbose
 
 # Decap and fill go back before the router, as in the route stage, so that
@@ -852,6 +869,29 @@ foreach net [$block getNets] {
         dict set rerouted $name $net
     }
 }
+# Guides of the nets routed again, against their pin spans
+proc eco_guide_um {net} {
+    set length 0.0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max(0.0, [um [expr {max([$box dx], [$box dy])}]] - 6.9)}]
+    }
+    return $length
+}
+set detoured 0
+set detour_um 0.0
+dict for {name net} $rerouted {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getTermBBox]
+    set span [um [expr {[$pins dx] + [$pins dy]}]]
+    set guide [eco_guide_um $net]
+    if {$guide > 2.0 * $span + 100.0} {
+        incr detoured
+        set detour_um [expr {$detour_um + $guide - $span}]
+    }
+}
+puts [format "eco: %d of %d changed nets with guides over twice their pin span and 100 um, %.0f um beyond their spans" \
+    $detoured [dict size $rerouted] $detour_um]
 set slivers [eco_sliver_nets]
 puts "eco: [eco_destroy_net_wires $rerouted] nets routed again from their guides, [dict size $rerouted] nets changed"
 puts "eco: [eco_destroy_net_wires $slivers] nets with a met1 pin just across a global-route cell edge routed again: [dict size $slivers] nets"
@@ -889,6 +929,41 @@ while {$antennas > 0 && $round < $eco_antenna_rounds} {
     check_antennas -report_file $reports/${eco_output}_antennas.rpt
     set antennas [ant::antenna_violation_count]
     puts "eco: antenna round $round, $violations violations, $antennas antenna violations"
+}
+
+# Nets named in the router's violation markers lose their wires and are
+# routed again from their guides. In route_16's first round the antenna
+# rounds left five shorts on met1 and met2 between eight nets at the
+# south-east corner of bank 2, through 25 passes of each of three routes.
+set eco_violation_retries 2
+proc eco_violation_nets {report} {
+    set block [ord::get_db_block]
+    set channel [open $report r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set nets [dict create]
+    foreach line $lines {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources] " "] {
+            if {![string match net:* $source]} continue
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "eco: no net $name in $report" }
+            if {![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+for {set retry 1} {$violations > 0 && $retry <= $eco_violation_retries} {incr retry} {
+    set nets [eco_violation_nets $drc_report]
+    puts "eco: retry $retry, [eco_destroy_net_wires $nets] nets in the router's violations routed again: [dict keys $nets]"
+    puts "eco: retry $retry, [eco_route_ndr_nets_again] nets with a non-default rule routed again"
+    eco_detailed_route $drc_report
+    set violations [eco_violations $drc_report]
+    check_antennas -report_file $reports/${eco_output}_antennas.rpt
+    set antennas [ant::antenna_violation_count]
+    puts "eco: retry $retry, $violations violations, $antennas antenna violations"
 }
 
 check_placement -verbose
