@@ -35,9 +35,10 @@ place_05). Version 1.3, the flow inputs of the commit that brings this
 sentence, changes the ECO rounds' global route and retries the nets of
 the router's last violations (section 6.3), after route_16's first round
 was dropped with a detoured worst path and five shorts at a bank corner.
-Run route_16 is the first full run of versions 1.1 to 1.3: its stages up
-to the route stage ran on version 1.2, whose inputs for them version 1.3
-leaves unchanged. Figures from earlier runs name their
+Version 1.4 spreads the long-wire buffers that share a bank corner
+(section 6.3, run eco_16). Run route_16 is the first full run of versions
+1.1 to 1.4: its stages up to the route stage ran on version 1.2, whose
+inputs for them the later versions leave unchanged. Figures from earlier runs name their
 run.
 
 The tools of route_14 are given in the following table.
@@ -398,7 +399,9 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                ``buf_12`` halfway between its driver and the centre of its
                loads (outside the banks' halos), or at the corner of the bank
                that the straight line between them crosses, where the way
-               round is shortest. Loads spread over more than 300 um are
+               round is shortest; each further buffer at the same corner
+               stands 15 um further out on its diagonal (version 1.4).
+               Loads spread over more than 300 um are
                split at the median of the longer side, with a buffer for
                each half. Electrical repair with
                10% margins, setup repair of ten passes that may remove

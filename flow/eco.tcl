@@ -466,13 +466,22 @@ proc eco_detour_corner {x0 y0 x1 y1} {
     foreach box $::keep_outs {
         if {![eco_crosses $x0 $y0 $x1 $y1 $box]} continue
         lassign $box left bottom right top
-        foreach {x y} [list $left $bottom $left $top $right $bottom $right $top] {
+        foreach {x y dx dy} [list $left $bottom -1 -1 $left $top -1 1 $right $bottom 1 -1 $right $top 1 1] {
             set length [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)}]
-            if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $x $y] }
+            if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $x $y $dx $dy] }
         }
     }
-    return [lrange $best 1 2]
+    return [lrange $best 1 4]
 }
+# Each further buffer at the same keep-out corner stands 15 um further out
+# on the corner's diagonal. In route_16's first round 16 of the 59 corner
+# buffers stood at bank 2's south-east corner; the round's global route
+# put 45 of its 142 cells over capacity round that corner, and the
+# detailed router left four of its five shorts there. With the buffers
+# spread, the same round's global route had 80 cells over capacity, 11 of
+# them there, and 5 detoured nets in place of 13 (run eco_16).
+set corner_buffers [dict create]
+set corner_step_um 15.0
 
 set violation_report $reports/${eco_output}_slew_before.rpt
 report_check_types -max_slew -violators > $violation_report
@@ -531,7 +540,12 @@ dict for {name net} $wire_nets {
         if {abs($x - $driver_x) + abs($y - $driver_y) < 100.0} continue
         set corner [eco_detour_corner $driver_x $driver_y $x $y]
         if {[llength $corner]} {
-            lassign $corner x y
+            lassign $corner x y dx dy
+            set key "$x $y"
+            set placed_here [expr {[dict exists $corner_buffers $key] ? [dict get $corner_buffers $key] : 0}]
+            dict set corner_buffers $key [expr {$placed_here + 1}]
+            set x [expr {$x + $dx * $placed_here * $corner_step_um}]
+            set y [expr {$y + $dy * $placed_here * $corner_step_um}]
             incr wire_corners
         } else {
             lassign [eco_outside_banks [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] x y
@@ -892,6 +906,10 @@ dict for {name net} $rerouted {
 }
 puts [format "eco: %d of %d changed nets with guides over twice their pin span and 100 um, %.0f um beyond their spans" \
     $detoured [dict size $rerouted] $detour_um]
+puts "eco: buffers at each keep-out corner: [lsort -integer -decreasing [dict values $corner_buffers]]"
+# A trial of the round's global route ends here when ECO_STOP_AFTER_GR is
+# set; make never sets it
+if {[info exists ::env(ECO_STOP_AFTER_GR)]} { exit }
 set slivers [eco_sliver_nets]
 puts "eco: [eco_destroy_net_wires $rerouted] nets routed again from their guides, [dict size $rerouted] nets changed"
 puts "eco: [eco_destroy_net_wires $slivers] nets with a met1 pin just across a global-route cell edge routed again: [dict size $slivers] nets"
