@@ -86,3 +86,5 @@ place_05b,place,8,,2853.84x2137.92,53,-0.184,-0.570,0.046,,,,place_05_register_p
 place_05c,place,8,,2853.84x2137.92,53,-0.055,-0.081,0.046,,,,place_05_register_pull.rst
 place_05d,cts,8,46849,2853.84x2137.92,55,0.020,0.000,,,,,place_05_register_pull.rst
 route_15,cts,8,46763,2853.84x2137.92,54,-0.735,-2.121,0.072,23,,,route_15_flow_1_1_stopped.rst
+eco_15,eco,8,,2853.84x2137.92,,-0.558,,0.093,,5,,eco_15_round_global_route.rst
+eco_16,eco,8,,2853.84x2137.92,,,,,,5,,eco_16_corner_spread.rst
