@@ -88,3 +88,4 @@ place_05d,cts,8,46849,2853.84x2137.92,55,0.020,0.000,,,,,place_05_register_pull.
 route_15,cts,8,46763,2853.84x2137.92,54,-0.735,-2.121,0.072,23,,,route_15_flow_1_1_stopped.rst
 eco_15,eco,8,,2853.84x2137.92,,-0.558,,0.093,,5,,eco_15_round_global_route.rst
 eco_16,eco,8,,2853.84x2137.92,,,,,,5,,eco_16_corner_spread.rst
+route_16,eco,8,46849,2853.84x2137.92,,0.008,,0.101,0,0,,route_16_setup_met.rst

@@ -11,7 +11,7 @@ a 25 MHz APB port.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed block of run `route_14` (its final
+The picture shows the routed block of run `route_16` (its final
 database, after the two ECO rounds): eight banks in rows of 3, 2 and 3, the
 link front ends along the north edge, each reader and its settings
 between its bank's read edge and the compactor, and the compactor in the
@@ -21,53 +21,64 @@ east strip, where the routing is densest.
 
 The targets of the specification are listed against the measured figures
 below. Every figure names the run that gave it, and the runs are recorded
-in [runs/](runs/). The last full sign-off run, `signoff_07`, judged the
-final database of run `route_14`: `make signoff` from a clean clone of
-commit 64a32c5, with every stage run by `make` in that clone and nothing
-pulled into it.
+in [runs/](runs/). The last full sign-off run, `signoff_08`, judged the
+final database of run `route_16`: `make signoff` in a clean clone, begun
+at commit c11d85f and pulled twice to flow-only commits (6d83302,
+7c70101) between stops, so that every stage up to the route stage ran at
+c11d85f, whose inputs for them commit 7c70101 leaves unchanged, and the
+ECO stages and all after them at 7c70101 (run record
+`runs/route_16_setup_met.rst`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Links | 8 to 10, nearest 40,000 cells | 8 links | `synth_01` |
-| Cells | about 40,000 (ceiling 80,000) | 46,763 synthesized; size check passes | `route_14`, `signoff_07` |
-| Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | -0.159 ns on 6 endpoints, four in the compactor's queue and two in the register file (missed; -0.613 ns in `signoff_06`) | `signoff_07` |
-| Hold, every corner, both modes | slack >= 0 | met: 0.315 ns at ss, 0.137 ns at tt, 0.101 ns at ff | `signoff_07` |
-| Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_07` |
-| Insertion delay from the corner pin | <= 3.5 ns | 5.193 to 6.171 ns at ss on sign-off's parasitics (missed); 1.880 to 2.220 ns at ff | `signoff_07` (`make check-clock`) |
-| Skew with SRAM clock pins | <= 0.6 ns | 0.978 ns at ss (missed), 0.340 ns at ff | `signoff_07` (`make check-clock`) |
-| Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.365 ns at ss, 0.198 ns at tt, 0.120 ns at ff, met; 0.383 ns at ss by the plan's check; `pclk` met at every corner | `signoff_07`, `make check-clock` |
-| Clock-pin slew at typical | <= 150 ps (sign-off) | 145.4 ps, met | `signoff_07` |
+| Cells | about 40,000 (ceiling 80,000) | 46,849 synthesized; size check passes | `route_16`, `signoff_08` |
+| Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | met: 0.008 ns at `link[6].u_reader/hit_valid[0]` (no margin left); 3.097 ns at tt, 4.371 ns at ff | `signoff_08` |
+| Hold, every corner, both modes | slack >= 0 | met: 0.371 ns at ss, 0.157 ns at tt, 0.101 ns at ff | `signoff_08` |
+| Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_08` |
+| Insertion delay from the corner pin | <= 3.5 ns | 5.023 to 6.015 ns at ss on sign-off's parasitics (missed); 1.846 to 2.192 ns at ff | `signoff_08` (`make check-clock`) |
+| Skew with SRAM clock pins | <= 0.6 ns | 0.991 ns at ss (missed), 0.346 ns at ff | `signoff_08` (`make check-clock`) |
+| Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.355 ns at ss and 0.096 ns at ff by the plan's check, met; sign-off's clock checks pass; `pclk` met at every corner | `signoff_08`, `make check-clock` |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | met (clocks passes) | `signoff_08` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
 | Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 651bd78 |
-| Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes | `route_14` (`make scan-sim`), `signoff_07` |
-| Signal layers | met1 to met4 | zero router violations; routing passes | `signoff_07` |
-| Antennas | none | none | `signoff_07` |
-| Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 98 pins at ss, 11 at tt, 1 at ff (worst 1.760 ns, missed; 112 at ss in `signoff_06`); capacitance met at every corner | `signoff_07` |
-| LVS | clean | clean | `signoff_07` |
-| DRC | no markers of the kit's deck | zero markers (density not checked by sign-off) | `signoff_07` |
-| Static IR drop | <= 3% per rail | 0.54%, ir passes | `signoff_07` |
-| Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 38.6% of 19,084 nets and 91 of 100 paths at ss, 37.6% and 91 at ff (missed) | `signoff_07` (`make correlation`) |
-| Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | with the 0.33 ns margin -0.735 ns against -0.159 ns at ss, 0.575 ns pessimistic (missed; 0.121 ns in `signoff_06`); 4.109 ns against 4.214 ns at ff, 0.105 ns pessimistic (met) | `signoff_07` (`make correlation`) |
+| Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes | `route_16` (`make scan-sim`), `signoff_08` |
+| Signal layers | met1 to met4 | zero router violations; routing passes | `signoff_08` |
+| Antennas | none | none | `signoff_08` |
+| Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 40 pins at ss, 13 at tt, none at ff (worst 1.191 ns at `link[6].u_clock_gate.u_cell/CLK`; 37 of the 40 on clock nets), missed; capacitance met at every corner | `signoff_08` |
+| LVS | clean | clean | `signoff_08` |
+| DRC | no markers of the kit's deck | zero markers (density not checked by sign-off) | `signoff_08` |
+| Static IR drop | <= 3% per rail | ir passes | `signoff_08` |
+| Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 39.4% of 19,245 nets and 83 of 100 paths at ss, 39.0% and 99 at ff (missed) | `signoff_08` (`make correlation`) |
+| Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | with the 0.33 ns margin 0.020 ns against 0.008 ns at ss, 0.012 ns optimistic (missed); 0.142 ns pessimistic at ff (met) | `signoff_08` (`make correlation`) |
 | Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 | bench `workload` |
 | Bank read to header | <= 6 cycles | 5 | bench `workload` |
 | Truncated crossings in the workload | 0 | 0 | bench `workload` |
 
 ## Status
 
-The block is **not signed off**. `signoff_07` gave SIGNOFF OPEN with 26
-checks passed: slack and electrical fail on their pending rows. The
-misses stand in [signoff/pending](signoff/pending) with their figures.
+The block is **not signed off**. `signoff_08` gave SIGNOFF FAIL with 26
+checks passed: `slack` failed only because its pending row no longer
+matched a failure, since setup is now met (0.008 ns at ss), and
+`electrical` stayed open. With that row taken out (commit be2660a), a run
+of `slack` and `electrical` alone on the same database passed `slack` (45
+of 45) and left `electrical` open, so the remaining sign-off misses are
+electrical (slew, mostly on clock nets), and the project's clock
+insertion, skew and correlation checks. They stand in
+[signoff/pending](signoff/pending) with their figures. A full sign-off
+run with the new pending file has not been made.
 
 Release 1.0, tagged `v1.0` on commit 14f35ab, hands on the layout, views
 and figures of `route_14` and `signoff_07` at flow version 1.0, not
 signed off, as the [release notes](doc/release_notes.rst) say. The
-commits after it change the ECO rounds (flow version 1.1), the counters'
-clear in the RTL (commit 921cfec, review row T4), the placement stage
-(flow version 1.2, commit c11d85f) and the records. No full run of those
-has reached sign-off: `route_15` (flow 1.1) was stopped in its route
-stage for `route_16`, which runs all three from a clean clone of
-c11d85f, and whose figures are not in this README yet.
-The release bars, `signoff run signoff/manatee_evb.toml --release` on the
+commits after it change the ECO rounds (flow versions 1.1, 1.3 and 1.4),
+the counters' clear in the RTL (commit 921cfec, review row T4), the
+placement stage (flow version 1.2) and the records. Their layout,
+`route_16`, is not released yet; the release notes still describe 1.0.
+Figures in this README come from `signoff_08` on commit 7c70101 unless a
+row names another run.
+
+For release 1.0, the release bars, `signoff run signoff/manatee_evb.toml --release` on the
 same final database in the clone of 64a32c5, gave SIGNOFF FAIL with 27
 checks passed: slack and electrical fail, since the release bars allow
 nothing open, and the record of `runs/signoff.csv` passes.
@@ -93,9 +104,9 @@ Closed:
   the write clear of each counter selects the result after the
   saturating step, so that the address decode stays off the carry chain
   (review row T4, from `signoff_07`'s `word_count[28]` miss). Bench,
-  coverage and mutants pass on it, and so do the `rtl`, `equiv` and
-  `crossings` checks on the resynthesized netlist at floorplan; no routed
-  run has it yet.
+  coverage and mutants pass on it, and bench, gate simulation, `rtl`,
+  `equiv`, `crossings` and the mutant bars pass on the `route_16` layout
+  (`signoff_08`).
 - Testbench of twelve self-checking runs, passing, with line coverage
   99.35% and the mutant bars passing (30 of 30 over all modules, 19 of 20
   in control logic). The new run `late` reads back slots that late frames
@@ -108,24 +119,25 @@ Closed:
   shows. That is an argument from the specification, not a proof.
 - Layer R and C fitted to this block's extraction (run `rcfit_01`).
 - Port registers within sign-off's 0.5 ns of their mean at every corner
-  (`clk` 0.365 ns at ss, `signoff_07` as in `signoff_06`), with a clock
+  (`signoff_08`; by the plan's check `clk` 0.355 ns at ss), with a clock
   gate clone for every group of a gate's registers (run `cts_11`).
-- Hold at every corner in both modes, antennas, capacitance and
-  clock-pin slew at typical (`signoff_07`).
-- Routing, DRC (zero markers), LVS, parasitics, crossings, IR drop
-  (0.54%), power (151.02 mW on the workload), port budgets and the
-  constraints checks (`signoff_07`).
-- The project's own checks within `make signoff` of `route_14`: the scan
+- Setup at every corner (0.008 ns at ss, no margin), hold at every
+  corner in both modes, antennas, capacitance and clock-pin slew at
+  typical (`signoff_08`).
+- Routing, DRC (zero markers), LVS, parasitics, crossings, IR drop,
+  power (149.59 mW on the workload), port budgets and the constraints
+  checks (`signoff_08`).
+- The project's own checks within `make signoff` of `route_16`: the scan
   shift simulation passes all four chains of the final netlist, the
   four-state reset check passes on the synthesized and the final netlist,
-  the port registers lie within the plan's 0.4 ns of their mean (0.383 ns
-  at ss), slack after the tree is 0.105 ns pessimistic at ff, and the
+  the port registers lie within the plan's 0.4 ns of their mean (0.355 ns
+  at ss), slack after the tree is 0.142 ns pessimistic at ff, and the
   scan, clock, reset and correlation checks each failed their bad input.
   Clock insertion and skew at ss, the net and path parts of the
   correlation check, and slack after the tree at ss fail (below).
 - Views: `make views` built the netlist, abstract LEF, Liberty and SPEF at
   three corners (one session for each corner) and both SDC files from the
-  final database of `route_14`.
+  final database of `route_16`.
 - Integration notes, flow notes and release notes
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
@@ -137,57 +149,33 @@ Closed:
 
 Open:
 
-- Setup: -0.159 ns on 6 endpoints at ss (total -0.576 ns). The worst
-  four share one path from the compactor's `rank_shift[100]` into its
-  queue, whose last net carries 1,950 um of wire over four loads 131 um
-  apart (434 fF, 1.53 ns in the `mux2_1` that it feeds): the wire of the
-  net that a long-wire buffer cut, which the ECO's global route takes as
-  the net's route (runs `eco_09`, `route_14`). Taking the wires off every
-  changed net before that global route met setup (0.033 ns on the flow's
-  extraction, run `eco_10`) but left 291 slew and capacitance misses
-  against 98, because nets routed afresh go round the banks.
-  Taking the wire off only a changed net whose wire is over twice its
-  pin span, in a third round on `route_14`'s final database, met the
-  queue paths and left -0.119 ns in the register file's `word_count`
-  behind the crossing block's `access_address[2]`, with 82 slew misses
-  (run `eco_12`). It showed that most of the second round's long-wire
-  buffers had shortened nothing, because their load side kept the old
-  wire. With that rule in both rounds, run by hand from `route_14`'s
-  route-stage database, setup reached 0.037 ns and the slew misses 79 on
-  the flow's extraction (run `eco_11`). Splitting a long wire's loads that
-  lie on both sides of a bank, with a buffer for each half, took a third
-  round with the rule to 0.009 ns and 46 misses (run `eco_13`). Both
-  rules are in the flow from the commit after release 1.0 (flow version
-  1.1), and no full run has used them yet. Both rounds with both rules,
-  by hand from `route_14`'s route-stage database, gave -0.013 ns and 48
-  misses (run `eco_14`): the one endpoint left is the register file's
-  `word_count[28]`, whose address comes from the crossing block across
-  the die through repeaters on long wires. The RTL of review row T4
-  takes that path's write decode off the counter's carry chain, which
-  leaves the address paths into the counters 3.3 to 4.1 ns to spare at
-  placement. Flow version 1.2 pulls registers that placement left far
-  from their input cones before the tree is built: with the new RTL,
-  setup after the tree is met (0.020 ns with the 0.33 ns margin, run
-  `place_05`) where `route_15` read -0.735 ns. Neither has been routed.
-- Electrical: slew over on 98 pins at ss, 11 at tt and 1 at ff (worst
-  1.760 ns). On the flow's extraction the misses lie on 23 nets: two
-  clock nets (the `pclk` net across the south bank row, the south
-  region's root), 13 outputs of long-wire buffers, the two inputs of such
-  buffers whose wires run three to four times their span round the banks,
-  and a few repeater and gate outputs. The vertical tracks along the bank
-  edges and in the 90 um channels between the banks are full. Five
-  attempts (halfway buffers in `route_12`, a second round in `eco_06`,
-  buffers at the bank corners in `eco_07` and `route_13`, a third round in
-  `eco_09`, changed nets routed from their pins in `eco_10`) took the
-  count at ss from 482 (`signoff_04`) to 98, so it stays listed with that
-  figure and cause.
-- Clock tree insertion and skew: `clk` insertion 5.193 to 6.171 ns and
-  skew 0.978 ns at ss on sign-off's parasitics, against 3.5 and 0.6 ns.
+- Setup is met at sign-off with no margin: 0.008 ns at ss on
+  `signoff_08` (`route_16`), where `signoff_07` missed by 0.159 ns. Three
+  changes closed it: the RTL of review row T4, the register pull at
+  placement (flow 1.2, run `place_05`), and an ECO global route that no
+  longer sends the round's new nets on detours (flow 1.3, run `eco_15`)
+  with the long-wire buffers of one bank corner spread out (flow 1.4, run
+  `eco_16`). Any later change to the layout can take it below zero, so
+  it stays here until a run shows margin.
+- Electrical: slew over 0.75 ns on 40 pins at ss, 13 at tt and none at
+  ff (worst 1.191 ns at `link[6].u_clock_gate.u_cell/CLK`, `signoff_08`).
+  37 of the 40 pins are on clock nets (clock pads and link clock gates
+  behind the north gates, the `pclk` entry, a channel root, with their
+  antenna diodes) and 3 on signal nets. Five attempts on the signal nets
+  (halfway buffers in `route_12`, a second round in `eco_06`, buffers at
+  the bank corners in `eco_07` and `route_13`, a third round in `eco_09`,
+  changed nets routed from their pins in `eco_10`) took them from 482
+  pins (`signoff_04`) to 98 (`signoff_07`), and flow 1.3 and 1.4 to 3;
+  the clock nets' slew shares its cause with the insertion miss below,
+  and stays listed with this figure.
+- Clock tree insertion and skew: `clk` insertion 5.023 to 6.015 ns and
+  skew 0.991 ns at ss on sign-off's parasitics (`signoff_08`), against
+  3.5 and 0.6 ns.
   The branches and legs of 1 to 2 mm that one buffer drives from the
   hub, and the upper nets of the south region's tree, route up to twice
   their Steiner length round the banks. Insertion has been missed by
-  nine trees (`cts_02`, `cts_03`, `cts_04`, `route_07`, `route_09`,
-  `route_10`, `route_12`, `route_13`, `route_14`) and stays listed with
+  ten trees (`cts_02`, `cts_03`, `cts_04`, `route_07`, `route_09`,
+  `route_10`, `route_12`, `route_13`, `route_14`, `route_16`) and stays listed with
   its best figure (5.008 to 6.028 ns, `signoff_02`); neither the tree
   builder's options nor a buffer every 500 um along the branches
   shortened it (run `cts_10`).
@@ -195,13 +183,12 @@ Open:
   extraction on this block (79.3% at best, on routed lengths). Three
   estimates have missed it (rule-table RC, fitted RC on placement, fitted
   RC on global routes), so it stays listed with its best figure, 43.1% on
-  route_03. On `signoff_07` it reads 38.6% at ss and 37.6% at ff, with 91
-  of the worst 100 paths within 5% at each. Slack after the tree is now
-  0.575 ns pessimistic at ss, over the 0.5 ns bound, because the ECO's
-  register pull gains 0.454 ns after the route that the tree stage
-  cannot foresee. Flow version 1.2 makes the pull at placement, where
-  the tree stage sees it (run `place_05`); `route_16` will show whether
-  the bound then holds.
+  route_03. On `signoff_08` it reads 39.4% at ss and 39.0% at ff, with 83
+  and 99 of the worst 100 paths within 5%. With the register pull now at
+  placement (flow 1.2), slack after the tree is 0.020 ns against
+  sign-off's 0.008 ns at ss: 12 ps optimistic, where the bound allows
+  none, so the tree margin of 0.33 ns needs a refit of at least 12 ps.
+  At ff it is 0.142 ns pessimistic (met).
 - SRAM timing and power rest on a typical-only model and are estimates.
 
 ## Documents
