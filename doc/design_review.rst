@@ -358,5 +358,8 @@ The findings and their cover are listed in the following table.
        resynthesized netlist at floorplan, the ``rtl``, ``equiv`` and
        ``crossings`` checks pass, with 46,849 cells against 46,763. At
        placement the paths from ``access_address`` into the counters have
-       3.3 to 4.1 ns to spare, against -0.055 to 0.228 ns before. Routed
-       timing awaits a full run (open)
+       3.3 to 4.1 ns to spare, against -0.055 to 0.228 ns before. Routed,
+       in run route_16 and its sign-off run signoff_08, setup is met at
+       every corner (0.008 ns at ss, at a link reader's ``hit_valid``, not
+       on these paths), and bench, gate simulation, ``rtl``, ``equiv``,
+       ``crossings`` and the mutant bars pass

@@ -38,8 +38,9 @@ was dropped with a detoured worst path and five shorts at a bank corner.
 Version 1.4 spreads the long-wire buffers that share a bank corner
 (section 6.3, run eco_16). Run route_16 is the first full run of versions
 1.1 to 1.4: its stages up to the route stage ran on version 1.2, whose
-inputs for them the later versions leave unchanged. Figures from earlier runs name their
-run.
+inputs for them the later versions leave unchanged. It met setup at
+sign-off (signoff_08, 0.008 ns at ss). Figures from earlier runs name
+their run.
 
 The tools of route_14 are given in the following table.
 
