@@ -754,9 +754,13 @@ runs while the pull's gain after the route varies from run to run.
 Flow version 1.2 therefore pulls the registers at placement, before the
 tree is built, so that the tree stage sees the gain. With the RTL of
 review row T4, slack after the tree less 0.33 ns reads 0.020 ns at ss
-(run place_05), against -0.735 ns in route_15. The margin stays at
-0.33 ns until a routed run with the pull gives sign-off figures to
-compare.
+(run place_05), against -0.735 ns in route_15. The first routed run with
+the pull at placement, route_16, read 0.008 ns at ss at sign-off
+(signoff_08) against the tree stage's 0.020 ns: 0.012 ns optimistic,
+where the bound allows none, and 0.142 ns pessimistic at ff. A margin of
+at least 0.342 ns would have held both corners of that run; the margin
+stays at 0.33 ns until it is refitted over route_16 and the run after it,
+and the miss stands in the correlation row of the pending list.
 
 14 Size and outline
 ===================
