@@ -142,10 +142,9 @@ Closed:
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit c11d85f with an
-  empty HOME passed 3 of 3 steps in 922 s (function 199 s, flow 635 s,
-  early sign-off 88 s), run at lower priority beside a full run. The aim
-  is 20 minutes.
+- CI: a trial of `.ci/run` from a clean clone of commit ff6d730 with an
+  empty HOME passed 3 of 3 steps in 712 s (function 142 s, flow 495 s,
+  early sign-off 74 s). The aim is 20 minutes.
 
 Open:
 
