@@ -203,9 +203,12 @@ only while locked.
 
 Each crossing of an enabled link writes exactly one slot. When a write is
 less late than the write before it (a late link catches up, or loses lock
-after late frames), the slots between them are not written in that lap.
-That write then restarts the link's warm count (section 5.2), so the
-unwritten slots are never read as good. A disabled link writes nothing.
+after late frames), slots between them can be left unwritten in that lap,
+and a late frame of a later crossing can still write one of them. Each
+link keeps a record of the slots written for their own bunch (section
+5.2), so that exactly the slots left unwritten in a lap read as stale and
+the link's other slots are read as written. A disabled link writes
+nothing.
 The BC0 marker is ignored while the link is locked.
 
 4 Output stream
@@ -330,17 +333,28 @@ all banks at once, half 0 in cycle c_r and half 1 in cycle c_r + 1. A link
 is reported for that crossing as follows, in order of priority.
 
 - Disabled: no hits, and its mask bits are 0.
-- Stale: the link is not yet warm, or the lap tag in half 0 differs from
-  the tag of r. No hits, stale mask bit 1. A link's warm count is cleared
-  when the link is enabled, when the count starts, at every bc0 error and
-  at every write less late than the one before (section 3.3). It advances
-  at every phase 0 while the link is enabled and the count runs, and
-  makes the link warm once it reaches 256. The warm state is taken when the read is
-  decided, in cycle c_r - 1.
+- Stale: the link is not yet warm, the slot of r holds no write of bunch
+  r (its written bit is 0), or the lap tag in half 0 differs from the tag
+  of r. No hits, stale mask bit 1. A link's warm count is cleared when the
+  link is enabled, when the count starts and at every bc0 error. It
+  advances at every phase 0 while the link is enabled and the count runs,
+  and makes the link warm once it reaches 256. The warm state is taken
+  when the read is decided, in cycle c_r - 1.
 - Bad: the bad or dropped bit in half 1 is set. No hits, bad mask bit 1.
 - Good: its channels are evaluated.
 
 The status of a link applies to both halves of the crossing.
+
+Each link keeps one written bit per slot. At the bank write of half 0 of
+each crossing X of an enabled link, the bit of the link's expected slot
+(bits 7:0 of e = X - D_k) is cleared and the bit of the slot written is
+set; when the two are the same slot, the bit is set. A core reset and a
+disabled link clear every bit. The bits change at the same edges as the
+bank's half-0 words, and the bit of r is taken at the edge at which half 0
+of r is read. Within the bounds of section 6.2, a slot's expected-slot
+clear for r comes after the read of the bunch 256 earlier (236 across the
+orbit wrap) and before any write for r, so the bit of r is 1 at its read
+exactly when some crossing wrote slot r for bunch r.
 
 5.3 Hits
 --------
@@ -370,13 +384,23 @@ following happens.
 - Read: otherwise bunch r is read.
 
 Skipped crossings give no hits, so nothing is lost by skipping. At the lag
-limit the block reads every crossing. Below it, a crossing can still meet
-a full queue when it and the two crossings read before it bring more than
-64 hits together. A crossing whose hits do not all fit in the queue loses
-the hits that do not fit, and its header has the
+limit the block reads every crossing.
+
+A crossing read at a lag below ``LAG_LIMIT`` is never truncated or lost.
+When its hits do not all fit in the queue, or it is non-empty and finds no
+free header entry, it is cancelled instead: it sends nothing, the crossings
+read after it and still in flight are cancelled with it, no bank is read at
+the next crossing boundary, and the read returns to its bunch r. The lag
+is then the lag at which r was read plus 5, so it can reach ``LAG_LIMIT`` +
+4. The next 8 crossings read after a return are never skipped, since the
+cancelled reads cleared their slots' marks (section 5.5). Cancelled
+crossings count neither as truncated nor as lost.
+
+A crossing read at a lag at or above ``LAG_LIMIT`` whose hits do not all
+fit in the queue loses the hits that do not fit, and its header has the
 truncated bit set and counts only the hits that are sent. A non-empty
-crossing that finds no free header entry is lost, and the lost count of
-the next header includes it.
+crossing read there that finds no free header entry is lost, and the lost
+count of the next header includes it.
 
 The current lag and the highest lag since the event builder was enabled
 are in ``STATUS``.
@@ -448,11 +472,12 @@ A write is refused, with ``pslverr`` and no effect on any field, when:
 - it writes ``DELAY[k]`` while link k is enabled;
 - it writes ``CTRL``, ``LATENCY`` or ``DELAY[k]`` and the result has
   ``EB_EN`` = 1 and some enabled link k with L < D_k + 4 or
-  L + ``LAG_LIMIT`` - D_k > 232.
+  L + ``LAG_LIMIT`` - D_k > 228.
 
 These bounds keep every write of a slot after the previous lap's read of
-it and before this lap's read, with one crossing to spare, and keep the
-write window W_k at or above 0.
+it and before this lap's read, with one crossing to spare, at every lag up
+to ``LAG_LIMIT`` + 4 (section 5.4), and keep the write window W_k at or
+above 0.
 
 6.3 Concurrent events
 ---------------------
