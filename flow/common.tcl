@@ -43,11 +43,12 @@ proc read_constraints {margin_ns} {
 # the clock crossing: on cts_06's database the worst of them, scan_en to
 # the first stage of the APB reset synchronizer, read -2.006 ns where the
 # worst functional path read -1.587 ns, and sign-off, which holds scan_en
-# low, -1.588 ns (shift mode has 15 ns to spare there). In run eco_03 the
-# round was dropped for that path alone (-2.006 to -2.577 ns) while the
-# functional setup went from -1.587 to -0.480 ns. So setup is counted and
-# repaired with scan_en held low as in the functional mode, and hold with
-# it free, in every stage that repairs timing.
+# low, -1.588 ns. The shift constraints hold scan_en at 1, so no run has
+# timed that path in shift mode. In run eco_03 the round was dropped for
+# that path alone (-2.006 to -2.577 ns) while the functional setup went
+# from -1.587 to -0.480 ns. So setup is counted and repaired with scan_en
+# held low as in the functional mode, and hold with it free, in every
+# stage that repairs timing.
 proc functional_setup {script} {
     set_case_analysis 0 [get_ports scan_en]
     set failed [catch {uplevel 1 $script} message options]

@@ -101,8 +101,8 @@ if {$east_strip < $east_strip_min_um} {
     error [format "east strip %.1f um, below %.1f um" $east_strip $east_strip_min_um]
 }
 
-# Rows split the free height evenly between the north band, channel A,
-# channel B and the south band
+# Rows split the free height between the north band, channel A, channel B
+# and the south band in the shares of band_weights
 # A bank's top edge sits just above a global-route cell boundary, so that the
 # cells holding the pins of both its edges are mostly outside the macro.
 # Global routing counts a cell that the macro mostly covers as blocked, and

@@ -9,6 +9,7 @@ module bank_reader #(
   input  logic         rst_n,
   // Captured every cycle at the rising edge after the read
   input  logic [31:0]  read_data,
+  input  logic         slot_written,
   // Valid in c_r + 1 for half 0 and c_r + 2 for half 1, the cycles in which
   // the data register holds that half
   input  logic         capture_valid,
@@ -33,9 +34,11 @@ module bank_reader #(
   // Kept free of reset and enable, so that it can sit next to the macro
   // outputs, whose load is limited.
   logic [31:0] data_q;
+  logic        written_q;
 
   always_ff @(posedge clk) begin
-    data_q <= read_data;
+    data_q    <= read_data;
+    written_q <= slot_written;
   end
 
   // Half in the data register
@@ -84,12 +87,12 @@ module bank_reader #(
   end
 
   // Link status
-  // Stale comes from half 0, bad and dropped from half 1. Both apply to
-  // the whole crossing.
+  // Stale comes from half 0 and its written bit, bad and dropped from
+  // half 1. Both apply to the whole crossing.
   logic stale_now;
   logic bad_now;
 
-  assign stale_now = link_active && (!link_warm || (data_q[31:30] != expected_tag));
+  assign stale_now = link_active && (!link_warm || !written_q || (data_q[31:30] != expected_tag));
   assign bad_now   = data_q[31] || data_q[30];
 
   always_ff @(posedge clk or negedge rst_n) begin

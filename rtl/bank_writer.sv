@@ -5,12 +5,14 @@
 module bank_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
   input  logic        running,
   input  logic        phase,
   // From the front end: result_valid in cycle t(X,0)+4 (phase 1), fields
   // held through t(X,0)+5
   input  logic        result_valid,
   input  logic [7:0]  result_slot,
+  input  logic [7:0]  result_expected_slot,
   input  logic [1:0]  result_tag,
   input  logic        result_bad,
   input  logic        result_dropped,
@@ -24,12 +26,18 @@ module bank_writer (
   output logic [31:0] write_data,
   // Slot mark in t(X,0)+5
   output logic        mark_valid,
-  output logic [7:0]  mark_slot
+  output logic [7:0]  mark_slot,
+  // Written bit of the slot on the read port, one cycle after the address,
+  // beside the bank's read data
+  input  logic [7:0]  read_slot,
+  output logic        slot_written
 );
 
-  logic start;
-  logic second_pending;
-  logic write_active;
+  logic         start;
+  logic         second_pending;
+  logic         write_active;
+  logic [7:0]   expected_slot;
+  logic [255:0] written;
 
   // A result is taken only in phase 1, so that a count reload by an
   // off-position bc0 cannot interleave the words of two crossings.
@@ -62,8 +70,31 @@ module bank_writer (
     end
 
     if (start) begin
-      mark_slot <= result_slot;
+      mark_slot     <= result_slot;
+      expected_slot <= result_expected_slot;
     end
+  end
+
+  // Written record
+  // The bits change at the edge that writes half 0, so that they agree with
+  // the lap tags in the bank. They need no reset, because the link clock
+  // runs during reset while LINK_EN is 0.
+  always_ff @(posedge clk) begin
+    if (!enable) begin
+      written <= '0;
+    end else if (second_pending) begin
+      for (int slot = 0; slot < 256; slot++) begin
+        if (mark_slot == 8'(slot)) begin
+          written[slot] <= 1'b1;
+        end else if (expected_slot == 8'(slot)) begin
+          written[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_written <= written[read_slot];
   end
 
 endmodule

@@ -146,7 +146,7 @@ module config_regs #(
         link_in_bounds[k] <= 1'b1;
       end else begin
         link_in_bounds[k] <= {2'b0, latency} >= link_delay + 10'd4 &&
-                             read_reach <= link_delay + 10'd232;
+                             read_reach <= link_delay + 10'd228;
       end
     end
   end

@@ -21,6 +21,7 @@ module hit_compactor #(
   input  logic [11:0]          half_bunch,
   input  logic [7:0]           half_lag,
   input  logic                 half_restart,
+  input  logic                 half_epoch,
   input  logic [LINKS-1:0]     link_stale,
   input  logic [LINKS-1:0]     link_bad,
   output logic [63:0]          out_data,
@@ -29,6 +30,11 @@ module hit_compactor #(
   // read_control samples this at edge -1 of the crossing that it decides,
   // so the value registered at edge -2 governs that read.
   output logic                 pause_request,
+  input  logic [7:0]           lag_limit,
+  // A crossing read below the lag limit that does not fit is cancelled
+  // with every crossing behind it, and read control returns to it
+  output logic                 rewind,
+  output logic [7:0]           rewind_lag,
   output logic                 empty,
   output logic                 header_event,
   output logic                 word_event,
@@ -54,9 +60,17 @@ module hit_compactor #(
 
   logic take_half0;
   logic take_half1;
+  logic epoch;
+  logic cancel;
+  logic live;
 
   assign take_half0 = half_valid & ~half_index;
   assign take_half1 = half_valid & half_index;
+
+  // Halves read before a return carry the old epoch and are taken empty.
+  // The crossing right behind a cancelled one arrives in the cancel cycle
+  // itself.
+  assign live = (half_epoch == epoch) & ~cancel;
 
   // The channel field of a hit follows from its candidate slot, so only
   // capacitor ID and charge are stored and the channel is rebuilt at the
@@ -102,6 +116,7 @@ module hit_compactor #(
 
   logic [11:0]           crossing_bunch;
   logic [7:0]            crossing_lag;
+  logic                  crossing_below;
   logic                  restart_pending;
   logic [LINKS-1:0]      crossing_stale;
   logic [LINKS-1:0]      crossing_bad;
@@ -116,15 +131,15 @@ module hit_compactor #(
       half1_count <= '0;
       half1_pairs <= '0;
     end else begin
-      step <= {step[5:3], take_half0};
+      step <= {step[5:3], take_half0 & live};
       if (take_half0) begin
-        half0_valid <= candidate_valid;
-        half0_count <= link_count;
+        half0_valid <= live ? candidate_valid : '0;
+        half0_count <= live ? link_count : '0;
       end
       if (take_half1) begin
-        half1_valid <= candidate_valid;
-        half1_count <= link_count;
-        half1_pairs <= pair_count;
+        half1_valid <= live ? candidate_valid : '0;
+        half1_count <= live ? link_count : '0;
+        half1_pairs <= live ? pair_count : '0;
       end
     end
   end
@@ -134,6 +149,7 @@ module hit_compactor #(
       half0_hits       <= candidate_payload;
       crossing_bunch   <= half_bunch;
       crossing_lag     <= half_lag;
+      crossing_below   <= half_lag < lag_limit;
     end
     if (take_half1) begin
       half1_hits     <= candidate_payload;
@@ -414,7 +430,8 @@ module hit_compactor #(
   assign header_hits    = truncate ? crossing_room : crossing_total;
   assign nonempty       = (half0_total != '0) | (|half1_valid);
   assign accepted       = header_used != 3'd4;
-  assign new_header     = step[4] & nonempty & accepted;
+  assign cancel         = step[4] & nonempty & crossing_below & (truncate | ~accepted);
+  assign new_header     = step[4] & nonempty & accepted & ~cancel;
 
   // The restart bit waits for the first header built after it, since the
   // crossing that carries it may be empty.
@@ -448,17 +465,34 @@ module hit_compactor #(
       lost_count   <= '0;
     end else begin
       if (step[4]) begin
-        write_budget <= accepted ? header_hits : '0;
+        write_budget <= new_header ? header_hits : '0;
       end else begin
         write_budget <= write_budget - 6'(write_count);
       end
-      if (step[4] && nonempty) begin
+      if (step[4] && nonempty && !cancel) begin
         if (accepted) begin
           lost_count <= '0;
         end else if (lost_count != 8'hFF) begin
           lost_count <= lost_count + 8'd1;
         end
       end
+    end
+  end
+
+  // Return
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch  <= 1'b0;
+      rewind <= 1'b0;
+    end else begin
+      epoch  <= epoch ^ cancel;
+      rewind <= cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel) begin
+      rewind_lag <= crossing_lag;
     end
   end
 
@@ -606,7 +640,7 @@ module hit_compactor #(
       pause_history <= '0;
     end else begin
       if (step[4]) begin
-        accepted_hits <= accepted ? header_hits : '0;
+        accepted_hits <= new_header ? header_hits : '0;
       end
       free_hits <= free_hits
                  - (step[5] ? 8'(accepted_hits) : 8'd0)
@@ -631,8 +665,8 @@ module hit_compactor #(
     end else begin
       header_event    <= out_valid & out_ready & (out_data[63:58] == HEADER_CODE);
       word_event      <= out_valid & out_ready & (out_data[63:58] != HEADER_CODE);
-      truncated_event <= step[4] & accepted & truncate;
-      lost_event      <= step[4] & nonempty & ~accepted;
+      truncated_event <= new_header & truncate;
+      lost_event      <= step[4] & nonempty & ~accepted & ~cancel;
     end
   end
 

@@ -26,6 +26,7 @@ module link_front_end #(
   // through t(X,0)+5
   output logic        result_valid,
   output logic [7:0]  result_slot,
+  output logic [7:0]  result_expected_slot,
   output logic [1:0]  result_tag,
   output logic        result_bad,
   output logic        result_dropped,
@@ -36,10 +37,7 @@ module link_front_end #(
   output logic        bx_error,
   output logic        capid_error,
   output logic        lock_lost,
-  output logic        locked,
-  // A write less late than the one before it leaves slots of this lap
-  // unwritten, so the link must go stale for a bank's length
-  output logic        slot_gap
+  output logic        locked
 );
 
   localparam logic [11:0] ORBIT_LENGTH    = 12'd3564;
@@ -312,14 +310,11 @@ module link_front_end #(
   logic [1:0] expected_tag;
   logic [1:0] lock_capid;
   logic [59:0] channels;
-  logic [7:0] result_lateness;
-  logic [7:0] written_lateness;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       crc_error    <= 1'b0;
-      frame_error  <= 1'b0;
       bx_error     <= 1'b0;
       capid_error  <= 1'b0;
     end else begin
@@ -327,7 +322,6 @@ module link_front_end #(
       crc_error    <= classify && count_crc;
       capid_error  <= classify && count_capid;
       bx_error     <= classify && count_bx;
-      frame_error  <= start_word && first_valid && locked;
     end
   end
 
@@ -339,7 +333,6 @@ module link_front_end #(
       result_gain     <= gain_lock;
       result_clear    <= clear_errors;
       result_above    <= above_floor;
-      result_lateness <= own_slot ? lateness : 8'd0;
       own_slot_number <= first_bunch;
       own_tag         <= {own_high[1] ^ own_parity, own_high[0]};
       expected_slot   <= expected[7:0];
@@ -350,27 +343,12 @@ module link_front_end #(
     end
   end
 
-  assign result_slot     = result_own ? own_slot_number : expected_slot;
-  assign result_tag      = result_own ? own_tag : expected_tag;
-  assign result_dropped  = !result_good && !result_bad;
-  assign result_channels = result_good ? channels : 60'd0;
-  assign result_mark     = result_good && result_above;
-
-  // Slot gap
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written_lateness <= 8'd0;
-      slot_gap         <= 1'b0;
-    end else if (!enable) begin
-      written_lateness <= 8'd0;
-      slot_gap         <= 1'b0;
-    end else begin
-      slot_gap <= result_valid && (result_lateness < written_lateness);
-      if (result_valid) begin
-        written_lateness <= result_lateness;
-      end
-    end
-  end
+  assign result_slot          = result_own ? own_slot_number : expected_slot;
+  assign result_expected_slot = expected_slot;
+  assign result_tag           = result_own ? own_tag : expected_tag;
+  assign result_dropped       = !result_good && !result_bad;
+  assign result_channels      = result_good ? channels : 60'd0;
+  assign result_mark          = result_good && result_above;
 
   // Lock state
   logic [7:0] error_count_next;
@@ -410,6 +388,21 @@ module link_front_end #(
           error_count <= result_clear ? 8'd0 : error_count_next;
         end
       end
+    end
+  end
+
+  // Framing errors
+  // An abandoned frame seen in the result cycle of crossing X started in
+  // X + 1, so it is judged with the lock state that X's result leaves.
+  logic lock_settled;
+
+  assign lock_settled = result_valid ? (result_gain || (locked && !lose_lock)) : locked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= start_word && first_valid && lock_settled;
     end
   end
 

@@ -162,7 +162,6 @@ module manatee_evb #(
   logic [LINKS-1:0]     bx_error;
   logic [LINKS-1:0]     capid_error;
   logic [LINKS-1:0]     lock_lost;
-  logic [LINKS-1:0]     slot_gap;
   logic [LINKS-1:0]     mark_valid;
   logic [8*LINKS-1:0]   mark_slot;
 
@@ -188,6 +187,8 @@ module manatee_evb #(
     logic [3:0]  enable_history;
     logic        result_valid;
     logic [7:0]  result_slot;
+    logic [7:0]  result_expected_slot;
+    logic        slot_written;
     logic [1:0]  result_tag;
     logic        result_bad;
     logic        result_dropped;
@@ -220,52 +221,56 @@ module manatee_evb #(
     );
 
     link_front_end #(.LINK(k)) u_front_end (
-      .clk             (link_clk),
-      .rst_n           (core_rst_n),
-      .enable          (link_enable[k]),
-      .link_word       (link_data[48*k +: 48]),
-      .running         (running),
-      .bunch           (bunch),
-      .phase           (phase),
-      .parity          (parity),
-      .delay           (delay[8*k +: 8]),
-      .latency         (latency),
-      .lock_loss       (lock_loss),
-      .floor           (floor[8*k +: 8]),
-      .result_valid    (result_valid),
-      .result_slot     (result_slot),
-      .result_tag      (result_tag),
-      .result_bad      (result_bad),
-      .result_dropped  (result_dropped),
-      .result_channels (result_channels),
-      .result_mark     (result_mark),
-      .crc_error       (crc_error[k]),
-      .frame_error     (frame_error[k]),
-      .bx_error        (bx_error[k]),
-      .capid_error     (capid_error[k]),
-      .lock_lost       (lock_lost[k]),
-      .locked          (locked[k]),
-      .slot_gap        (slot_gap[k])
+      .clk                  (link_clk),
+      .rst_n                (core_rst_n),
+      .enable               (link_enable[k]),
+      .link_word            (link_data[48*k +: 48]),
+      .running              (running),
+      .bunch                (bunch),
+      .phase                (phase),
+      .parity               (parity),
+      .delay                (delay[8*k +: 8]),
+      .latency              (latency),
+      .lock_loss            (lock_loss),
+      .floor                (floor[8*k +: 8]),
+      .result_valid         (result_valid),
+      .result_slot          (result_slot),
+      .result_expected_slot (result_expected_slot),
+      .result_tag           (result_tag),
+      .result_bad           (result_bad),
+      .result_dropped       (result_dropped),
+      .result_channels      (result_channels),
+      .result_mark          (result_mark),
+      .crc_error            (crc_error[k]),
+      .frame_error          (frame_error[k]),
+      .bx_error             (bx_error[k]),
+      .capid_error          (capid_error[k]),
+      .lock_lost            (lock_lost[k]),
+      .locked               (locked[k])
     );
 
     bank_writer u_writer (
-      .clk             (link_clk),
-      .rst_n           (core_rst_n),
-      .running         (running),
-      .phase           (phase),
-      .result_valid    (result_valid),
-      .result_slot     (result_slot),
-      .result_tag      (result_tag),
-      .result_bad      (result_bad),
-      .result_dropped  (result_dropped),
-      .result_channels (result_channels),
-      .result_mark     (result_mark),
-      .write_csb       (write_csb),
-      .write_web       (write_web),
-      .write_address   (write_address),
-      .write_data      (write_data),
-      .mark_valid      (mark_valid[k]),
-      .mark_slot       (mark_slot[8*k +: 8])
+      .clk                  (link_clk),
+      .rst_n                (core_rst_n),
+      .enable               (link_enable[k]),
+      .running              (running),
+      .phase                (phase),
+      .result_valid         (result_valid),
+      .result_slot          (result_slot),
+      .result_expected_slot (result_expected_slot),
+      .result_tag           (result_tag),
+      .result_bad           (result_bad),
+      .result_dropped       (result_dropped),
+      .result_channels      (result_channels),
+      .result_mark          (result_mark),
+      .write_csb            (write_csb),
+      .write_web            (write_web),
+      .write_address        (write_address),
+      .write_data           (write_data),
+      .mark_valid           (mark_valid[k]),
+      .mark_slot            (mark_slot[8*k +: 8]),
+      .read_slot            (read_address[9*k + 1 +: 8]),
+      .slot_written         (slot_written)
     );
 
     bank_ram u_bank (
@@ -296,6 +301,7 @@ module manatee_evb #(
       .clk             (clk),
       .rst_n           (core_rst_n),
       .read_data       (read_data),
+      .slot_written    (slot_written),
       .capture_valid   (capture_valid),
       .capture_half    (capture_half),
       .expected_tag    (expected_tag),
@@ -321,6 +327,9 @@ module manatee_evb #(
   logic [11:0]       half_bunch;
   logic [7:0]        half_lag;
   logic              half_restart;
+  logic              half_epoch;
+  logic              rewind;
+  logic [7:0]        rewind_lag;
   logic [7:0]        lag;
   logic [7:0]        lag_highest;
   logic              reading;
@@ -344,9 +353,10 @@ module manatee_evb #(
     .lag_limit       (lag_limit),
     .pause_request   (pause_request),
     .compactor_empty (compactor_empty),
+    .rewind          (rewind),
+    .rewind_lag      (rewind_lag),
     .mark_valid      (mark_valid),
     .mark_slot       (mark_slot),
-    .slot_gap        (slot_gap),
     .bc0_error       (bc0_error),
     .read_csb        (read_csb),
     .read_address    (read_address),
@@ -360,6 +370,7 @@ module manatee_evb #(
     .half_bunch      (half_bunch),
     .half_lag        (half_lag),
     .half_restart    (half_restart),
+    .half_epoch      (half_epoch),
     .lag             (lag),
     .lag_highest     (lag_highest),
     .reading         (reading),
@@ -377,12 +388,16 @@ module manatee_evb #(
     .half_bunch      (half_bunch),
     .half_lag        (half_lag),
     .half_restart    (half_restart),
+    .half_epoch      (half_epoch),
     .link_stale      (link_stale),
     .link_bad        (link_bad),
     .out_data        (out_data),
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .pause_request   (pause_request),
+    .lag_limit       (lag_limit),
+    .rewind          (rewind),
+    .rewind_lag      (rewind_lag),
     .empty           (compactor_empty),
     .header_event    (header_event),
     .word_event      (word_event),

@@ -20,10 +20,13 @@ module read_control #(
   // sampled there.
   input  logic               pause_request,
   input  logic               compactor_empty,
+  // A crossing read below the lag limit was cancelled; seen in a cycle
+  // that decides nothing
+  input  logic               rewind,
+  input  logic [7:0]         rewind_lag,
   input  logic [LINKS-1:0]   mark_valid,
   input  logic [8*LINKS-1:0] mark_slot,
-  // A gap in a link's writes or a realigned count restarts its warm count
-  input  logic [LINKS-1:0]   slot_gap,
+  // A realigned count restarts every warm count
   input  logic               bc0_error,
   // Half 0 of bunch r on the bank pins in cycle c_r - 1, half 1 in c_r
   output logic [LINKS-1:0]   read_csb,
@@ -40,6 +43,7 @@ module read_control #(
   output logic [11:0]        half_bunch,
   output logic [7:0]         half_lag,
   output logic               half_restart,
+  output logic               half_epoch,
   output logic [7:0]         lag,
   output logic [7:0]         lag_highest,
   output logic               reading,
@@ -141,33 +145,62 @@ module read_control #(
   end
 
   // Decision
+  // After a return the decision that follows is held, and the next reads
+  // are not skipped, because the cancelled reads cleared their marks.
+  localparam logic [7:0] RETURN_LAG   = 8'd5;
+  localparam logic [3:0] RETURN_READS = 4'd8;
+
   logic         go;
+  logic         held;
   logic         pause;
   logic         skip;
   logic         read;
+  logic [3:0]   unskipped;
   logic [7:0]   chosen_slot;
 
   assign go    = eb_enable && (reading || compactor_empty);
-  assign pause = go && pause_request && (lag < lag_limit);
-  assign skip  = go && !pause && (lag != 8'd0) && !read_marked;
-  assign read  = go && !pause;
+  assign pause = go && !held && pause_request && (lag < lag_limit);
+  assign skip  = go && !held && !pause && (lag != 8'd0) && !read_marked && (unskipped == 4'd0);
+  assign read  = go && !held && !pause;
 
   assign chosen_slot = skip ? skip_bunch[7:0] : read_bunch[7:0];
 
   // Lag and status
-  logic enable_seen;
-  logic enable_rise;
-  logic restart_pending;
-  logic restart_owed;
+  logic       enable_seen;
+  logic       enable_rise;
+  logic       restart_pending;
+  logic       restart_owed;
+  logic       returning;
+  logic       read_epoch;
+  logic [7:0] lag_next;
 
   // An enable can arrive in the decision cycle itself, so the rising edge
   // counts for that crossing too.
   assign enable_rise  = eb_enable && !enable_seen;
   assign restart_owed = restart_pending || enable_rise;
+  assign returning    = rewind && reading;
+
+  always_comb begin
+    lag_next = lag;
+    if (returning) begin
+      lag_next = rewind_lag + RETURN_LAG;
+    end else if (decide) begin
+      if (!go) begin
+        lag_next = 8'd0;
+      end else if (pause) begin
+        lag_next = lag + 8'd1;
+      end else if (skip) begin
+        lag_next = lag - 8'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading         <= 1'b0;
+      held            <= 1'b0;
+      unskipped       <= '0;
+      read_epoch      <= 1'b0;
       lag             <= 8'd0;
       lag_highest     <= 8'd0;
       enable_seen     <= 1'b0;
@@ -178,22 +211,27 @@ module read_control #(
       enable_seen <= eb_enable;
       pause_event <= decide && pause;
       skip_event  <= decide && skip;
+      lag         <= lag_next;
+
+      if (enable_rise || (lag_next > lag_highest)) begin
+        lag_highest <= lag_next;
+      end
 
       if (decide) begin
         reading <= go;
-        if (!go) begin
-          lag <= 8'd0;
-        end else if (pause) begin
-          lag <= lag + 8'd1;
-        end else if (skip) begin
-          lag <= lag - 8'd1;
-        end
       end
 
-      if (enable_rise) begin
-        lag_highest <= 8'd0;
-      end else if (lag > lag_highest) begin
-        lag_highest <= lag;
+      if (returning) begin
+        held       <= 1'b1;
+        unskipped  <= RETURN_READS;
+        read_epoch <= !read_epoch;
+      end else if (decide) begin
+        held <= 1'b0;
+        if (!go) begin
+          unskipped <= '0;
+        end else if (read && (unskipped != 4'd0)) begin
+          unskipped <= unskipped - 4'd1;
+        end
       end
 
       if (decide && read) begin
@@ -334,7 +372,7 @@ module read_control #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= 9'd0;
-      end else if (!link_enable[k] || !running || slot_gap[k] || bc0_error) begin
+      end else if (!link_enable[k] || !running || bc0_error) begin
         count <= 9'd0;
       end else if (!phase && !count[8]) begin
         count <= count + 9'd1;
@@ -355,11 +393,13 @@ module read_control #(
   logic [11:0]      decided_bunch;
   logic             decided_parity;
   logic             decided_restart;
+  logic             decided_epoch;
   logic [LINKS-1:0] decided_warm;
   logic [LINKS-1:0] decided_active;
   logic [11:0]      capture_bunch;
   logic [7:0]       capture_lag;
   logic             capture_restart;
+  logic             capture_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,6 +442,7 @@ module read_control #(
       decided_bunch   <= skip ? skip_bunch : read_bunch;
       decided_parity  <= skip ? skip_parity : read_parity;
       decided_restart <= restart_owed;
+      decided_epoch   <= read_epoch;
     end
 
     if (decided_read) begin
@@ -409,12 +450,14 @@ module read_control #(
       capture_bunch   <= decided_bunch;
       capture_lag     <= lag;
       capture_restart <= decided_restart;
+      capture_epoch   <= decided_epoch;
     end
 
     if (capture_valid && !capture_half) begin
       half_bunch   <= capture_bunch;
       half_lag     <= capture_lag;
       half_restart <= capture_restart;
+      half_epoch   <= capture_epoch;
     end
   end
 
