@@ -106,6 +106,12 @@ check-floorplan-fails:
 	fi
 	@grep "^FAIL" $(FLOW_DIR)/logs/check_bad.log
 	@echo "check-floorplan-fails: the check failed the bad floorplan, as it must"
+	@if CHECK_DB=$(FLOW_DIR)/place.odb CHECK_PENDING=tests/cases/bad_pending \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_bad_pending.log 2>&1; then \
+	    echo "check-floorplan-fails: the check took a utilization above its listed figure"; exit 1; \
+	fi
+	@grep "^FAIL starting utilization" $(FLOW_DIR)/logs/check_bad_pending.log
+	@echo "check-floorplan-fails: the check failed a utilization above its listed figure, as it must"
 
 # ----------------------------------------------------------------------------
 # Pictures and housekeeping

@@ -25,7 +25,8 @@ set ram_instance        u_sram
 # Timing common to every stage
 # ----------------------------------------------------------------------------
 
-# Same figure as the SDC. Each stage adds its own margin on top of it.
+# Same figures as the SDC. Placement and the clock tree add their margins
+# to the uncertainty.
 set core_period_ns      12.475
 set setup_uncertainty_ns 0.375
 
@@ -33,6 +34,7 @@ set setup_uncertainty_ns 0.375
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# ABC maps to the period less this margin, with no uncertainty taken off
 set synth_margin_ns     1.2
 set abc_driver          sky130_fd_sc_hd__buf_4
 set abc_load_ff         10

@@ -78,18 +78,26 @@ module bank_writer (
   // Written record
   // The bits change at the edge that writes half 0, so that they agree with
   // the lap tags in the bank. They need no reset, because the link clock
-  // runs during reset while LINK_EN is 0.
+  // runs during reset while LINK_EN is 0. The slot decoders are split into
+  // nibbles so that each bit takes one set term and one keep term.
+  logic [15:0] set_high;
+  logic [15:0] set_low;
+  logic [15:0] keep_high;
+  logic [15:0] keep_low;
+
+  always_comb begin
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      set_high[nibble]  = enable && second_pending && mark_slot[7:4] == 4'(nibble);
+      set_low[nibble]   = mark_slot[3:0] == 4'(nibble);
+      keep_high[nibble] = enable && !(second_pending && expected_slot[7:4] == 4'(nibble));
+      keep_low[nibble]  = enable && expected_slot[3:0] != 4'(nibble);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!enable) begin
-      written <= '0;
-    end else if (second_pending) begin
-      for (int slot = 0; slot < 256; slot++) begin
-        if (mark_slot == 8'(slot)) begin
-          written[slot] <= 1'b1;
-        end else if (expected_slot == 8'(slot)) begin
-          written[slot] <= 1'b0;
-        end
-      end
+    for (int slot = 0; slot < 256; slot++) begin
+      written[slot] <= (set_high[slot / 16] && set_low[slot % 16])
+                    || (written[slot] && (keep_high[slot / 16] || keep_low[slot % 16]));
     end
   end
 

@@ -89,3 +89,6 @@ route_15,cts,8,46763,2853.84x2137.92,54,-0.735,-2.121,0.072,23,,,route_15_flow_1
 eco_15,eco,8,,2853.84x2137.92,,-0.558,,0.093,,5,,eco_15_round_global_route.rst
 eco_16,eco,8,,2853.84x2137.92,,,,,,5,,eco_16_corner_spread.rst
 route_16,eco,8,46849,2853.84x2137.92,,0.008,,0.101,0,0,,route_16_setup_met.rst
+synth_02a,synth,8,46849,2853.84x2137.92,45.2,,,,,,479561,synth_02_written_record.rst
+synth_02b,synth,8,60653,2853.84x2137.92,46.8,,,,,,577098,synth_02_written_record.rst
+synth_02c,synth,8,58567,2853.84x2137.92,46.5,,,,,,562086,synth_02_written_record.rst

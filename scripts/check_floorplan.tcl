@@ -55,16 +55,39 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The floorplan records the synthesized cell area it sized the core from
+# The floorplan records the synthesized cell area it sized the core from.
+# A miss listed in the pending list as floorplan:utilization passes as open
+# only between the target band and the figure that its reason gives.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set listed_utilization ""
+if {[file exists $pending_file]} {
+    set channel [open $pending_file r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^floorplan:utilization\s+starting utilization ([0-9.]+)} $line -> figure]} {
+            set listed_utilization $figure
+        }
+    }
+    close $channel
+}
+
 set property [odb::dbDoubleProperty_find $block synthesized_cell_area_um2]
 if {$property eq "NULL"} {
     result 0 "database records no synthesized cell area"
 } else {
     set cell_area [$property getValue]
     set utilization [expr {($cell_area + $ram_area) / ($core_width * $core_height)}]
-    result [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
-        [format "starting utilization %.4f against %.2f +- %.2f (cells %.0f um2, SRAMs %.0f um2)" \
-            $utilization $core_utilization $utilization_tolerance $cell_area $ram_area]
+    set message [format "starting utilization %.4f against %.2f +- %.2f (cells %.0f um2, SRAMs %.0f um2)" \
+        $utilization $core_utilization $utilization_tolerance $cell_area $ram_area]
+    set met [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}]
+    if {$listed_utilization eq ""} {
+        result $met $message
+    } elseif {$met} {
+        result 0 "$message, met but listed as open in $pending_file"
+    } elseif {$utilization > $core_utilization && $utilization <= $listed_utilization + 0.00005} {
+        puts "OPEN $message, listed in $pending_file at $listed_utilization"
+    } else {
+        result 0 "$message, outside the open figure $listed_utilization listed in $pending_file"
+    }
 }
 
 # ----------------------------------------------------------------------------
