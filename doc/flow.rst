@@ -239,9 +239,12 @@ run.
 5 Stage margins
 ===============
 
-Each stage up to the clock tree times the block against a setup margin on
-top of the constraints' 0.375 ns uncertainty, so that the later stages
-have room. The margins are given in the following table.
+Each stage up to the clock tree times the block against a setup margin,
+so that the later stages have room. Placement and the clock tree add their
+margin to the constraints' 0.375 ns uncertainty. Synthesis maps to the core
+period less its margin with no uncertainty taken off, so its margin is
+0.825 ns beyond the uncertainty. The margins are given in the following
+table.
 
 =============  ===========  ===========================================
 Stage          Setup, ns    Applied as
@@ -261,8 +264,8 @@ its margin is never more optimistic than extracted sign-off slack and at
 most 0.5 ns more pessimistic. On Manatee-EVB the clock tree's margin was
 0.25 ns in route_10 and route_12. It read 0.061 and 0.006 ns optimistic
 at ff_n40C_1v95 and 0.391 and 0.254 ns pessimistic at ss_100C_1v60, so it
-was refitted to 0.33 ns (Manatee-EVB design plan, section 13.3), which no
-full run has used yet.
+was refitted to 0.33 ns (Manatee-EVB design plan, section 13.3). Runs
+route_13, route_14 and route_16 used it.
 
 6 Stages
 ========

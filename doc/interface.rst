@@ -95,9 +95,13 @@ in the context where it is used.
 
 A ``bc0`` in any cycle other than bunch 0, phase 0 of the running count
 reloads the count to bunch 0, phase 0 in that cycle and increments the
-bc0 error counter (``ORBIT``). An orbit parity bit toggles every time the
-count enters bunch 0, phase 0, either by wrapping or by ``bc0``. It is part
-of the lap tag (section 5.2).
+bc0 error counter (``ORBIT``). If that cycle is a phase-0 cycle of the
+running count, the read decided at its crossing boundary still uses the
+count and the warm states from before the reload. If it is a phase-1
+cycle, no read, pause or skip is decided at its boundary. Later
+boundaries follow the new count. An orbit parity bit toggles every time
+the count enters bunch 0, phase 0, either by wrapping or by ``bc0``. It is
+part of the lap tag (section 5.2).
 
 Before the first ``bc0`` after a core reset, link words are ignored, no
 bank is written or read, no error is counted and ``out_valid`` stays 0.
@@ -168,10 +172,10 @@ the frame on which lock is gained.
 ---------------------------
 
 A link is enabled by its bit in ``CTRL``. An enabled link starts unlocked
-at the first crossing after the enable or after the first ``bc0``. Lock is
-gained on a frame whose CRC is good, whose BC0 marker is 1, whose bunch
-counter is 0 and whose expected bunch number e is exactly 0. That frame is
-written as good, and P_k is latched from it.
+at the first crossing after the enable, or at the crossing of the first
+``bc0`` (bunch 0). Lock is gained on a frame whose CRC is good, whose BC0
+marker is 1, whose bunch counter is 0 and whose expected bunch number e is
+exactly 0. That frame is written as good, and P_k is latched from it.
 
 While locked, the frame of each crossing is classified as follows, in
 order of priority. Each row names the error counter that it increments,
@@ -208,8 +212,10 @@ and a late frame of a later crossing can still write one of them. Each
 link keeps a record of the slots written for their own bunch (section
 5.2), so that exactly the slots left unwritten in a lap read as stale and
 the link's other slots are read as written. A disabled link writes
-nothing.
-The BC0 marker is ignored while the link is locked.
+nothing. The BC0 marker is ignored while the link is locked.
+
+The rows and counters of frames within one crossing of a ``bc0`` reload
+are free.
 
 4 Output stream
 ===============
@@ -251,7 +257,8 @@ Bits    Field
 39:30   Stale mask, bit 30 + k for link k
 29:20   Bad mask, bit 20 + k for link k
 19      Truncated: some of the crossing's hits were cut
-18      Restart: first header after a core reset or an enable
+18      Restart: first header of a crossing read after a core
+        reset or an enable
 17:10   Lost crossings since the previous header, saturating at 255
 9:2     Lag at which the crossing was read (section 5.4)
 1:0     Reserved, 0
@@ -273,11 +280,11 @@ compactor. The header of a crossing leaves before any of its hits, but it
 may overtake hit words of earlier crossings that are still queued. A
 receiver therefore assigns hits to headers by their hit counts, in order.
 
-When the restart bit is set, the receiver discards whatever hits it still
-expects for earlier headers. A core reset empties the queue, so those hits
-never come. The restart bit is also set in the first header after the
-event builder is enabled, which can only happen once the queue is empty
-(section 6.1).
+The restart bit is set in the first header of a crossing read after a
+core reset or an enable of the event builder. When it is set, the receiver
+discards whatever hits it still expects for earlier headers. A core reset
+empties the queue, so those hits never come. After an enable, reading
+starts only once the compactor is empty (section 6.1).
 
 4.4 Timing
 ----------
@@ -285,8 +292,11 @@ event builder is enabled, which can only happen once the queue is empty
 The crossing of bunch r is read in cycle c_r = t(r + L + lag, 0) + 3,
 where L is ``LATENCY`` and lag is the value carried in its header. With
 ``out_ready`` high since cycle c_r, its header is on ``out_data``, with
-``out_valid`` high, in cycle c_r + 5. It is never later than c_r + 6 while
-``out_ready`` stays high. This figure is ``read_to_header_cycles``.
+``out_valid`` high, in cycle c_r + 5. A crossing read at a lag of
+``LAG_LIMIT`` - 1 or more is the exception, since its header can wait
+behind headers queued while ``out_ready`` was low. With ``out_ready`` high
+throughout, the header is never later than c_r + 6. This figure is
+``read_to_header_cycles``.
 
 With ``out_ready`` high and hits drawn from a Poisson distribution of mean
 4 per crossing, the block sends one crossing every 2.0 cycles on average
@@ -383,8 +393,8 @@ following happens.
   read instead and the lag falls by 1.
 - Read: otherwise bunch r is read.
 
-Skipped crossings give no hits, so nothing is lost by skipping. At the lag
-limit the block reads every crossing.
+Skipped crossings give no hits, so nothing is lost by skipping. At or
+above ``LAG_LIMIT`` the block never pauses.
 
 A crossing read at a lag below ``LAG_LIMIT`` is never truncated or lost.
 When its hits do not all fit in the queue, or it is non-empty and finds no
@@ -397,10 +407,10 @@ cancelled reads cleared their slots' marks (section 5.5). Cancelled
 crossings count neither as truncated nor as lost.
 
 A crossing read at a lag at or above ``LAG_LIMIT`` whose hits do not all
-fit in the queue loses the hits that do not fit, and its header has the
-truncated bit set and counts only the hits that are sent. A non-empty
-crossing read there that finds no free header entry is lost, and the lost
-count of the next header includes it.
+fit in the queue keeps the hits of its lowest channel numbers that fit
+and loses the rest. Its header has the truncated bit set and counts only
+the hits that are sent. A non-empty crossing read there that finds no free
+header entry is lost, and the lost count of the next header includes it.
 
 The current lag and the highest lag since the event builder was enabled
 are in ``STATUS``.
@@ -414,6 +424,10 @@ possibly holding hits. The mark is cleared when the read passes the slot.
 Software must keep F_k at or below PED[n] byte i + THR[n] for every
 channel n of the link and every capacitor ID i, so that no crossing with a
 hit is skipped. The reset value 0 is always safe.
+
+A frame whose link is disabled before it is written may leave no mark.
+After a bc0 error, which slots are skipped is free from the first read
+that follows the new count (section 2) until the links are warm again.
 
 6 Registers
 ===========
@@ -431,9 +445,11 @@ Address       Name                      Access  Reset       Fields
 0x000         ``CTRL``                  RW      0           0 ``EB_EN``; 25:16 ``LINK_EN``
 0x004         ``LATENCY``               RW      0x00044010  7:0 ``LATENCY``; 15:8
                                                             ``LAG_LIMIT``; 23:16 ``LOCK_LOSS``
-0x008         ``STATUS``                RO      0           7:0 lag; 15:8 highest lag; 16 count
+0x008         ``STATUS``                RO      0x00040000  7:0 lag; 15:8 highest lag; 16 count
                                                             running; 17 event builder
-                                                            reading; 18 compactor empty
+                                                            reading; 18 compactor empty (no
+                                                            crossing in the compactor, no
+                                                            word queued or on ``out_data``)
 0x00C         ``ORBIT``                 RC      0           15:0 bc0 errors
 0x040 + 4k    ``DELAY[k]``              RW      0           7:0 D_k
 0x080 + 4k    ``FLOOR[k]``              RW      0           7:0 F_k
@@ -442,7 +458,8 @@ Address       Name                      Access  Reset       Fields
 0x400 + 16k   ``LINK_ERR0[k]``          RC      0           15:0 ``CRC_ERR``; 31:16 ``FRAME_ERR``
 0x404 + 16k   ``LINK_ERR1[k]``          RC      0           15:0 ``BX_ERR``; 31:16 ``CAPID_ERR``
 0x408 + 16k   ``LINK_ERR2[k]``          RC      0           15:0 ``LOCK_LOST``
-0x40C + 16k   ``LINK_STATUS[k]``        RO      0           0 locked; 1 warm (not stale)
+0x40C + 16k   ``LINK_STATUS[k]``        RO      0           0 locked; 1 warm (not stale), 0
+                                                            while the link is disabled
 0x500         ``OUT_HEADERS``           RC      0           31:0 headers sent
 0x504         ``OUT_WORDS``             RC      0           31:0 hit words sent
 0x508         ``OUT_LOSS``              RC      0           15:0 truncated crossings; 31:16
@@ -505,7 +522,8 @@ defined as follows.
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in
 its own domain. Both clocks must run while either reset is asserted. Each
-reset must be held low for at least 160 ns (4 ``pclk`` periods).
+reset must be held low for at least 160 ns (4 ``pclk`` periods). ``pclk``
+can stop while no access is in progress and neither reset is asserted.
 
 7.2 Core reset
 --------------
@@ -518,11 +536,12 @@ performed at the core edge that toggles its acknowledge (section 8). An
 APB access that the core has not yet performed when ``rst_n`` is asserted
 completes with ``pslverr`` and has no effect. A write made one edge before
 the acknowledge and met by the reset in between is also answered with
-``pslverr``, and the reset clears what it wrote. The core reset reaches the APB domain
-through two flip-flops, so an access that the core performed in the last
-two ``pclk`` cycles before that completes normally. Its read data are the
-values before the reset, and a write it carried is then cleared by the
-reset.
+``pslverr``, and the reset clears what it wrote. An access that the core
+performed less than two ``pclk`` cycles before ``rst_n`` is asserted can
+also complete with ``pslverr``. A write that it carried is cleared by the
+reset in either case. An access performed earlier completes normally with
+the read data from before the reset. Whenever a core reset answers an
+access with ``pslverr``, its ``prdata`` is 0.
 
 7.3 APB reset
 -------------
