@@ -132,11 +132,12 @@ spare in both.
 
 The next write of a slot comes 236 crossings later at the orbit wrap,
 because 3564 = 13 x 256 + 236. Its earliest write cycle is
-t(b + 236 + D, 0) + 6, and the last read of bunch b is in cycle
-t(b + L + LAG_LIMIT, 0) + 4. Reading before the overwrite needs
-L + LAG_LIMIT - D < 236. The bank pipeline model (section 15) places the
-exact limit at 237, so the interface's bound of 232 leaves five crossings
-to spare. ``config_regs`` refuses any configuration
+t(b + 236 + D, 0) + 6. A read after a return (section 7.2) can take
+place at a lag of up to LAG_LIMIT + 4, so the last read of bunch b is in
+cycle t(b + L + LAG_LIMIT + 4, 0) + 4. Reading before the overwrite needs
+L + LAG_LIMIT + 4 - D < 236. The bank pipeline model (section 15) places
+the exact limit of L + LAG_LIMIT - D at 233, so the interface's bound of
+228 leaves five crossings to spare. ``config_regs`` refuses any configuration
 outside these bounds. A testbench assertion checks that no bank is ever
 written and read at one address in one cycle.
 
@@ -157,10 +158,10 @@ in the cycle after the CRC.
 Lock follows the rule of the interface specification, section 3.3. The
 consecutive-error count is 8 bits wide and is compared with ``LOCK_LOSS``
 as at or above, because ``LOCK_LOSS`` can be lowered while a link is
-locked and an equality test would then miss it. The front end keeps the
-lateness of its last write and raises a slot-gap strobe to
-``read_control`` when a write is less late, which restarts the link's warm
-count.
+locked and an equality test would then miss it. A framing error is judged with the
+lock state of the crossing that holds the frame's first word, which
+includes a lock result still pending in that cycle. The front end passes
+the writer the expected slot of each crossing beside the slot written.
 The error counters are 16-bit saturating counters in ``config_regs``, fed
 by one-cycle increment strobes.
 
@@ -176,6 +177,15 @@ ungated core clock. Chip selects are held inactive on idle cycles.
 The writer also raises a slot-mark request when it writes a good frame in
 which some charge exceeds the link's skip floor. The request carries the
 slot and is registered at the writer.
+
+Each writer holds the link's record of written slots (interface
+specification, section 5.2) in 256 flip-flops. At the edge that writes
+half 0 it clears the bit of the expected slot and sets the bit of the slot
+written. Both slots are decoded by nibbles, so each bit takes one set term
+and one keep term. The bits have no reset and are cleared while the link
+is disabled, because the link clock runs during a reset with the link
+disabled. The bit of the read slot is registered beside the bank's read
+data.
 
 6 Event builder
 ===============
@@ -223,8 +233,8 @@ every dense crossing.
 ---------------
 
 Each ``bank_reader`` captures its bank's port-1 data at the rising edge
-after the read, checks the lap tag of half 0 against the expected tag and
-the bad and dropped bits of half 1, and for each of the three channels of
+after the read, checks the lap tag of half 0 against the expected tag, the
+slot's written bit and the bad and dropped bits of half 1, and for each of the three channels of
 the half selects the pedestal byte by capacitor ID, subtracts it with
 saturation and compares the result with the threshold, all in one cycle
 (the architecture fixes pedestal and threshold in one stage). The
@@ -260,16 +270,22 @@ the crossing being decided is known, so the queue keeps 16 words (64
 hits) in reserve for it, three words more than that crossing can fill.
 Words above the reserve are the queue's own buffer.
 
-The reserve covers one crossing, while the two crossings read before it
-are not yet counted either when the pause is registered. Truncation below
-the lag limit is therefore possible when those three crossings bring more
-than 64 hits together, an average above 21 per crossing. At a mean of 4
-Poisson hits the three give 12 on average, and more than 64 has a
-probability far below 1e-20. Holding the guarantee for any burst would
-need a reserve for three full crossings, which is 144 hits or 37 words
-with the part-filled last word, and so a queue of 53 words. That is 21
-words or 1,344 flip-flops more, and the requirements cover what lies
-beyond the banks' slack with the truncation flag.
+The reserve covers one crossing, while the crossings read before it are
+not all counted when the pause is registered, so a burst can bring more
+hits than the reserve holds. A crossing read below the lag limit whose
+hits do not fit, or which finds the header queue full, is therefore
+cancelled at edge 4, where its header would be built, together with the
+crossings read behind it that are still in the compactor. The read
+returns to the cancelled bunch at the next boundary but one, at its lag
+plus 5, so below the limit the lag grows instead of hits being cut, and
+reads can take place at lags up to ``LAG_LIMIT`` + 4. Each read half
+carries an epoch bit that every return toggles, and the compactor takes
+halves of the old epoch as empty. The decision after a return is held,
+and the next 8 reads are never skipped, because the cancelled reads have
+already cleared their slot marks. At a mean of 4 Poisson hits three
+crossings bring more than 64 hits with a probability far below 1e-20, so
+returns cost nothing in normal running. A reserve for three full
+crossings would instead need a queue of 53 words, 1,344 flip-flops more.
 
 At a mean of 4 Poisson hits the output carries a header and 1.0 hit words
 per crossing, less the 1.8% of crossings that are empty, which is 1.98 of
@@ -310,12 +326,15 @@ enable and the skid control, and never the queue or header logic.
 Headers have priority over queued hit words. A padded word is sent only
 when the output register would otherwise be empty and no hit is in the
 compactor's input, ranking or pack stages, apart from the pack register
-itself.
+itself. The cancel of section 7.2 is known late in the header cycle, so it
+gates only the valid flags. The data registers load the cancelled header
+with ``out_valid`` low, and no word is sent in that cycle.
 
 7.4 Truncation and loss
 -----------------------
 
-At the lag limit the block reads every crossing. The number of a
+At or above the lag limit the block never pauses and never returns, and
+only there are hits truncated or crossings lost. The number of a
 crossing's hits that fit is known when its header is built at edge 4, so
 the header counts only the hits that are sent and carries the truncated
 bit. A crossing with hits that finds the header queue full is dropped
@@ -409,7 +428,10 @@ by 2.14 mm at 4:3. The outline is fixed at RTL freeze.
 The RTL is frozen at commit 6b6c0d1, whose synthesis gives 0.473 mm2 of
 cells. The outline measured from it is fixed as given in the following
 table, and the flow now takes the core size from its settings rather than
-from the netlist.
+from the netlist. The written record of section 5, added after the freeze,
+brings the starting utilization on this outline to 46.6% (run synth_02),
+outside the floorplan target of 45% within 1%, and the miss is listed as
+open.
 
 ==================  ========================  ================
 Outline             Size                      Origin
@@ -804,8 +826,10 @@ pedestal words, and their 16-bit counters take about 4,000 cells. The
 pedestal and threshold words have since moved to ``link_settings`` (section
 2), which leaves ``config_regs`` with about 1,650 flip-flops and 5,615
 cells, and eight copies of ``link_settings`` with 488 cells each. The
-synthesis of commit 6b6c0d1 gave 46,554 cells in all, so the planned size
-of the block stays about 46,000 cells at 8 links.
+synthesis of commit 6b6c0d1 gave 46,554 cells in all. The written record
+of section 5 adds 1,227 cells to each writer, and synthesis now gives
+57,261 cells (run synth_02), so the planned size of the block is about
+57,000 cells at 8 links.
 
 15 Protocol models
 ==================
@@ -813,8 +837,8 @@ of the block stays about 46,000 cells at 8 links.
 The link lock protocol and the bank write and read pipeline were checked
 in two Murphi models before their RTL, as the Manatee-EVB protocol models
 document describes (``make model``, outside CI). The models found that a
-late link catching up leaves slots of that lap unwritten, which led to
-the warm-count restart of section 4, that an equality test on
+late link catching up leaves slots of that lap unwritten, which the
+written record of section 5 covers, that an equality test on
 ``LOCK_LOSS`` can miss a lowered limit, and that the overwrite bound has
 five crossings to spare. Each counterexample is a case in the testbench
 plan of that document.

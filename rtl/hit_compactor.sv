@@ -395,6 +395,7 @@ module hit_compactor #(
   logic [5:0]             header_hits;
   logic                   nonempty;
   logic                   accepted;
+  logic                   header_due;
   logic                   new_header;
   logic [7:0]             lost_count;
   logic [2:0]             header_used;
@@ -431,7 +432,8 @@ module hit_compactor #(
   assign nonempty       = (half0_total != '0) | (|half1_valid);
   assign accepted       = header_used != 3'd4;
   assign cancel         = step[4] & nonempty & crossing_below & (truncate | ~accepted);
-  assign new_header     = step[4] & nonempty & accepted & ~cancel;
+  assign header_due     = step[4] & nonempty & accepted;
+  assign new_header     = header_due & ~cancel;
 
   // The restart bit waits for the first header built after it, since the
   // crossing that carries it may be empty.
@@ -503,6 +505,7 @@ module hit_compactor #(
   logic                   header_push;
   logic                   header_pop;
   logic                   send_queued_header;
+  logic                   send_due_header;
   logic                   send_new_header;
 
   assign header_push = new_header & ~send_new_header;
@@ -524,8 +527,10 @@ module hit_compactor #(
     end
   end
 
+  // The entry is stored at the free tail slot before the cancel is known,
+  // and the tail moves only on a push.
   always_ff @(posedge clk) begin
-    if (header_push) begin
+    if (header_due && !send_due_header) begin
       header_store[header_tail] <= new_entry;
     end
   end
@@ -540,6 +545,7 @@ module hit_compactor #(
   logic        header_waiting;
   logic        hits_in_flight;
   logic        send;
+  logic        send_due;
   logic [63:0] pad_mask;
   logic [63:0] send_data;
 
@@ -553,14 +559,16 @@ module hit_compactor #(
   assign can_send           = ~skid_valid;
   assign header_waiting     = header_used != '0;
   assign send_queued_header = can_send & header_waiting;
-  assign send_new_header    = can_send & ~header_waiting & new_header;
-  assign send_word          = can_send & ~header_waiting & ~new_header & word_ready;
+  assign send_due_header    = can_send & ~header_waiting & header_due;
+  assign send_new_header    = send_due_header & ~cancel;
+  assign send_word          = can_send & ~header_waiting & ~header_due & word_ready;
 
   // Padded word
-  assign send_pad = can_send & ~header_waiting & ~new_header & ~word_ready
+  assign send_pad = can_send & ~header_waiting & ~header_due & ~word_ready
                   & (partial_hits != '0) & ~out_valid & ~hits_in_flight;
 
-  assign send = send_queued_header | send_new_header | send_word | send_pad;
+  assign send     = send_queued_header | send_new_header | send_word | send_pad;
+  assign send_due = send_queued_header | send_due_header | send_word | send_pad;
 
   // Send data
   always_comb begin
@@ -572,7 +580,7 @@ module hit_compactor #(
   always_comb begin
     if (send_queued_header) begin
       send_data = header_word(header_store[header_head]);
-    end else if (send_new_header) begin
+    end else if (send_due_header) begin
       send_data = header_word(new_entry);
     end else begin
       send_data = head_word | pad_mask;
@@ -581,7 +589,10 @@ module hit_compactor #(
 
   // The send decision never looks at out_ready, so a word sent while the
   // output register holds goes to the skid register. out_ready reaches only
-  // the output register load and the two valid flags.
+  // the output register load and the two valid flags. The data registers
+  // load on send_due, which leaves the late cancel out of their 128 load
+  // enables. A cancelled header is loaded with out_valid low, and no word
+  // is sent in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
@@ -594,7 +605,7 @@ module hit_compactor #(
         skid_valid <= 1'b0;
       end else begin
         out_valid <= send;
-        if (send) begin
+        if (send_due) begin
           out_data <= send_data;
         end
       end
@@ -604,7 +615,7 @@ module hit_compactor #(
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (send_due) begin
       skid_data <= send_data;
     end
   end

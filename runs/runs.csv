@@ -92,3 +92,4 @@ route_16,eco,8,46849,2853.84x2137.92,,0.008,,0.101,0,0,,route_16_setup_met.rst
 synth_02a,synth,8,46849,2853.84x2137.92,45.2,,,,,,479561,synth_02_written_record.rst
 synth_02b,synth,8,60653,2853.84x2137.92,46.8,,,,,,577098,synth_02_written_record.rst
 synth_02c,synth,8,58567,2853.84x2137.92,46.5,,,,,,562086,synth_02_written_record.rst
+synth_02d,synth,8,57261,2853.84x2137.92,46.6,,,,,,564386,synth_02_written_record.rst
