@@ -151,9 +151,11 @@ make_fence channel_a [concat [members $readers $links] [members $settings $links
     [$core xMin] [expr {[row_box $middle_row yMax] + $halo}] \
     [expr {$bank_east + $halo}] [expr {[row_box $north_row yMin] - $halo}]
 
-# Channel B: writers of the middle and south rows, at their banks' port 0
+# Channel B: writers of the middle and south rows, at their banks' port 0,
+# and the bunch counter, which global placement otherwise tears apart
+# between the bc0 pin and its loads once the writers hold the channel
 set links [concat $middle_row $south_row]
-make_fence channel_b [members $writers $links] \
+make_fence channel_b [concat [members $writers $links] [dict get [unit_insts bunch_counter] 0]] \
     [$core xMin] [expr {[row_box $south_row yMax] + $halo}] \
     [expr {$bank_east + $halo}] [expr {[row_box $middle_row yMin] - $halo}]
 
