@@ -37,17 +37,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bursts +seed=2",
+      "+test=bursts+status_lag +seed=2",
       "+test=alternate +seed=3",
       "+test=wrap +seed=4",
       "+test=idle +seed=5",
-      "+test=dense +seed=6",
+      "+test=dense+burst_reserve +seed=6",
       "+test=resets +seed=7",
       "+test=config +seed=8",
-      "+test=errors +seed=9",
+      "+test=errors+frame_error +seed=9",
       "+test=saturate +seed=10",
       "+test=reset_edges +seed=11",
-      "+test=late +seed=12"
+      "+test=late+late_gap +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

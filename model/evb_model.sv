@@ -16,6 +16,11 @@ package evb_model_pkg;
   localparam bit [31:0] CTRL_MASK     = 32'h0000_0001 | (((32'd1 << LINKS) - 1) << 16);
   localparam longint    NEVER         = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // Largest L + LAG_LIMIT - D_k, and how far a return can take the lag
+  // above LAG_LIMIT
+  localparam int        WRITE_BOUND   = 228;
+  localparam int        RETURN_EXCESS = 4;
+
   // ==========================================================================
   // Frames
   // ==========================================================================
@@ -195,8 +200,10 @@ package evb_model_pkg;
     hit_candidate_t [CHANNELS-1:0]   candidate;
   } prediction_t;
 
+  // An entry with no content only clears the slot's written bit
   typedef struct packed {
     longint    stamp;
+    bit        content;
     bit [1:0]  tag;
     bit        bad;
     bit        dropped;
@@ -286,7 +293,6 @@ package evb_model_pkg;
     bit        locked           [LINKS];
     bit [1:0]  capacitor_phase  [LINKS];
     int        consecutive      [LINKS];
-    int        last_lateness    [LINKS];
     longint    active_from      [LINKS];
 
     // Counters
@@ -298,7 +304,7 @@ package evb_model_pkg;
     int        orbit_errors;
     int        class_count    [LINKS][7];
 
-    // Banks as a short history of writes per slot
+    // Banks and written bits as a short history of events per slot
     slot_write_t bank   [LINKS][SLOTS][HISTORY];
     longint      mark   [SLOTS];
     bit          mark_unsure [SLOTS];
@@ -331,7 +337,6 @@ package evb_model_pkg;
         locked[k]           = 1'b0;
         capacitor_phase[k]  = 2'd0;
         consecutive[k]      = 0;
-        last_lateness[k]    = 0;
         active_from[k]      = NEVER;
         crc_errors[k]       = 0;
         frame_errors[k]     = 0;
@@ -390,7 +395,7 @@ package evb_model_pkg;
         if (new_ctrl[16 + k]) begin
           if (int'(new_latency) < d + 4)
             return 1'b1;
-          if (int'(new_latency) + int'(new_lag_limit) - d > 232)
+          if (int'(new_latency) + int'(new_lag_limit) - d > WRITE_BOUND)
             return 1'b1;
         end
       end
@@ -469,7 +474,7 @@ package evb_model_pkg;
               if (value[16 + k])
                 link_enable(k, lo, hi);
               else
-                link_disable(k);
+                link_disable(k, hi);
             end
           ctrl = value;
         end
@@ -531,7 +536,6 @@ package evb_model_pkg;
       done_valid[k]    = 1'b0;
       locked[k]        = 1'b0;
       consecutive[k]   = 0;
-      last_lateness[k] = 0;
       active_from[k]   = running ? crossing + 1 : NEVER;
       if (running)
         restart_warm(k, lo, hi);
@@ -570,11 +574,16 @@ package evb_model_pkg;
       can_cold = 1'b1;
     endfunction
 
-    function void link_disable(int k);
+    // The written bits clear at the disable. The clear is placed at the
+    // latest cycle that the disable can take, and predict() lets a read
+    // around it find the link stale.
+    function void link_disable(int k, longint hi);
       pending_valid[k] = 1'b0;
       done_valid[k]    = 1'b0;
       locked[k]        = 1'b0;
       active_from[k]   = NEVER;
+      for (int s = 0; s < SLOTS; s++)
+        add_event(k, s, '{stamp: hi + 1, default: '0});
     endfunction
 
     // ------------------------------------------------------------------------
@@ -625,6 +634,10 @@ package evb_model_pkg;
       phase = !phase;
     endfunction
 
+    // A framing error counts with the lock state of the crossing that the
+    // abandoned frame belongs to. That is the current crossing, or at phase
+    // 0 the one before, which is classified only after this word, so
+    // locked[k] holds the right state in both cases.
     function void link_word(int k, bit [47:0] word);
       if (word[47]) begin
         if (pending_valid[k] && locked[k])
@@ -647,6 +660,7 @@ package evb_model_pkg;
 
       slot           = bunch_of(bunch) % SLOTS;
       entry.stamp    = stamp;
+      entry.content  = 1'b1;
       entry.tag      = lap_tag(bunch);
       entry.bad      = bad;
       entry.dropped  = dropped;
@@ -657,22 +671,25 @@ package evb_model_pkg;
             mark[slot]        = bunch;
             mark_unsure[slot] = 1'b0;
           end
-      head[k][slot]  = (head[k][slot] + 1) % HISTORY;
+      add_event(k, slot, entry);
+    endfunction
+
+    function void add_event(int k, int slot, slot_write_t entry);
+      head[k][slot] = (head[k][slot] + 1) % HISTORY;
       bank[k][slot][head[k][slot]] = entry;
       if (filled[k][slot] < HISTORY)
         filled[k][slot]++;
     endfunction
 
-    function int saturate(int counter);
-      return (counter < 65535) ? counter + 1 : counter;
+    // A late write clears the written bit of the expected slot. Of two
+    // events with one stamp the later added is found, so a write of the
+    // same slot wins over the clear.
+    function void clear_written(int k, longint expected, longint stamp);
+      add_event(k, bunch_of(expected) % SLOTS, '{stamp: stamp, default: '0});
     endfunction
 
-    // A write less late than the one before leaves the slots between them
-    // unwritten in this lap, so the link starts its warm count again.
-    function void note_lateness(int k, int lateness, longint x_cycle);
-      if (lateness < last_lateness[k])
-        restart_warm(k, x_cycle, x_cycle + 16);
-      last_lateness[k] = lateness;
+    function int saturate(int counter);
+      return (counter < 65535) ? counter + 1 : counter;
     endfunction
 
     // The lateness is the distance back to the nearest bunch whose bits 7:0
@@ -721,7 +738,6 @@ package evb_model_pkg;
           write_slot(k, expected, stamp, 1'b0, 1'b1, 60'd0);
           class_count[k][CLASS_DROPPED]++;
         end
-        note_lateness(k, 0, crossing_cycle[x % 4096]);
         return;
       end
 
@@ -761,6 +777,7 @@ package evb_model_pkg;
         end else if (lateness <= window) begin
           result = CLASS_LATE;
           bx_errors[k] = saturate(bx_errors[k]);
+          clear_written(k, expected, stamp);
           write_slot(k, full, stamp, 1'b0, 1'b0, channels);
         end else begin
           result = CLASS_OTHER;
@@ -770,7 +787,6 @@ package evb_model_pkg;
       end
 
       class_count[k][result]++;
-      note_lateness(k, (result == CLASS_LATE) ? lateness : 0, crossing_cycle[x % 4096]);
       if (result == CLASS_ON_TIME) begin
         consecutive[k] = 0;
       end else begin
@@ -818,7 +834,8 @@ package evb_model_pkg;
       return crossing_cycle[x % 4096];
     endfunction
 
-    // Bank content of a bunch as a read in the given cycle finds it
+    // Last event of a slot before the given cycle. A read finds the content
+    // of the last write there when the written bit is still set.
     function bit slot_at(int k, longint bunch, longint cycle, output slot_write_t found);
       int     slot;
       longint best;
@@ -924,13 +941,19 @@ package evb_model_pkg;
         if (!can_on)
           continue;
 
+        // A disable that lands between the decision and the read has
+        // already cleared the written bits
+        if (enabled_before[k] && !link_enabled(k) && cycle >= enable_change_lo[k] &&
+            cycle <= enable_change_hi[k] + 1)
+          p.can_stale[k] = 1'b1;
+
         if (can_cold)
           p.can_stale[k] = 1'b1;
         if (!can_warm)
           continue;
 
         have = slot_at(k, bunch, cycle, entry);
-        if (!have || entry.tag != lap_tag(bunch)) begin
+        if (!have || !entry.content || entry.tag != lap_tag(bunch)) begin
           p.can_stale[k] = 1'b1;
           continue;
         end

@@ -151,7 +151,8 @@ module manatee_evb_tb;
     ERROR_LATE,
     ERROR_EARLY,
     ERROR_MARKER,
-    ERROR_UNMARKED
+    ERROR_UNMARKED,
+    ERROR_BEHIND
   } error_kind_t;
 
   typedef enum int {
@@ -161,7 +162,9 @@ module manatee_evb_tb;
     PLAN_DENSE,
     PLAN_BURSTS,
     PLAN_SPARSE,
-    PLAN_SWEEP
+    PLAN_SWEEP,
+    PLAN_CHANNEL,
+    PLAN_SCRIPT
   } plan_mode_t;
 
   link_mode_t  link_mode       [LINKS];
@@ -188,6 +191,9 @@ module manatee_evb_tb;
   longint      sweep_start     = 0;
   bit          mark_all        = 1'b0;
   bit [LINKS-1:0] hit_links    = '1;
+  int          plan_channel    = 0;
+  int          script_half0    [longint];
+  int          script_half1    [longint];
   bit [7:0]    plan_charge     [1024][CHANNELS];
   longint      plan_bunch      [1024];
 
@@ -287,6 +293,22 @@ module manatee_evb_tb;
     return -1;
   endfunction
 
+  // Channels 0 to 2 of each link are read in half 0, 3 to 5 in half 1
+  function automatic void pick_in_half(int pool [$], int half, int count, ref bit chosen [CHANNELS]);
+    int candidates [$];
+
+    foreach (pool[i])
+      if ((pool[i] % 6) / 3 == half)
+        candidates.push_back(pool[i]);
+    for (int i = 0; i < count && candidates.size() > 0; i++) begin
+      int pick;
+
+      pick = below(0, candidates.size());
+      chosen[candidates[pick]] = 1'b1;
+      candidates.delete(pick);
+    end
+  endfunction
+
   // Charges of every channel for one bunch, drawn once for all links. Now
   // and then one channel without a hit is given a charge above its skip
   // floor, which marks the slot without giving a hit.
@@ -310,6 +332,15 @@ module manatee_evb_tb;
       chosen[n] = 1'b0;
       if (hit_links[n / 6])
         pool.push_back(n);
+    end
+    if (plan_mode == PLAN_CHANNEL) begin
+      chosen[plan_channel] = 1'b1;
+      wanted = 0;
+    end
+    if (plan_mode == PLAN_SCRIPT) begin
+      pick_in_half(pool, 0, script_half0.exists(b) ? script_half0[b] : 0, chosen);
+      pick_in_half(pool, 1, script_half1.exists(b) ? script_half1[b] : 0, chosen);
+      wanted = 0;
     end
     for (int i = 0; i < wanted && pool.size() > 0; i++) begin
       int pick;
@@ -361,7 +392,7 @@ module manatee_evb_tb;
     kind     = error_at(k, x);
     expected = x - link_delay[k];
     lateness = link_late[k];
-    if (kind == ERROR_LATE)
+    if (kind == ERROR_LATE || kind == ERROR_BEHIND)
       lateness = error_param[error_key(k, x)];
     bunch   = expected - lateness;
     counter = 8'(bunch_of(bunch));
@@ -468,7 +499,8 @@ module manatee_evb_tb;
   typedef enum int {
     READY_HIGH,
     READY_RANDOM,
-    READY_LOW
+    READY_LOW,
+    READY_TOGGLE
   } ready_mode_t;
 
   ready_mode_t ready_mode        = READY_HIGH;
@@ -520,6 +552,8 @@ module manatee_evb_tb;
   longint      measure_last_bunch = 0;
   int          stale_checked_late = 0;
   int          late_reads [LINKS];
+  bit          log_headers       = 1'b0;
+  bit [63:0]   header_log [longint];
 
   function automatic void clear_statistics();
     seen_headers       = 0;
@@ -639,35 +673,61 @@ module manatee_evb_tb;
     end
   endfunction
 
-  // Number of non-empty crossings between two reads, as a range
+  // Lost crossings between two reads, as a range. Only a crossing read at
+  // a lag at or above the limit can be lost. A crossing that must give hits
+  // and can only have been read below the limit counts as missing.
   function automatic void gap_losses(longint from_bunch, longint to_bunch, longint from_read,
-                                     longint to_read, output int least, output int most);
-    least = 0;
-    most  = 0;
+                                     longint to_read, output int least, output int most,
+                                     output int missing, output longint first_missing);
+    least         = 0;
+    most          = 0;
+    missing       = 0;
+    first_missing = -1;
     for (longint u = from_bunch + 1; u < to_bunch; u++) begin
       longint      lo;
       longint      hi;
       longint      earliest;
+      longint      at_limit;
       prediction_t early;
+      prediction_t limit;
       prediction_t late;
 
       earliest = model.cycle_of_crossing(u + model.latency) + 3;
       lo = (earliest > from_read) ? earliest : from_read;
       hi = to_read;
-      if (u + model.latency + model.lag_limit < model.crossing) begin
+      if (u + model.latency + model.lag_limit + RETURN_EXCESS < model.crossing) begin
         longint latest;
 
-        latest = model.cycle_of_crossing(u + model.latency + model.lag_limit) + 3;
+        latest = model.cycle_of_crossing(u + model.latency + model.lag_limit + RETURN_EXCESS) + 3;
         if (latest < hi)
           hi = latest;
       end
       if (lo > hi)
         lo = hi;
+
+      at_limit = NEVER;
+      if (u + model.latency + model.lag_limit < model.crossing)
+        at_limit = model.cycle_of_crossing(u + model.latency + model.lag_limit) + 3;
+      if (at_limit > hi) begin
+        early = model.predict(u, lo);
+        late  = model.predict(u, hi);
+        if (!prediction_can_be_empty(early) && !prediction_can_be_empty(late)) begin
+          if (missing == 0)
+            first_missing = u;
+          missing++;
+        end
+        continue;
+      end
+      if (at_limit < lo)
+        at_limit = lo;
+
+      // Lost for certain only when it gives hits whenever it is read
       early = model.predict(u, lo);
+      limit = model.predict(u, at_limit);
       late  = model.predict(u, hi);
-      if (!prediction_can_be_empty(early) && !prediction_can_be_empty(late))
+      if (!prediction_can_be_empty(early) && !prediction_can_be_empty(limit) && !prediction_can_be_empty(late))
         least++;
-      if (prediction_can_be_full(early) || prediction_can_be_full(late))
+      if (prediction_can_be_full(limit) || prediction_can_be_full(late))
         most++;
     end
   endfunction
@@ -708,8 +768,8 @@ module manatee_evb_tb;
       fail($sformatf("header %016h names bunch %0d", word, bunch12));
       return;
     end
-    if (lag > model.lag_limit)
-      fail($sformatf("header lag %0d above the lag limit %0d", lag, model.lag_limit));
+    if (lag > model.lag_limit + RETURN_EXCESS)
+      fail($sformatf("header lag %0d above the lag limit %0d plus %0d", lag, model.lag_limit, RETURN_EXCESS));
     if (restart != expect_restart)
       fail($sformatf("header of bunch %0d: restart %0b, expected %0b", bunch12, restart, expect_restart));
     if (expect_restart && restart_after_enable && expected.size() != 0)
@@ -730,10 +790,12 @@ module manatee_evb_tb;
 
     if (lag > highest_header_lag)
       highest_header_lag = lag;
+    if (log_headers)
+      header_log[bunch] = word;
     if (truncated) begin
       seen_truncated++;
-      if (lag != model.lag_limit)
-        fail($sformatf("bunch %0d truncated at lag %0d, below the limit", bunch12, lag));
+      if (lag < model.lag_limit)
+        fail($sformatf("bunch %0d truncated at lag %0d, below the limit %0d", bunch12, lag, model.lag_limit));
     end
     seen_lost_field += lost;
 
@@ -767,13 +829,13 @@ module manatee_evb_tb;
 
     // Order and losses
     if (!have_previous && tail_pending) begin
-      int least;
-      int most;
+      int     least;
+      int     most;
+      int     unused;
+      longint unused_bunch;
 
-      int unused;
-
-      gap_losses(tail_from, tail_to_lo + 1, tail_read, tail_read_hi, least, unused);
-      gap_losses(tail_from, tail_to_hi + 1, tail_read, tail_read_hi, unused, most);
+      gap_losses(tail_from, tail_to_lo + 1, tail_read, tail_read_hi, least, unused, unused, unused_bunch);
+      gap_losses(tail_from, tail_to_hi + 1, tail_read, tail_read_hi, unused, most, unused, unused_bunch);
       if (lost != 0 && (lost < ((least < 255) ? least : 255) || lost > ((most < 255) ? most : 255)))
         fail($sformatf("header of bunch %0d after an enable counts %0d lost crossings, expected 0 or %0d to %0d",
                        bunch12, lost, least, most));
@@ -783,13 +845,18 @@ module manatee_evb_tb;
       end
       tail_pending = 1'b0;
     end else if (have_previous) begin
-      int least;
-      int most;
+      int     least;
+      int     most;
+      int     missing;
+      longint first_missing;
 
       if (bunch <= previous_bunch) begin
         fail($sformatf("header of bunch %0d out of crossing order", bunch12));
       end else begin
-        gap_losses(previous_bunch, bunch, previous_read, read_cycle, least, most);
+        gap_losses(previous_bunch, bunch, previous_read, read_cycle, least, most, missing, first_missing);
+        if (missing != 0)
+          fail($sformatf("%0d crossings with hits from bunch %0d on gave no header before bunch %0d, all read below the lag limit",
+                         missing, bunch_of(first_missing), bunch12));
         lost_min += least;
         lost_max += most;
         if (lost < ((least < 255) ? least : 255) || lost > ((most < 255) ? most : 255))
@@ -812,6 +879,14 @@ module manatee_evb_tb;
     previous_bunch = bunch;
     previous_read  = read_cycle;
     previous_lag   = lag;
+
+    // Headers still queued at a disable move the start of its tail
+    if (tail_pending) begin
+      tail_from = bunch;
+      tail_read = read_cycle;
+      if (tail_to_lo < tail_from)
+        tail_to_lo = tail_from;
+    end
 
     // Content
     p = model.predict(bunch, read_cycle);
@@ -943,8 +1018,9 @@ module manatee_evb_tb;
     // Receiver
     case (ready_mode)
       READY_HIGH: ready_now = 1'b1;
-      READY_LOW:  ready_now = 1'b0;
-      default:    ready_now = below(1, 100) >= ready_low_percent;
+      READY_LOW:    ready_now = 1'b0;
+      READY_TOGGLE: ready_now = !world_phase;
+      default:      ready_now = below(1, 100) >= ready_low_percent;
     endcase
     if (!ready_now)
       last_ready_low = cycle;
@@ -1174,7 +1250,7 @@ module manatee_evb_tb;
     tail_read    = previous_read;
     tail_read_hi = cycle + APB_CORE_CYCLES;
     tail_to_hi   = last;
-    tail_to_lo   = model.crossing - model.latency - model.lag_limit;
+    tail_to_lo   = model.crossing - model.latency - model.lag_limit - RETURN_EXCESS;
     if (tail_to_lo < tail_from)
       tail_to_lo = tail_from;
     if (have_previous)
@@ -1205,7 +1281,21 @@ module manatee_evb_tb;
       fail($sformatf("read of %03h: pslverr %0b", address, result.error));
     if (access_of(kind) == ACCESS_RW && data != model.rw_value(address))
       fail($sformatf("read of %03h gave %08h, expected %08h", address, data, model.rw_value(address)));
+    if (kind == REG_STATUS)
+      check_status_lags(data);
   endtask
+
+  // Every STATUS read
+  int status_reads      = 0;
+  int status_lag_misses = 0;
+
+  function automatic void check_status_lags(bit [31:0] data);
+    status_reads++;
+    if (data[15:8] < data[7:0]) begin
+      status_lag_misses++;
+      fail($sformatf("STATUS lag %0d above the highest lag %0d", data[7:0], data[15:8]));
+    end
+  endfunction
 
   task automatic expect_register(input bit [11:0] address, input bit [31:0] value, input string name);
     bit [31:0] data;
@@ -1360,7 +1450,7 @@ module manatee_evb_tb;
     read_register(12'h008, data);
     if (data[7:0] != 8'd0)
       fail($sformatf("STATUS lag %0d after traffic stopped", data[7:0]));
-    if (data[15:8] < highest_header_lag || data[15:8] > model.lag_limit)
+    if (data[15:8] < highest_header_lag || data[15:8] > model.lag_limit + RETURN_EXCESS)
       fail($sformatf("STATUS highest lag %0d, headers showed %0d", data[15:8], highest_header_lag));
     if (!data[16])
       fail("STATUS count not running");
@@ -1421,6 +1511,7 @@ module manatee_evb_tb;
     bit [31:0] data;
     int        pauses;
     int        least_delay;
+    int        empty_wait;
 
     bring_up(32'h0004_C814, 1, 6, 30, 30, '1);
 
@@ -1439,19 +1530,21 @@ module manatee_evb_tb;
     wait_crossings(100);
     ready_mode = READY_HIGH;
 
-    // Empty crossings bring the lag back to 0 within L + 2 LAG_LIMIT - 2 - D
+    // Empty crossings bring the lag back to 0 within L + 2 H - 2 - D, where
+    // H is the highest lag, at most LAG_LIMIT + 4 after a return
     least_delay = 255;
     for (int k = 0; k < LINKS; k++)
       if (link_delay[k] < least_delay)
         least_delay = link_delay[k];
-    wait_crossings(model.latency + 2 * model.lag_limit - 2 - least_delay);
+    empty_wait = model.latency + 2 * (model.lag_limit + RETURN_EXCESS) - 2 - least_delay;
+    wait_crossings(empty_wait);
     read_register(12'h008, data);
     $display("after the stall: lag %0d, highest lag %0d", data[7:0], data[15:8]);
     if (data[7:0] != 8'd0)
-      fail($sformatf("lag %0d after %0d empty crossings", data[7:0],
-                     model.latency + 2 * model.lag_limit - 2 - least_delay));
-    if (data[15:8] != model.lag_limit)
-      fail($sformatf("highest lag %0d after the stall, expected the limit %0d", data[15:8], model.lag_limit));
+      fail($sformatf("lag %0d after %0d empty crossings", data[7:0], empty_wait));
+    if (data[15:8] < model.lag_limit || data[15:8] > model.lag_limit + RETURN_EXCESS)
+      fail($sformatf("highest lag %0d after the stall, expected %0d to %0d", data[15:8], model.lag_limit,
+                     model.lag_limit + RETURN_EXCESS));
     plan_mean = 1.0;
     plan_mode = PLAN_POISSON;
 
@@ -1504,8 +1597,10 @@ module manatee_evb_tb;
     $display("OUT_LOSS: truncated %0d, lost %0d", data[15:0], data[31:16]);
     read_register(12'h50C, data);
     $display("OUT_FLOW: pauses %0d, skips %0d", data[15:0], data[31:16]);
+    // A return raises the lag without a pause, so skips can only outnumber
+    // pauses
     pauses = data[15:0];
-    if (pauses - int'(data[31:16]) != 0)
+    if (int'(data[31:16]) < pauses)
       fail($sformatf("pauses %0d and skips %0d leave a lag", pauses, data[31:16]));
     if (seen_lost_field == 0)
       fail("the stall lost no crossing");
@@ -1538,15 +1633,15 @@ module manatee_evb_tb;
     int        late_frames;
     longint    start;
 
-    // Largest legal latency: L + LAG_LIMIT - least delay = 232
+    // Largest legal latency: L + LAG_LIMIT - least delay = 228
     power_on();
-    write_register(12'h004, 32'h00FF_08E1);
+    write_register(12'h004, 32'h00FF_08DD);
     setup_links(1, 4);
     link_delay[0]         = 1;
-    link_delay[LINKS - 2] = 221;
+    link_delay[LINKS - 2] = 217;
     link_delay[LINKS - 1] = 2;
     write_register(12'h040, 32'd1);
-    write_register(12'h040 + 12'(4 * (LINKS - 2)), 32'd221);
+    write_register(12'h040 + 12'(4 * (LINKS - 2)), 32'd217);
     write_register(12'h040 + 12'(4 * (LINKS - 1)), 32'd2);
     load_channels(20, 20);
     write_register(12'h000, ctrl_value(1'b0, '1));
@@ -1913,19 +2008,19 @@ module manatee_evb_tb;
     write_expect(12'h000, ctrl_value(1'b1, LINKS'(1)), 1'b0);
     write_expect(12'h004, 32'h0001_100F, 1'b1);
     write_expect(12'h000, ctrl_value(1'b0, LINKS'(1)), 1'b0);
-    write_expect(12'h004, 32'h0001_D320, 1'b0);
+    write_expect(12'h004, 32'h0001_CF20, 1'b0);
     write_expect(12'h000, ctrl_value(1'b1, LINKS'(3)), 1'b1);
     write_expect(12'h000, 32'd0, 1'b0);
-    write_expect(12'h004, 32'h0001_D220, 1'b0);
+    write_expect(12'h004, 32'h0001_CE20, 1'b0);
     write_expect(12'h000, ctrl_value(1'b1, LINKS'(3)), 1'b0);
     write_expect(12'h044, 32'd9, 1'b1);
     write_expect(12'h048, 32'd3, 1'b0);
     write_expect(12'h000, ctrl_value(1'b1, LINKS'(7)), 1'b1);
     write_expect(12'h048, 32'd60, 1'b0);
     write_expect(12'h000, ctrl_value(1'b1, LINKS'(7)), 1'b1);
-    write_expect(12'h004, 32'h0001_D220, 1'b1);
+    write_expect(12'h004, 32'h0001_CE20, 1'b1);
     write_expect(12'h000, 32'd0, 1'b0);
-    write_expect(12'h004, 32'h0001_D220, 1'b0);
+    write_expect(12'h004, 32'h0001_CE20, 1'b0);
 
     // Traffic with the two last links held back
     links = '1;
@@ -2129,7 +2224,7 @@ module manatee_evb_tb;
     schedule_error(2, start + BUNCHES + link_delay[2], ERROR_LATE, 1);
 
     wait_crossings(262);
-    check_links('1, ~LINKS'(2));
+    check_links('1, '1);
     write_register(12'h000, ctrl_value(1'b1, '1));
     plan_mode = PLAN_POISSON;
     plan_mean = 3.0;
@@ -2196,10 +2291,9 @@ module manatee_evb_tb;
   // Late links
   // --------------------------------------------------------------------------
 
-  // A slot written by a late frame is read as good only while its link
-  // stays late, because the first on-time write after it restarts the warm
-  // count. Each late period therefore runs past the latency, and LOCK_LOSS
-  // is at 255 so that its 220 consecutive late frames keep the lock.
+  // Each late period runs past the latency, so that most of its frames are
+  // read back from their own slots. LOCK_LOSS is at 255 so that 220
+  // consecutive late frames keep the lock.
   task automatic run_late();
     longint orbit;
     int     least;
@@ -2248,6 +2342,261 @@ module manatee_evb_tb;
     check_links('1, '1);
     check_link_counters();
     check_output_counters();
+    check_status(1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+
+  // Link 0 sends the frames of two crossings late by one and is on time
+  // again from the next, so the slot of the second crossing's own bunch is
+  // not written in that lap. Every frame of link 0 has a hit in channel 0
+  // and no other channel gives one, so each bunch of link 0 read as written
+  // gives a header with that one hit.
+  task automatic run_late_gap();
+    longint x;
+    longint skipped;
+    longint first;
+    longint last;
+    longint first_absent;
+    int     absent;
+    int     flagged;
+
+    bring_up(32'h0004_401E, 2, 6, 0, 0, '1);
+    plan_mode    = PLAN_CHANNEL;
+    plan_channel = 0;
+    mark_every   = 0;
+    log_headers  = 1'b1;
+
+    x       = world_crossing + 60;
+    skipped = x + 1 - link_delay[0];
+    first   = skipped - 40;
+    last    = skipped + 300;
+    schedule_error(0, x, ERROR_BEHIND, 1);
+    schedule_error(0, x + 1, ERROR_BEHIND, 1);
+    wait (world_crossing >= last + model.latency + 10);
+    drain(20);
+    log_headers = 1'b0;
+
+    absent       = 0;
+    flagged      = 0;
+    first_absent = -1;
+    for (longint b = first; b <= last; b++) begin
+      bit [63:0] word;
+
+      if (b == skipped) begin
+        if (header_log.exists(b))
+          fail($sformatf("bunch %0d, whose slot link 0 left unwritten, gave a header %016h",
+                         bunch_of(b), header_log[b]));
+        continue;
+      end
+      if (!header_log.exists(b)) begin
+        if (absent == 0)
+          first_absent = b;
+        absent++;
+        continue;
+      end
+      word = header_log[b];
+      if (word[39:20] != '0 || word[45:40] != 6'd1) begin
+        flagged++;
+        fail($sformatf("bunch %0d: header %016h, expected one hit and no flag", bunch_of(b), word));
+      end
+    end
+    $display("late_gap: link 0 (delay %0d) late by 1 in crossings of bunches %0d and %0d, bunch %0d left unwritten",
+             link_delay[0], bunch_of(x), bunch_of(x + 1), bunch_of(skipped));
+    $display("late_gap: %0d of %0d bunches from %0d to %0d gave no header, %0d gave a wrong one",
+             absent, last - first, bunch_of(first), bunch_of(last), flagged);
+    for (longint b = skipped - 2; b < skipped; b++)
+      if (!header_log.exists(b))
+        fail($sformatf("late frame of bunch %0d never read as good", bunch_of(b)));
+    if (absent != 0)
+      fail($sformatf("%0d bunches of link 0 around its late frames gave no header, from bunch %0d on, where only bunch %0d may lack one",
+                     absent, bunch_of(first_absent), bunch_of(skipped)));
+    print_statistics("late_gap");
+    check_links('1, '1);
+    check_link_counters();
+    check_output_counters();
+  endtask
+
+  // Bursts read below the lag limit of 57, which must never be truncated
+  // or lost. In a spell of out_ready toggling every cycle, crossings of a
+  // few hits fill the queue and build a lag. Then a crossing of 16 hits
+  // (7 in half 0) and three of 21 are read at consecutive boundaries while
+  // out_ready still toggles. The first spell brings bunches 28 to 31 at
+  // lag 27, and the others move the lag and the queue's fill under the
+  // four reads. After them, runs of 2 to 5 crossings with a hit in every
+  // channel are read with out_ready high.
+  localparam int SPELLS       = 6;
+  localparam int DENSE_ROUNDS = 8;
+
+  int spell_length [SPELLS] = '{27, 24, 29, 24, 22, 23};
+  int spell_half0  [SPELLS] = '{2,  3,  3,  3,  2,  3};
+  int spell_half1  [SPELLS] = '{4,  3,  3,  4,  4,  2};
+  int spell_rise   [SPELLS] = '{32, 30, 36, 32, 28, 30};
+  int burst_hits   [4]      = '{16, 21, 21, 21};
+
+  // One spell and its burst. Returns the lag at which the burst's first
+  // crossing was read.
+  task automatic spell_round(longint burst, int round, output int lag);
+    longint start;
+
+    start = burst - spell_length[round];
+    for (longint b = start; b < burst; b++) begin
+      script_half0[b] = spell_half0[round];
+      script_half1[b] = spell_half1[round];
+    end
+    script_half0[burst] = 7;
+    script_half1[burst] = 9;
+    for (int i = 1; i < 4; i++) begin
+      script_half0[burst + i] = 10 + i % 2;
+      script_half1[burst + i] = 11 - i % 2;
+    end
+
+    wait (world_crossing >= start);
+    ready_mode = READY_TOGGLE;
+    wait (world_crossing >= burst + model.latency + spell_rise[round]);
+    ready_mode = READY_HIGH;
+    wait (world_crossing >= burst + 140);
+
+    lag = -1;
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] word;
+
+      if (!header_log.exists(burst + i)) begin
+        fail($sformatf("spell %0d: bunch %0d of the burst gave no header", round, bunch_of(burst + i)));
+        continue;
+      end
+      word = header_log[burst + i];
+      if (i == 0)
+        lag = word[9:2];
+      $display("spell %0d: bunch %0d read at lag %0d, %0d hits, truncated %0b", round, bunch_of(burst + i),
+               word[9:2], word[45:40], word[19]);
+      if (word[19] || word[45:40] != burst_hits[i])
+        fail($sformatf("spell %0d: bunch %0d gave %0d hits, truncated %0b, expected %0d hits", round,
+                       bunch_of(burst + i), word[45:40], word[19], burst_hits[i]));
+    end
+  endtask
+
+  task automatic run_burst_reserve();
+    bit [31:0] data;
+    longint    first;
+    int        lag;
+
+    bring_up(32'h0004_3914, 1, 6, 0, 0, '1);
+    plan_mode   = PLAN_SCRIPT;
+    mark_every  = 0;
+    log_headers = 1'b1;
+    clear_statistics();
+
+    first = (world_crossing / BUNCHES + 1) * BUNCHES + 28;
+    for (int round = 0; round < SPELLS; round++) begin
+      spell_round((round == 0) ? first : world_crossing + 4 + spell_length[round], round, lag);
+      if (round == 0 && lag != 27)
+        $display("spell 0: bunch 28 read at lag %0d, not the 27 of the intended case", lag);
+    end
+
+    for (int round = 0; round < DENSE_ROUNDS; round++) begin
+      longint burst;
+      int     length;
+
+      length = 2 + round % 4;
+      burst  = world_crossing + 2;
+      for (longint b = burst; b < burst + length; b++) begin
+        script_half0[b] = 3 * LINKS;
+        script_half1[b] = 3 * LINKS;
+      end
+      wait (world_crossing >= burst + 120);
+    end
+    log_headers = 1'b0;
+    drain(20);
+
+    print_statistics("burst_reserve");
+    read_register(12'h508, data);
+    $display("OUT_LOSS: truncated %0d, lost %0d", data[15:0], data[31:16]);
+    if (data != 32'd0)
+      fail($sformatf("OUT_LOSS %08h, no crossing was read at the lag limit", data));
+    check_status(1'b1);
+    check_link_counters();
+  endtask
+
+  // A framing error counts with the lock state of the crossing that the
+  // abandoned frame belongs to. LOCK_LOSS is 1. Link 0 sends its frames in
+  // phase 1, and a start word in place of word 1 of crossing X abandons a
+  // frame of X while locked. The link drops lock from X + 1, so when the
+  // start of X + 1 abandons that stray start nothing more is counted. Link 1
+  // sends its frames in phase 0 and gains lock on bunch 0, and a start word
+  // in place of word 1 in the next crossing abandons two frames of that
+  // crossing, in which the link is locked.
+  task automatic run_frame_error();
+    longint start;
+    longint x;
+
+    power_on();
+    write_register(12'h004, 32'h0001_1014);
+    setup_links(1, 4);
+    link_start[0] = 1'b1;
+    link_start[1] = 1'b0;
+    write_register(12'h000, ctrl_value(1'b0, '1));
+
+    start = (world_crossing / BUNCHES + 1) * BUNCHES;
+    schedule_error(1, start + link_delay[1] + 1, ERROR_FRAMING, 0);
+    x = start + 40;
+    schedule_error(0, x, ERROR_FRAMING, 0);
+    start_orbit();
+
+    wait_crossings(20);
+    check_links(~LINKS'(2), '0);
+    expect_register(12'h410, 32'h0002_0000, "LINK_ERR0[1] after a framing error in the first locked crossing");
+    expect_register(12'h418, 32'd1, "LINK_ERR2[1]");
+
+    wait (world_crossing >= x + 10);
+    check_links(~LINKS'(3), '0);
+    expect_register(12'h400, 32'h0001_0000, "LINK_ERR0[0] after a framing error that drops the lock");
+    expect_register(12'h408, 32'd1, "LINK_ERR2[0]");
+    $display("frame_error: model counts FRAME_ERR %0d and %0d, LOCK_LOST %0d and %0d on links 0 and 1",
+             model.frame_errors[0], model.frame_errors[1], model.lock_lost[0], model.lock_lost[1]);
+    check_link_counters();
+  endtask
+
+  // STATUS read back to back while out_ready is held low, so that the lag
+  // grows by one in each crossing up to the limit, and then while empty
+  // crossings bring it back to 0. Every STATUS read checks that the highest
+  // lag is not below the lag.
+  task automatic run_status_lag();
+    bit [31:0] data;
+    int        previous;
+    int        grew;
+    int        reads;
+
+    bring_up(32'h0004_C814, 1, 6, 30, 30, '1);
+    plan_mode  = PLAN_POISSON;
+    plan_mean  = 3.0;
+    ready_mode = READY_LOW;
+    previous   = 0;
+    grew       = 0;
+    while (previous < model.lag_limit) begin
+      read_register(12'h008, data);
+      if (data[7:0] > previous)
+        grew++;
+      if (data[7:0] < previous)
+        fail($sformatf("STATUS lag fell from %0d to %0d with out_ready low", previous, data[7:0]));
+      previous = data[7:0];
+    end
+
+    plan_mode  = PLAN_QUIET;
+    ready_mode = READY_HIGH;
+    reads      = 0;
+    while (previous > 0 && reads < 100) begin
+      read_register(12'h008, data);
+      previous = data[7:0];
+      reads++;
+    end
+    $display("status_lag: %0d STATUS reads, %0d with the lag above the highest lag, the lag rose in %0d",
+             status_reads, status_lag_misses, grew);
+    if (grew < 10)
+      fail($sformatf("the lag rose in only %0d STATUS reads", grew));
+    drain(20);
     check_status(1'b1);
   endtask
 
@@ -2727,8 +3076,55 @@ module manatee_evb_tb;
   // Main
   // ==========================================================================
 
+  // The runs named in +test, joined by "+"
+  function automatic void split_runs(string list, ref string names [$]);
+    int from;
+
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // Stimulus and receiver as at the start. The core reset is asserted at
+  // once, so that no word of the run before reaches a receiver that has
+  // forgotten its headers. The run's own power-on completes the reset.
+  function automatic void fresh_world();
+    rst_n = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      link_mode[k]       = LINK_IDLE;
+      link_late[k]       = 0;
+      link_second_due[k] = 1'b0;
+    end
+    error_plan.delete();
+    error_param.delete();
+    late_sent.delete();
+    script_half0.delete();
+    script_half1.delete();
+    header_log.delete();
+    plan_mode         = PLAN_QUIET;
+    plan_mean         = 4.0;
+    mark_every        = 8;
+    mark_all          = 1'b0;
+    hit_links         = '1;
+    plan_channel      = 0;
+    storm_on          = 1'b0;
+    short_orbit       = 0;
+    stray_bc0         = 1'b0;
+    ready_mode        = READY_HIGH;
+    ready_low_percent = 20;
+    lag_exact         = 1'b0;
+    lag_synced        = 1'b0;
+    log_headers       = 1'b0;
+    measure           = 1'b0;
+    tail_pending      = 1'b0;
+    clear_statistics();
+  endfunction
+
   initial begin
-    longint limit_ns;
+    string runs [$];
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2739,22 +3135,35 @@ module manatee_evb_tb;
     void'(draw(1));
     $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
     clear_statistics();
+    split_runs(test_name, runs);
 
-    case (test_name)
-      "workload":    run_workload();
-      "bursts":      run_bursts();
-      "alternate":   run_alternate();
-      "wrap":        run_wrap();
-      "idle":        run_idle();
-      "dense":       run_dense();
-      "resets":      run_resets();
-      "config":      run_config();
-      "errors":      run_errors();
-      "saturate":    run_saturate();
-      "reset_edges": run_reset_edges();
-      "late":        run_late();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
+    foreach (runs[i]) begin
+      if (i > 0) begin
+        fresh_world();
+        $display("run %s from cycle %0d", runs[i], cycle);
+      end
+      case (runs[i])
+        "workload":      run_workload();
+        "bursts":        run_bursts();
+        "alternate":     run_alternate();
+        "wrap":          run_wrap();
+        "idle":          run_idle();
+        "dense":         run_dense();
+        "resets":        run_resets();
+        "config":        run_config();
+        "errors":        run_errors();
+        "saturate":      run_saturate();
+        "reset_edges":   run_reset_edges();
+        "late":          run_late();
+        "late_gap":      run_late_gap();
+        "burst_reserve": run_burst_reserve();
+        "frame_error":   run_frame_error();
+        "status_lag":    run_status_lag();
+        default:         fail($sformatf("unknown run %s", runs[i]));
+      endcase
+      if (runs.size() > 1)
+        $display("run %s ended at cycle %0d", runs[i], cycle);
+    end
 
     $display("run %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0)
@@ -2768,12 +3177,16 @@ module manatee_evb_tb;
   // The saturation run needs 65,535 crossings of error frames and then
   // 65,535 lock losses of two crossings each
   initial begin
-    string name;
+    string names;
+    string runs [$];
     real   limit_ns;
 
-    limit_ns = 2_000_000.0;
-    if ($value$plusargs("test=%s", name) && name == "saturate")
-      limit_ns = 8_000_000.0;
+    limit_ns = 0.0;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    split_runs(names, runs);
+    foreach (runs[i])
+      limit_ns += (runs[i] == "saturate") ? 8_000_000.0 : 2_000_000.0;
     #(limit_ns);
     fail("watchdog expired");
     $display("BENCH FAIL");
