@@ -476,7 +476,9 @@ are unused. Counters saturate at their largest value.
 
 Disabling the event builder stops reading at the next crossing boundary.
 Crossings already read complete and the queue drains as ``out_ready``
-allows. Enabling it starts reading at the first crossing boundary at which
+allows. A crossing read before the disable and cancelled after it
+(section 5.4) still returns, and reading goes on until the last crossing
+read before the disable has been read again. Enabling it starts reading at the first crossing boundary at which
 the count is running and the compactor is empty. Enabling a link clears
 its lock, its consecutive-error count and its warm state.
 

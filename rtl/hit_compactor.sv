@@ -10,8 +10,8 @@ module hit_compactor #(
   // The readers' registered and masked outputs and the half_* outputs of
   // read_control, presented in the cycle before the input registers take
   // them: half 0 is taken at edge 3 and half 1 at edge 4 of its crossing.
-  // half_bunch, half_lag and half_restart are taken with half 0, link_stale
-  // and link_bad with half 1.
+  // half_bunch, half_lag, half_restart and half_epoch are taken with half 0,
+  // link_stale and link_bad with half 1.
   input  logic [3*LINKS-1:0]   candidate_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [48*LINKS-1:0]  candidate_hits,

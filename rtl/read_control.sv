@@ -20,8 +20,7 @@ module read_control #(
   // sampled there.
   input  logic               pause_request,
   input  logic               compactor_empty,
-  // A crossing read below the lag limit was cancelled; seen in a cycle
-  // that decides nothing
+  // A crossing read below the lag limit was cancelled
   input  logic               rewind,
   input  logic [7:0]         rewind_lag,
   input  logic [LINKS-1:0]   mark_valid,
@@ -147,10 +146,19 @@ module read_control #(
   // Decision
   // After a return the decision that follows is held, and the next reads
   // are not skipped, because the cancelled reads cleared their marks.
+  // Crossings read before a disable are owed their return: reading goes on
+  // until the last of them is read again. A rewind comes within four
+  // decisions of its read, and rewinds are taken for five decisions after
+  // reading stops.
   localparam logic [7:0] RETURN_LAG   = 8'd5;
   localparam logic [3:0] RETURN_READS = 4'd8;
+  localparam logic [2:0] DRAIN_DECISIONS = 3'd5;
 
   logic         go;
+  logic         owed;
+  logic         owed_active;
+  logic [11:0]  last_bunch;
+  logic [2:0]   drain;
   logic         held;
   logic         pause;
   logic         skip;
@@ -158,7 +166,8 @@ module read_control #(
   logic [3:0]   unskipped;
   logic [7:0]   chosen_slot;
 
-  assign go    = eb_enable && (reading || compactor_empty);
+  assign owed_active = owed && (unskipped != 4'd0);
+  assign go          = (eb_enable && (reading || compactor_empty)) || owed_active;
   assign pause = go && !held && pause_request && (lag < lag_limit);
   assign skip  = go && !held && !pause && (lag != 8'd0) && !read_marked && (unskipped == 4'd0);
   assign read  = go && !held && !pause;
@@ -178,7 +187,7 @@ module read_control #(
   // counts for that crossing too.
   assign enable_rise  = eb_enable && !enable_seen;
   assign restart_owed = restart_pending || enable_rise;
-  assign returning    = rewind && reading;
+  assign returning    = rewind && (reading || (drain != 3'd0));
 
   always_comb begin
     lag_next = lag;
@@ -201,6 +210,9 @@ module read_control #(
       held            <= 1'b0;
       unskipped       <= '0;
       read_epoch      <= 1'b0;
+      owed            <= 1'b0;
+      last_bunch      <= '0;
+      drain           <= '0;
       lag             <= 8'd0;
       lag_highest     <= 8'd0;
       enable_seen     <= 1'b0;
@@ -219,6 +231,19 @@ module read_control #(
 
       if (decide) begin
         reading <= go;
+      end
+
+      // Return owed
+      if (decide) begin
+        drain <= go ? DRAIN_DECISIONS : drain - 3'(drain != 3'd0);
+      end
+      if (returning) begin
+        owed <= 1'b1;
+      end else if (decide && read && owed && (read_bunch == last_bunch)) begin
+        owed <= 1'b0;
+      end
+      if (decide && read && !owed) begin
+        last_bunch <= skip ? skip_bunch : read_bunch;
       end
 
       if (returning) begin
