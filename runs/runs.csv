@@ -93,3 +93,7 @@ synth_02a,synth,8,46849,2853.84x2137.92,45.2,,,,,,479561,synth_02_written_record
 synth_02b,synth,8,60653,2853.84x2137.92,46.8,,,,,,577098,synth_02_written_record.rst
 synth_02c,synth,8,58567,2853.84x2137.92,46.5,,,,,,562086,synth_02_written_record.rst
 synth_02d,synth,8,57261,2853.84x2137.92,46.6,,,,,,564386,synth_02_written_record.rst
+synth_02e,synth,8,57273,2853.84x2137.92,46.6,,,,,,565109,synth_02_written_record.rst
+route_17a,cts,8,58567,2853.84x2137.92,,-0.788,-6.823,0.069,,,,route_17_written_record_overflow.rst
+route_17a,route,8,58567,2853.84x2137.92,,,,,77,,,route_17_written_record_overflow.rst
+route_17b,place,8,57261,2853.84x2137.92,,-2.300,-15.076,0.046,,,,route_17_written_record_overflow.rst

@@ -25,8 +25,9 @@ bit compared both slot numbers in a priority loop, and the third the form
 that is committed, in which both slot numbers are decoded by nibbles so
 that each bit takes one set term and one keep term. The last row adds the
 change to the compactor's output registers that keeps the cancel of
-section 7.2 of the design plan out of their load enables, which is the
-committed RTL. The figures are given in the following table.
+section 7.2 of the design plan out of their load enables, and the row of
+commit 803cc04 the return owed at an event-builder disable, which is the
+RTL that is laid out. The figures are given in the following table.
 
 =====================  ======  ============  ===========  ===========
 RTL                    Cells   Writer cells  Cell area    Starting
@@ -36,6 +37,7 @@ dc76783 (no record)    46,849  148           479,561      0.4517
 11b2bba (loop)         60,653  1,694         577,098      0.4677
 nibble decode          58,567  1,375         562,086      0.4652
 with send timing       57,261  1,375         564,386      0.4656
+803cc04                57,273  1,375         565,109      0.4657
 =====================  ======  ============  ===========  ===========
 
 The eight SRAMs take 2,276,308 um2 in every row. In the committed form a
@@ -46,7 +48,7 @@ select the bit of the read slot.
 3 Observations
 ==============
 
-The floorplan target is 0.45 +- 0.01, so 0.4656 misses it by 0.0056. The
+The floorplan target is 0.45 +- 0.01, so 0.4657 misses it by 0.0057. The
 band left 0.0083 (50,900 um2) above the unrepaired RTL. The 2,048 record
 flops alone take 41,000 um2, a bit's update needs at least one gate
 (2,048 gates of at least 3.75 um2, 7,700 um2) and the read selection of
