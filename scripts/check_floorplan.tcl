@@ -14,6 +14,7 @@ set scan_chains           4
 set legal_orients         {R0 MX MY R180}
 
 set failures 0
+set open_items 0
 proc result {ok message} {
     if {$ok} {
         puts "PASS $message"
@@ -85,6 +86,7 @@ if {$property eq "NULL"} {
         result 0 "$message, met but listed as open in $pending_file"
     } elseif {$utilization > $core_utilization && $utilization <= $listed_utilization + 0.00005} {
         puts "OPEN $message, listed in $pending_file at $listed_utilization"
+        incr open_items
     } else {
         result 0 "$message, outside the open figure $listed_utilization listed in $pending_file"
     }
@@ -324,4 +326,4 @@ if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1
 }
-puts "check_floorplan: all passed"
+puts [expr {$open_items ? "check_floorplan: all passed but $open_items listed open" : "check_floorplan: all passed"}]
