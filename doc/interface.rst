@@ -478,9 +478,12 @@ Disabling the event builder stops reading at the next crossing boundary.
 Crossings already read complete and the queue drains as ``out_ready``
 allows. A crossing read before the disable and cancelled after it
 (section 5.4) still returns, and reading goes on until the last crossing
-read before the disable has been read again. Enabling it starts reading at the first crossing boundary at which
-the count is running and the compactor is empty. Enabling a link clears
-its lock, its consecutive-error count and its warm state.
+read before the disable has been read again, within the 8 reads after the
+return and unless a ``bc0`` error comes first. These reads carry no
+restart bit, and an enable meanwhile takes effect as below. Enabling it
+starts reading at the first crossing boundary at which the count is
+running and the compactor is empty. Enabling a link clears its lock, its
+consecutive-error count and its warm state.
 
 6.2 Write rules
 ---------------

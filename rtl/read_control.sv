@@ -147,14 +147,18 @@ module read_control #(
   // After a return the decision that follows is held, and the next reads
   // are not skipped, because the cancelled reads cleared their marks.
   // Crossings read before a disable are owed their return: reading goes on
-  // until the last of them is read again. A rewind comes within four
+  // until the last of them is read again, within the unskipped reads and
+  // unless a bc0 error moves the count. Owed reads neither start reading
+  // after an enable nor carry its restart bit. A rewind comes within four
   // decisions of its read, and rewinds are taken for five decisions after
   // reading stops.
-  localparam logic [7:0] RETURN_LAG   = 8'd5;
-  localparam logic [3:0] RETURN_READS = 4'd8;
+  localparam logic [7:0] RETURN_LAG      = 8'd5;
+  localparam logic [3:0] RETURN_READS    = 4'd8;
   localparam logic [2:0] DRAIN_DECISIONS = 3'd5;
 
   logic         go;
+  logic         go_enabled;
+  logic         enabled_reading;
   logic         owed;
   logic         owed_active;
   logic [11:0]  last_bunch;
@@ -167,7 +171,8 @@ module read_control #(
   logic [7:0]   chosen_slot;
 
   assign owed_active = owed && (unskipped != 4'd0);
-  assign go          = (eb_enable && (reading || compactor_empty)) || owed_active;
+  assign go_enabled  = eb_enable && (enabled_reading || compactor_empty);
+  assign go          = go_enabled || owed_active;
   assign pause = go && !held && pause_request && (lag < lag_limit);
   assign skip  = go && !held && !pause && (lag != 8'd0) && !read_marked && (unskipped == 4'd0);
   assign read  = go && !held && !pause;
@@ -207,6 +212,7 @@ module read_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading         <= 1'b0;
+      enabled_reading <= 1'b0;
       held            <= 1'b0;
       unskipped       <= '0;
       read_epoch      <= 1'b0;
@@ -230,7 +236,8 @@ module read_control #(
       end
 
       if (decide) begin
-        reading <= go;
+        reading         <= go;
+        enabled_reading <= go_enabled;
       end
 
       // Return owed
@@ -239,7 +246,8 @@ module read_control #(
       end
       if (returning) begin
         owed <= 1'b1;
-      end else if (decide && read && owed && (read_bunch == last_bunch)) begin
+      end else if (bc0_error || (unskipped == 4'd0)
+                   || (decide && read && (read_bunch == last_bunch))) begin
         owed <= 1'b0;
       end
       if (decide && read && !owed) begin
@@ -259,7 +267,7 @@ module read_control #(
         end
       end
 
-      if (decide && read) begin
+      if (decide && read && go_enabled) begin
         restart_pending <= 1'b0;
       end else if (enable_rise) begin
         restart_pending <= 1'b1;
@@ -466,7 +474,7 @@ module read_control #(
     if (decide && read) begin
       decided_bunch   <= skip ? skip_bunch : read_bunch;
       decided_parity  <= skip ? skip_parity : read_parity;
-      decided_restart <= restart_owed;
+      decided_restart <= restart_owed && go_enabled;
       decided_epoch   <= read_epoch;
     end
 
