@@ -470,10 +470,8 @@ are mostly outside the macro.
 
 The placer is held to this plan by exclusive fences: the north band takes
 the front ends and the north row's writers, channel A the readers and
-settings of the north and middle rows, channel B the writers of the
-middle and south rows and the bunch counter, the south band the readers
-and settings of the south row, and a fence in the east strip the
-compactor. That fence is sized
+settings of the north and middle rows, the south band those of the south
+row, and a fence in the east strip the compactor. That fence is sized
 from the compactor's cell area at a density of 0.25, which gives 574 by
 1,298 um, and is centred on the middle row, so it reaches past channels
 A and B to the level of the north and south rows. Each bank's 32 read
@@ -486,13 +484,12 @@ fence is a whole band rather than a strip for each link, because the
 placer subtracts every blocked gap of the core from a fence's area, and a
 fence under about 0.2 mm2 then reads as full (GPL-0305 in place_03). Read
 control and the registers are left free, and settle at the east end of the
-middle row. The writers of the middle and south rows face port 0 of their
-banks in channel B, so the results of their front ends run down the
-channels between the banks or the east strip. Each writer holds a 256-bit
-slot record, and when they were free a writer settled in the gap between
-banks 6 and 7 and global routing overflowed there. The bunch counter
-joins their fence, because global placement otherwise splits it between
-the ``bc0`` pin and its loads. The fences guide global placement only
+middle row. The writers of the middle and south rows are left free as
+well, and settle between their front ends and their banks, mostly in
+channel B, so about 47 write wires of each such bank run down the
+channels between the banks or the east strip. A fence that held them in
+channel B made global routing worse (run route_17), because the channel
+is 163 um high and each writer holds a 256-bit slot record. The fences guide global placement only
 and are removed before repair and legalization, because legalization
 keeps every other cell out of a fence, and the APB registers at the south
 pins and buffers beside the banks could then not be placed (DPL-0036 in

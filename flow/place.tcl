@@ -68,12 +68,9 @@ puts "place: [llength $anchored] read data flops placed beside dout1"
 # compactor into one cluster beside the middle row, and the reader data and
 # link settings then cross the banks. Fences keep the front ends and the
 # north row's writers in the north band, the readers and settings of the
-# north and middle rows in channel A, the writers of the middle and south
-# rows in channel B, the readers and settings of the south row in the south
-# band, and the compactor in the east strip. Read control and the registers stay free.
-# Each writer holds a 256-bit slot record, and a free writer of the middle
-# or south row settled in the 90 um gaps between banks, where global
-# routing overflowed.
+# north and middle rows in channel A, those of the south row in the south
+# band, and the compactor in the east strip. Read control, the registers and
+# the other writers stay free.
 #
 # The placer subtracts every blocked row gap of the core from each fence's
 # area, so a fence narrower than about 0.2 mm2 reads as full. Each fence is
@@ -150,14 +147,6 @@ set links [concat $north_row $middle_row]
 make_fence channel_a [concat [members $readers $links] [members $settings $links]] \
     [$core xMin] [expr {[row_box $middle_row yMax] + $halo}] \
     [expr {$bank_east + $halo}] [expr {[row_box $north_row yMin] - $halo}]
-
-# Channel B: writers of the middle and south rows, at their banks' port 0,
-# and the bunch counter, which global placement otherwise tears apart
-# between the bc0 pin and its loads once the writers hold the channel
-set links [concat $middle_row $south_row]
-make_fence channel_b [concat [members $writers $links] [dict get [unit_insts bunch_counter] 0]] \
-    [$core xMin] [expr {[row_box $south_row yMax] + $halo}] \
-    [expr {$bank_east + $halo}] [expr {[row_box $middle_row yMin] - $halo}]
 
 # South band: readers and settings of the south row
 make_fence south_band [concat [members $readers $south_row] [members $settings $south_row]] \

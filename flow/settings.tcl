@@ -119,8 +119,9 @@ set clock_layer         met3
 # ----------------------------------------------------------------------------
 
 # Capacity held back from global routing on each layer for the detailed
-# router, which needs met1 and met2 beside the cell pins
-set route_layer_adjustments {met1 0.30 met2 0.20 met3 0.10 met4 0.0}
+# router, which needs met1 and met2 beside the cell pins. met3 keeps 5%,
+# since it carries most of the overflow beside the writers' slot records.
+set route_layer_adjustments {met1 0.30 met2 0.20 met3 0.05 met4 0.0}
 # Rounds of antenna repair on the detailed routes, each with its own
 # detailed route
 set route_antenna_rounds    3

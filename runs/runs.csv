@@ -97,3 +97,5 @@ synth_02e,synth,8,57273,2853.84x2137.92,46.6,,,,,,565109,synth_02_written_record
 route_17a,cts,8,58567,2853.84x2137.92,,-0.788,-6.823,0.069,,,,route_17_written_record_overflow.rst
 route_17a,route,8,58567,2853.84x2137.92,,,,,77,,,route_17_written_record_overflow.rst
 route_17b,place,8,57261,2853.84x2137.92,,-2.300,-15.076,0.046,,,,route_17_written_record_overflow.rst
+route_17c,cts,8,57273,2853.84x2137.92,,0.003,,0.088,,,,route_17_written_record_overflow.rst
+route_17c,route,8,57273,2853.84x2137.92,,,,,1177,,,route_17_written_record_overflow.rst
