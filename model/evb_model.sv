@@ -21,6 +21,15 @@ package evb_model_pkg;
   localparam int        WRITE_BOUND   = 228;
   localparam int        RETURN_EXCESS = 4;
 
+  // A return takes the lag to that of the cancelled read plus RETURN_LAG,
+  // and the next RETURN_READS reads are never skipped. A crossing first
+  // read at boundary X is read again at X + RETURN_LAG, and boundary
+  // X + CANCEL_SEEN reads nothing, so reads at X + 1 to X + 3 can be
+  // cancelled with it.
+  localparam int        RETURN_LAG    = 5;
+  localparam int        RETURN_READS  = 8;
+  localparam int        CANCEL_SEEN   = 4;
+
   // ==========================================================================
   // Frames
   // ==========================================================================

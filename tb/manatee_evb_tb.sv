@@ -66,6 +66,8 @@ module manatee_evb_tb;
   real       clk_period  = 12.475;
   int        errors      = 0;
   longint    cycle       = 0;
+  real       cycle_ns    = 0.0;
+  real       cycle_step  = 12.475;
   evb_model  model       = new();
 
   function automatic void fail(string message);
@@ -164,7 +166,8 @@ module manatee_evb_tb;
     PLAN_SPARSE,
     PLAN_SWEEP,
     PLAN_CHANNEL,
-    PLAN_SCRIPT
+    PLAN_SCRIPT,
+    PLAN_STEADY
   } plan_mode_t;
 
   link_mode_t  link_mode       [LINKS];
@@ -192,6 +195,9 @@ module manatee_evb_tb;
   bit          mark_all        = 1'b0;
   bit [LINKS-1:0] hit_links    = '1;
   int          plan_channel    = 0;
+  int          steady_hits     = CHANNELS;
+  longint      steady_from     = 0;
+  longint      steady_to       = 0;
   int          script_half0    [longint];
   int          script_half1    [longint];
   bit [7:0]    plan_charge     [1024][CHANNELS];
@@ -260,6 +266,7 @@ module manatee_evb_tb;
       end
       PLAN_BURSTS:    return (b % 100 < 6) ? 12 : poisson(0, plan_mean);
       PLAN_SPARSE:    return (b % 9 == 0) ? 2 : 0;
+      PLAN_STEADY:    return (b >= steady_from && b < steady_to) ? steady_hits : 0;
       PLAN_SWEEP:     return (b >= sweep_start && (b < sweep_start + 4 ||
                               (b >= sweep_start + 60 && (b - sweep_start) % 20 == 0))) ? 2 : 0;
       default:        return 0;
@@ -505,6 +512,7 @@ module manatee_evb_tb;
 
   ready_mode_t ready_mode        = READY_HIGH;
   int          ready_low_percent = 20;
+  longint      toggle_from       = 0;
   longint      last_ready_low    = 0;
 
   bit          expect_restart    = 1'b1;
@@ -517,12 +525,27 @@ module manatee_evb_tb;
   bit          restart_was_enable = 1'b0;
   longint      enable_first_lo   = 0;
   longint      enable_first_hi   = 0;
-  bit          tail_pending      = 1'b0;
-  longint      tail_from         = 0;
-  longint      tail_to_lo        = 0;
-  longint      tail_to_hi        = 0;
-  longint      tail_read         = 0;
-  longint      tail_read_hi      = 0;
+  // Header period and the last return that its headers show
+  int          period_lag        = 0;
+  bit          return_known      = 1'b0;
+  longint      return_bunch      = 0;
+  longint      return_decided    = 0;
+  int          return_lag        = 0;
+  int          returns_seen      = 0;
+  int          restarts_seen     = 0;
+  longint      restart_crossing  = 0;
+
+  // Disables, one record for each of the last two enable periods: the
+  // boundaries whose decisions can first see the disable, and the highest
+  // lag that STATUS shows once reading has stopped. Headers belong to the
+  // period of the last enable from its first header on.
+  int          enables_made      = 0;
+  int          header_period     = 0;
+  bit          disable_made  [2] = '{1'b0, 1'b0};
+  longint      disable_lo    [2];
+  longint      disable_hi    [2];
+  bit          disable_top_known [2] = '{1'b0, 1'b0};
+  int          disable_top   [2];
   bit          lag_synced        = 1'b0;
   int          lag_checked       = 0;
   int          sweeps_replayed   = 0;
@@ -732,6 +755,138 @@ module manatee_evb_tb;
     end
   endfunction
 
+  // Cycle in which the port shows phase 0 of crossing x, within the
+  // running count
+  function automatic longint phase0_cycle(longint x);
+    return cycle + (model.phase ? 0 : 1) + 2 * (x - model.crossing);
+  endfunction
+
+  // First crossing boundary whose read decision comes after a write taken
+  // at the edge that ends cycle taken. The decision of boundary x is made
+  // at the edge that ends cycle phase0_cycle(x) + 1, and sees a write that
+  // the core took at an earlier edge.
+  function automatic longint first_decision_after(longint taken);
+    longint x;
+
+    x = model.crossing;
+    while (phase0_cycle(x - 1) + 1 > taken)
+      x--;
+    while (phase0_cycle(x) + 1 <= taken)
+      x++;
+    return x;
+  endfunction
+
+  // Bounds of the last crossing read before a disable whose first decision
+  // is at boundary x. Reading stops there, apart from the reads owed to a
+  // return, which end with that crossing. The lag at x - 1 is at most the
+  // highest lag of the period, so the crossing is at least bunch
+  // x - 2 - L - highest and at most x - 1 - L. A return that a header
+  // shows pins it closer. Of the three decisions after the cancelled read,
+  // only those below the limit can pause, and the reads after the return
+  // are of consecutive bunches at the returned lag.
+  function automatic void tail_bounds(int period, output longint least_bunch, output longint most_bunch);
+    longint off_lo;
+    longint off_hi;
+    int     top;
+    int     spare;
+    int     step;
+    longint lowest;
+    longint highest;
+
+    off_lo      = disable_lo[period];
+    off_hi      = disable_hi[period];
+    top         = disable_top_known[period] ? disable_top[period] : model.lag_limit + RETURN_EXCESS;
+    if (top < period_lag)
+      top = period_lag;
+    least_bunch = off_lo - 2 - model.latency - top;
+    most_bunch  = off_hi - 1 - model.latency;
+    if (!return_known || return_decided >= off_lo || off_hi - return_decided > CANCEL_SEEN + 1 + RETURN_READS)
+      return;
+
+    // A skip reads one bunch further, but never a crossing with a hit
+    spare = model.lag_limit - return_lag;
+    step  = 1;
+    for (int i = 1; i < CANCEL_SEEN; i++)
+      if (prediction_can_be_empty(model.predict(return_bunch + i, model.cycle_of_crossing(return_decided) + 3)))
+        step = 2;
+
+    lowest  = NEVER;
+    highest = -NEVER;
+    for (longint x = off_lo; x <= off_hi; x++) begin
+      longint offset;
+      longint early;
+      longint late;
+      longint reads;
+
+      offset = x - return_decided;
+      if (offset <= CANCEL_SEEN + 1) begin
+        reads = (offset - 1 < CANCEL_SEEN - 1) ? offset - 1 : CANCEL_SEEN - 1;
+        early = return_bunch + ((reads > spare) ? reads - spare : 0);
+        late  = return_bunch + step * reads;
+      end else begin
+        reads = offset - CANCEL_SEEN - 2;
+        early = return_bunch + ((CANCEL_SEEN - 1 > spare) ? CANCEL_SEEN - 1 - spare : 0);
+        late  = return_bunch + step * (CANCEL_SEEN - 1);
+        if (early < return_bunch + reads)
+          early = return_bunch + reads;
+        if (late < return_bunch + reads)
+          late = return_bunch + reads;
+      end
+      if (early < lowest)
+        lowest = early;
+      if (late > highest)
+        highest = late;
+    end
+    if (lowest > least_bunch)
+      least_bunch = lowest;
+    if (highest < most_bunch)
+      most_bunch = highest;
+  endfunction
+
+  // The first header after an enable closes the tail of the disable before
+  // it. Every crossing with hits up to the last one read before the
+  // disable gave a header, or was read at or above the limit and lost, and
+  // this header counts the losses. No header comes from a read past it.
+  function automatic void check_tail(int period, longint from, longint from_read, int bunch12, int lost);
+    longint least_bunch;
+    longint most_bunch;
+    longint read_hi;
+    longint first_missing;
+    longint unused_bunch;
+    int     least;
+    int     most;
+    int     missing;
+    int     unused;
+
+    tail_bounds(period, least_bunch, most_bunch);
+    read_hi = cycle;
+    if (disable_hi[period] + CANCEL_SEEN + 1 + RETURN_READS < model.crossing)
+      read_hi = model.cycle_of_crossing(disable_hi[period] + CANCEL_SEEN + 1 + RETURN_READS) + 3;
+    if (from > most_bunch)
+      fail($sformatf("bunch %0d gave a header after a disable, reading must stop by bunch %0d",
+                     bunch_of(from), bunch_of(most_bunch)));
+    gap_losses(from, least_bunch + 1, from_read, read_hi, least, unused, missing, first_missing);
+    gap_losses(from, most_bunch + 1, from_read, read_hi, unused, most, unused, unused_bunch);
+    if (missing != 0)
+      fail($sformatf("%0d crossings with hits read before a disable from bunch %0d on gave no header, all read below the lag limit",
+                     missing, bunch_of(first_missing)));
+    if (lost < ((least < 255) ? least : 255) || lost > ((most < 255) ? most : 255))
+      fail($sformatf("header of bunch %0d after an enable counts %0d lost crossings, expected %0d to %0d for bunches %0d to %0d read before the disable",
+                     bunch12, lost, least, most, bunch_of(from + 1), bunch_of(least_bunch)));
+    lost_min += least;
+    lost_max += most;
+
+    // A return above the limit that no header showed lost its crossing
+    if (disable_top_known[period]) begin
+      if (disable_top[period] < period_lag)
+        fail($sformatf("STATUS highest lag %0d after a disable, below the header lag %0d", disable_top[period],
+                       period_lag));
+      else if (disable_top[period] > model.lag_limit && disable_top[period] > period_lag && lost == 0)
+        fail($sformatf("STATUS highest lag %0d after a disable, but no header showed it and none counts a lost crossing",
+                       disable_top[period]));
+    end
+  endfunction
+
   function automatic void take_header(bit [63:0] word, longint first_seen);
     int            bunch12;
     int            count;
@@ -749,7 +904,13 @@ module manatee_evb_tb;
     expect_entry_t e;
     int            mandatory;
     int            possible;
+    bit            had_headers;
+    longint        last_bunch;
+    longint        last_read;
 
+    had_headers = have_previous;
+    last_bunch  = previous_bunch;
+    last_read   = previous_read;
     bunch12   = word[57:46];
     count     = word[45:40];
     stale     = word[30 +: LINKS];
@@ -828,22 +989,11 @@ module manatee_evb_tb;
     lag_synced = lag_exact;
 
     // Order and losses
-    if (!have_previous && tail_pending) begin
-      int     least;
-      int     most;
-      int     unused;
-      longint unused_bunch;
-
-      gap_losses(tail_from, tail_to_lo + 1, tail_read, tail_read_hi, least, unused, unused, unused_bunch);
-      gap_losses(tail_from, tail_to_hi + 1, tail_read, tail_read_hi, unused, most, unused, unused_bunch);
-      if (lost != 0 && (lost < ((least < 255) ? least : 255) || lost > ((most < 255) ? most : 255)))
-        fail($sformatf("header of bunch %0d after an enable counts %0d lost crossings, expected 0 or %0d to %0d",
-                       bunch12, lost, least, most));
-      if (lost != 0) begin
-        lost_min += least;
-        lost_max += most;
-      end
-      tail_pending = 1'b0;
+    if (restart_was_enable) begin
+      if (had_headers && enables_made - header_period == 1 && disable_made[header_period % 2])
+        check_tail(header_period % 2, last_bunch, last_read, bunch12, lost);
+      disable_made[header_period % 2] = 1'b0;
+      header_period = enables_made;
     end else if (have_previous) begin
       int     least;
       int     most;
@@ -863,9 +1013,28 @@ module manatee_evb_tb;
           fail($sformatf("header of bunch %0d counts %0d lost crossings, expected %0d to %0d",
                          bunch12, lost, least, most));
       end
-    end else if (lost != 0 && !restart_was_enable) begin
+    end else if (lost != 0) begin
       fail($sformatf("first header counts %0d lost crossings", lost));
     end
+
+    // Returns
+    // Only a return takes the lag above the limit. The first header after it
+    // is that of the crossing read again, unless that one was lost, and the
+    // crossing was first read five boundaries earlier at a lag lower by 5.
+    if (!have_previous) begin
+      period_lag       = lag;
+      return_known     = 1'b0;
+      restart_crossing = bunch + model.latency + lag;
+      restarts_seen++;
+    end else if (lag > model.lag_limit && lag > previous_lag && lost == 0) begin
+      return_known   = 1'b1;
+      return_bunch   = bunch;
+      return_lag     = lag - RETURN_LAG;
+      return_decided = bunch + model.latency + return_lag;
+      returns_seen++;
+    end
+    if (lag > period_lag)
+      period_lag = lag;
 
     // Slots that the read has passed lose their marks
     if (have_previous) begin
@@ -879,14 +1048,6 @@ module manatee_evb_tb;
     previous_bunch = bunch;
     previous_read  = read_cycle;
     previous_lag   = lag;
-
-    // Headers still queued at a disable move the start of its tail
-    if (tail_pending) begin
-      tail_from = bunch;
-      tail_read = read_cycle;
-      if (tail_to_lo < tail_from)
-        tail_to_lo = tail_from;
-    end
 
     // Content
     p = model.predict(bunch, read_cycle);
@@ -988,6 +1149,8 @@ module manatee_evb_tb;
     bit                  in_reset;
 
     cycle++;
+    cycle_step = $realtime - cycle_ns;
+    cycle_ns   = $realtime;
 
     // World count and bc0
     // A stray bc0 starts the next orbit, and so does crossing short_orbit of
@@ -1019,7 +1182,7 @@ module manatee_evb_tb;
     case (ready_mode)
       READY_HIGH: ready_now = 1'b1;
       READY_LOW:    ready_now = 1'b0;
-      READY_TOGGLE: ready_now = !world_phase;
+      READY_TOGGLE: ready_now = !world_phase || world_crossing < toggle_from;
       default:      ready_now = below(1, 100) >= ready_low_percent;
     endcase
     if (!ready_now)
@@ -1038,6 +1201,8 @@ module manatee_evb_tb;
       expect_restart       = 1'b1;
       restart_after_enable = 1'b0;
       have_previous        = 1'b0;
+      disable_made         = '{1'b0, 1'b0};
+      header_period        = enables_made;
       held_valid           = 1'b0;
       if (out_valid !== 1'b0)
         fail("out_valid high during rst_n");
@@ -1140,6 +1305,14 @@ module manatee_evb_tb;
   bit  apb_reset_seen = 1'b0;
   real setup_ns       = 0.0;
 
+  // Core cycle that edge 1 of the last access ends: the first clk edge
+  // after the end of its setup phase
+  longint setup_edge_cycle = 0;
+
+  always @(posedge pclk)
+    if (psel && !penable)
+      setup_edge_cycle = cycle + longint'(clk);
+
   always @(negedge presetn)
     apb_reset_seen = 1'b1;
 
@@ -1219,20 +1392,28 @@ module manatee_evb_tb;
   task automatic write_register(input bit [11:0] address, input bit [31:0] data);
     apb_result_t result;
     bit          refused;
+    bit          disabling;
 
-    refused = model.write_refused(address, data);
+    refused   = model.write_refused(address, data);
+    disabling = 1'b0;
     if (!refused) begin
       if (address[11:2] == 0 && data[0] && !model.ctrl[0]) begin
+        enables_made++;
+        disable_made[enables_made % 2] = 1'b0;
         expect_restart       = 1'b1;
         restart_after_enable = 1'b1;
         enable_first_lo      = model.crossing - model.latency;
         enable_first_hi      = enable_first_lo + APB_CORE_CYCLES / 2 + 2;
       end
-      if (address[11:2] == 0 && !data[0] && model.ctrl[0])
+      if (address[11:2] == 0 && !data[0] && model.ctrl[0]) begin
         note_disable();
+        disabling = 1'b1;
+      end
       model.apply_write(address, data, cycle, cycle + APB_CORE_CYCLES);
     end
     apb_transfer(1'b1, address, data, result);
+    if (disabling)
+      place_disable(result.aborted);
     if (result.aborted)
       fail($sformatf("write to %03h aborted", address));
     else if (result.error != refused)
@@ -1245,17 +1426,18 @@ module manatee_evb_tb;
     longint last;
 
     last = model.crossing + APB_CORE_CYCLES / 2 - model.latency;
-    tail_pending = have_previous;
-    tail_from    = previous_bunch;
-    tail_read    = previous_read;
-    tail_read_hi = cycle + APB_CORE_CYCLES;
-    tail_to_hi   = last;
-    tail_to_lo   = model.crossing - model.latency - model.lag_limit - RETURN_EXCESS;
-    if (tail_to_lo < tail_from)
-      tail_to_lo = tail_from;
     if (have_previous)
       for (longint u = previous_bunch + 1; u <= last; u++)
         model.pass_slot(u, 1'b0);
+  endfunction
+
+  // The core takes a write at edge 5 after the end of its setup phase, or
+  // at edge 6 where its request synchronizer resolves late
+  function automatic void place_disable(bit aborted);
+    disable_made[enables_made % 2]      = !aborted;
+    disable_lo[enables_made % 2]        = first_decision_after(setup_edge_cycle + 4);
+    disable_hi[enables_made % 2]        = first_decision_after(setup_edge_cycle + 5);
+    disable_top_known[enables_made % 2] = 1'b0;
   endfunction
 
   // Write whose refusal the run itself states
@@ -1294,6 +1476,18 @@ module manatee_evb_tb;
     if (data[15:8] < data[7:0]) begin
       status_lag_misses++;
       fail($sformatf("STATUS lag %0d above the highest lag %0d", data[7:0], data[15:8]));
+    end
+
+    // Once reading has stopped after a disable, the lag is 0 and the highest
+    // lag covers the whole period since the enable
+    if (disable_made[enables_made % 2] && !model.event_builder_enabled() && !data[17]) begin
+      if (data[7:0] != 8'd0)
+        fail($sformatf("STATUS lag %0d with reading stopped after a disable", data[7:0]));
+      if (data[15:8] > model.lag_limit + RETURN_EXCESS)
+        fail($sformatf("STATUS highest lag %0d above the lag limit %0d plus %0d", data[15:8], model.lag_limit,
+                       RETURN_EXCESS));
+      disable_top_known[enables_made % 2] = 1'b1;
+      disable_top[enables_made % 2]       = data[15:8];
     end
   endfunction
 
@@ -2601,6 +2795,198 @@ module manatee_evb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Disable around a cancel
+  // --------------------------------------------------------------------------
+
+  // Each round enables the event builder while the crossings read are
+  // empty. From a chosen bunch on, every crossing gives 48 hits (32 in the
+  // second pass), and out_ready toggles in every cycle from the boundary at
+  // which that bunch is read, so a crossing read at lag 0 is cancelled.
+  // LAG_LIMIT is 1, so the return takes the lag above the limit and the
+  // header of the crossing read again shows the cancel, and at most one of
+  // the three decisions after the cancelled read can pause. The traffic is
+  // the same in every round of a pass, and so is the boundary of the
+  // cancel. The first round finds it, and each round after it clears
+  // EB_EN so that the first decision to see the disable comes 1 to 10
+  // boundaries after the cancelled read: before the cancel is known (1 and
+  // 2), after it and before the crossing is read again (3 to 5), and in
+  // the reads after the return.
+  localparam int DISABLE_OFFSETS  = 10;
+  localparam int DISABLE_PASSES   = 2;
+  localparam int DENSE_LEAD       = 10;
+  localparam int ENABLE_EDGES     = 14;
+  localparam int DENSE_CROSSINGS  = 60;
+  localparam int RESUME_CROSSINGS = 200;
+
+  int offset_rounds [DISABLE_OFFSETS + 1];
+  int pass_hits     [DISABLE_PASSES] = '{CHANNELS, 32};
+
+  // Boundaries whose decisions can first see a CTRL write whose setup
+  // phase ends at the given time. A setup end within 1 ns of a clk edge
+  // gives no answer, since the simulated period is rounded.
+  function automatic bit write_window(real setup_end, output longint early, output longint late);
+    real    edges;
+    longint first_edge;
+
+    edges      = (setup_end - cycle_ns) / cycle_step - 0.5;
+    first_edge = cycle + longint'($floor(edges)) + 1;
+    early      = first_decision_after(first_edge + 4);
+    late       = first_decision_after(first_edge + 5);
+    return (edges - $floor(edges)) * cycle_step > 1.0 && ($ceil(edges) - edges) * cycle_step > 1.0;
+  endfunction
+
+  // One round. A target of 0 finds the cancel and returns its boundary
+  // after the first read, and one below 0 leaves the event builder on.
+  task automatic cancel_round(int round, int target, int crossings, inout longint cancel_at, output bit resumed);
+    bit [31:0] data;
+    longint    start;
+    longint    first;
+    longint    x;
+    int        restarts;
+    int        returns;
+    real       now;
+    int        shift;
+    int        chosen;
+
+    // The hits start up to four crossings later than they might, so that
+    // both edges at which the core can take the disable fall between the
+    // decisions of boundaries x - 1 and x. The disable starts at a pclk edge
+    // that leaves time for the enable before it.
+    @(negedge pclk);
+    now    = $realtime;
+    shift  = 0;
+    chosen = -1;
+    for (int i = 0; i < 5 && target > 0 && chosen < 0; i++)
+      for (int j = ENABLE_EDGES; j < 3 * ENABLE_EDGES && chosen < 0; j++) begin
+        longint early;
+        longint late;
+
+        x = world_crossing + DENSE_LEAD + i + model.latency + cancel_at + target;
+        if (write_window(now + 60.0 + 40.0 * j, early, late) && early == x && late == x) begin
+          shift  = i;
+          chosen = j;
+        end
+      end
+
+    start       = world_crossing + DENSE_LEAD + shift;
+    first       = start + model.latency;
+    steady_from = start;
+    steady_to   = start + crossings;
+    toggle_from = first;
+    ready_mode  = READY_TOGGLE;
+    restarts    = restarts_seen;
+    returns     = returns_seen;
+    write_register(12'h000, ctrl_value(1'b1, '1));
+
+    if (target < 0) begin
+      wait (world_crossing >= first + RESUME_CROSSINGS || restarts_seen != restarts);
+    end else if (target == 0) begin
+      wait (world_crossing >= first + RESUME_CROSSINGS || returns_seen != returns);
+      cancel_at = return_decided - first;
+      x = world_crossing + 2;
+      write_register(12'h000, ctrl_value(1'b0, '1));
+    end else begin
+      x = first + cancel_at + target;
+      if (chosen < 0 || $realtime > now + 40.0 * chosen - 1.0)
+        fail($sformatf("round %0d: no pclk edge times the disable to boundary %0d", round, bunch_of(x)));
+      while ($realtime < now + 40.0 * chosen - 1.0)
+        @(negedge pclk);
+      write_register(12'h000, ctrl_value(1'b0, '1));
+    end
+
+    // Drain, then the highest lag of the round
+    if (target >= 0) begin
+      wait (world_crossing >= x + CANCEL_SEEN + 2 + RETURN_READS);
+      ready_mode = READY_HIGH;
+      wait_crossings(model.latency + model.lag_limit + RETURN_EXCESS + 10);
+    end
+    resumed = restarts_seen != restarts;
+    if (!resumed) begin
+      fail($sformatf("round %0d: no header after EB_EN was set, though every crossing from bunch %0d on gives hits",
+                     round, bunch_of(start)));
+      return;
+    end
+    if (restart_crossing != first)
+      $display("disable_cancel: round %0d, first header of bunch %0d read at boundary %0d, not %0d", round,
+               bunch_of(restart_crossing - model.latency), bunch_of(restart_crossing), bunch_of(first));
+    if (target < 0)
+      return;
+    if (returns_seen == returns && target == 0) begin
+      fail($sformatf("no crossing read below the lag limit was cancelled in %0d crossings", RESUME_CROSSINGS));
+      resumed = 1'b0;
+      return;
+    end
+    read_register(12'h008, data);
+    if (data[17] || !data[18])
+      fail($sformatf("STATUS %08h after a disable and a drain", data));
+
+    if (returns_seen == returns) begin
+      $display("disable_cancel: round %0d, no cancel, disable seen from boundary %0d after the first read",
+               round, disable_lo[enables_made % 2] - first);
+    end else begin
+      longint low;
+      longint high;
+
+      low  = disable_lo[enables_made % 2] - return_decided;
+      high = disable_hi[enables_made % 2] - return_decided;
+      $display("disable_cancel: round %0d, bunch %0d cancelled at lag %0d, %0d boundaries after the first read; disable seen %0d%s boundaries after it; last header bunch %0d, highest lag %0d",
+               round, bunch_of(return_bunch), return_lag, return_decided - first, low,
+               (high != low) ? $sformatf(" or %0d", high) : "", bunch_of(previous_bunch), data[15:8]);
+      if (low == high && low >= 1 && low <= DISABLE_OFFSETS)
+        offset_rounds[low]++;
+    end
+  endtask
+
+  task automatic run_disable_cancel();
+    longint cancel_at;
+    bit     resumed;
+    int     round;
+
+    power_on();
+    write_register(12'h004, 32'h0004_0114);
+    setup_links(1, 6);
+    write_register(12'h000, ctrl_value(1'b0, '1));
+    start_orbit();
+    plan_mode   = PLAN_STEADY;
+    steady_hits = CHANNELS;
+    mark_every  = 0;
+    wait_crossings(262);
+    check_links('1, '1);
+    clear_statistics();
+    for (int i = 0; i <= DISABLE_OFFSETS; i++)
+      offset_rounds[i] = 0;
+
+    round   = 0;
+    resumed = 1'b1;
+    for (int pass = 0; pass < DISABLE_PASSES && resumed; pass++) begin
+      steady_hits = pass_hits[pass];
+      cancel_at   = 0;
+      cancel_round(round, 0, DENSE_CROSSINGS, cancel_at, resumed);
+      $display("disable_cancel: with %0d hits a crossing, the cancelled read comes %0d boundaries after the first read",
+               steady_hits, cancel_at);
+      for (int target = DISABLE_OFFSETS; target >= 1 && resumed; target--) begin
+        round++;
+        cancel_round(round, target, DENSE_CROSSINGS, cancel_at, resumed);
+      end
+      round++;
+    end
+
+    // The next enable closes the last round
+    if (resumed)
+      cancel_round(round, -1, 4, cancel_at, resumed);
+    wait (world_crossing >= steady_to + model.latency);
+    drain(20);
+    print_statistics("disable_cancel");
+    for (int i = 1; i <= DISABLE_OFFSETS; i++) begin
+      $display("disable_cancel: disable seen %0d boundaries after the cancelled read in %0d rounds", i,
+               offset_rounds[i]);
+      if (resumed && offset_rounds[i] == 0)
+        fail($sformatf("no round saw the disable %0d boundaries after the cancelled read", i));
+    end
+    check_output_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Counter saturation
   // --------------------------------------------------------------------------
 
@@ -3110,16 +3496,21 @@ module manatee_evb_tb;
     mark_all          = 1'b0;
     hit_links         = '1;
     plan_channel      = 0;
+    steady_hits       = CHANNELS;
+    steady_from       = 0;
+    steady_to         = 0;
     storm_on          = 1'b0;
     short_orbit       = 0;
     stray_bc0         = 1'b0;
     ready_mode        = READY_HIGH;
     ready_low_percent = 20;
+    toggle_from       = 0;
     lag_exact         = 1'b0;
     lag_synced        = 1'b0;
     log_headers       = 1'b0;
     measure           = 1'b0;
-    tail_pending      = 1'b0;
+    disable_made      = '{1'b0, 1'b0};
+    header_period     = enables_made;
     clear_statistics();
   endfunction
 
@@ -3159,6 +3550,7 @@ module manatee_evb_tb;
         "burst_reserve": run_burst_reserve();
         "frame_error":   run_frame_error();
         "status_lag":    run_status_lag();
+        "disable_cancel": run_disable_cancel();
         default:         fail($sformatf("unknown run %s", runs[i]));
       endcase
       if (runs.size() > 1)
