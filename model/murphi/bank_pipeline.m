@@ -7,23 +7,28 @@
 -- ============================================================================
 
 const
-  BANK           : 8;
+  BANK           : 11;
   FULL_LAPS      : 1;
-  SHORT_LAP      : 7;
+  SHORT_LAP      : 10;
   ORBIT          : FULL_LAPS * BANK + SHORT_LAP;
   LINKS          : 2;
   LATENCY        : 5;
-  LAG_LIMIT      : 2;
+  LAG_LIMIT      : 1;
+  RETURN_LAG     : 5;
+  NO_SKIP_READS  : 8;
   WARM_CROSSINGS : BANK;
   WRITE_DELAY    : 3;
 
   -- Checked variants
   PARITY_WEIGHT  : 2;
   WINDOW_EXTRA   : 0;
-  STALE_ON_GAP   : true;
+  KEEP_TAGS      : false;
+  CANCELS        : true;
 
+  MAX_LAG        : LAG_LIMIT + RETURN_LAG - 1;
+  CANCEL_AGE     : RETURN_LAG - 1;
   MAX_WINDOW     : LATENCY - 4 + WINDOW_EXTRA;
-  SETTLE_LIMIT   : LATENCY + 2 * LAG_LIMIT - 2;
+  SETTLE_LIMIT   : 13;
 
 type
   bunch_t    : 0 .. ORBIT - 1;
@@ -32,7 +37,8 @@ type
   link_t     : 0 .. LINKS - 1;
   half_t     : 0 .. 1;
   tag_t      : 0 .. 3;
-  lag_t      : 0 .. LAG_LIMIT;
+  lag_t      : 0 .. MAX_LAG;
+  age_t      : 0 .. CANCEL_AGE - 1;
   lateness_t : 0 .. MAX_WINDOW;
   kind_t     : enum { EMPTY, HIT, BAD };
   warm_t     : 0 .. WARM_CROSSINGS;
@@ -42,7 +48,7 @@ type
     parity : boolean;
   end;
 
-  -- Ghost owner of a bank word, live until the read passes its bunch
+  -- Ghost owner of a bank word, live until no read of its bunch can follow
   owner_t : record
     live : boolean;
     id   : bunch_id;
@@ -65,15 +71,25 @@ type
   end;
 
   link_read_t : record
-    warm  : boolean;
-    match : boolean;
-    fresh : boolean;
+    warm    : boolean;
+    written : boolean;
+    match   : boolean;
+    fresh   : boolean;
+    hit     : boolean;
+    late    : boolean;
   end;
 
   read_t : record
     valid : boolean;
     id    : bunch_id;
     link  : array [link_t] of link_read_t;
+  end;
+
+  -- A read below LAG_LIMIT, which the queue can still cancel
+  flight_t : record
+    valid    : boolean;
+    lag      : 0 .. LAG_LIMIT - 1;
+    nonempty : boolean;
   end;
 
 var
@@ -83,12 +99,15 @@ var
   elapsed       : 0 .. WRITE_DELAY;
   lag           : lag_t;
   warm          : array [link_t] of warm_t;
-  last_lateness : array [link_t] of lateness_t;
+  written       : array [link_t] of array [slot_t] of boolean;
   bank          : array [link_t] of array [slot_t] of array [half_t] of word_t;
   slot_map      : array [slot_t] of boolean;
   pending       : array [link_t] of write_t;
   reading       : read_t;
-  next_pass     : array [half_t] of bunch_id;
+  in_flight     : array [age_t] of flight_t;
+  no_skip       : 0 .. NO_SKIP_READS;
+  frontier      : array [half_t] of bunch_id;
+  oldest_open   : bunch_id;
   settled       : boolean;
   settled_count : 0 .. SETTLE_LIMIT;
   port1         : owner_t;
@@ -114,7 +133,11 @@ end;
 
 function distance(first : bunch_id; second : bunch_id) : position_t;
 begin
-  return (position(second) + 2 * ORBIT - position(first)) % (2 * ORBIT);
+  if position(second) >= position(first) then
+    return position(second) - position(first);
+  else
+    return 2 * ORBIT - position(first) + position(second);
+  end;
 end;
 
 function same(a : bunch_id; b : bunch_id) : boolean;
@@ -148,6 +171,20 @@ begin
   return result;
 end;
 
+function later(id : bunch_id; n : 0 .. 2 * ORBIT - 1) : bunch_id;
+var place : position_t;
+    result : bunch_id;
+begin
+  if n >= 2 * ORBIT - position(id) then
+    place := n - (2 * ORBIT - position(id));
+  else
+    place := position(id) + n;
+  end;
+  result.parity := place >= ORBIT;
+  result.bunch  := place % ORBIT;
+  return result;
+end;
+
 function now() : bunch_id;
 var result : bunch_id;
 begin
@@ -171,6 +208,47 @@ begin
   end;
 end;
 
+-- Bunch that takes the slot of id in the next lap, across the wrap too
+function next_lap(id : bunch_id) : bunch_id;
+begin
+  if id.bunch >= FULL_LAPS * BANK then
+    return later(id, SHORT_LAP);
+  elsif id.bunch + BANK < ORBIT then
+    return later(id, BANK);
+  else
+    return later(id, BANK + SHORT_LAP);
+  end;
+end;
+
+-- ============================================================================
+-- Written record
+-- ============================================================================
+
+-- The crossing that expects bunch e has had its write
+function cleared(k : link_t; e : bunch_id) : boolean;
+begin
+  return elapsed = WRITE_DELAY
+         & distance(e, back(now(), WRITE_DELAY + delay(k))) < ORBIT;
+end;
+
+-- Reset holds every link disabled, which clears its record
+procedure disable_link(k : link_t);
+begin
+  for s : slot_t do
+    written[k][s] := false;
+  end;
+end;
+
+procedure clear_expected(k : link_t; e : bunch_id);
+begin
+  written[k][slot_of(e)] := false;
+end;
+
+procedure set_written(k : link_t; id : bunch_id);
+begin
+  written[k][slot_of(id)] := true;
+end;
+
 -- ============================================================================
 -- Bank port 0
 -- ============================================================================
@@ -180,7 +258,7 @@ var s : slot_t;
 begin
   s := slot_of(id);
 
-  assert distance(next_pass[h], id) < ORBIT
+  assert distance(frontier[h], id) < ORBIT
     "bank word written after the read of its bunch";
 
   if port1.live then
@@ -208,28 +286,69 @@ end;
 -- Bank port 1 and the reader
 -- ============================================================================
 
-procedure pass(h : half_t; id : bunch_id);
+-- Bunches between oldest_open and the frontier have been read once and can
+-- be read again after a cancel.
+procedure visit(h : half_t; id : bunch_id);
 begin
-  assert same(next_pass[h], id) "crossings passed out of bunch order";
-  next_pass[h] := ahead(id, 1);
+  if same(frontier[h], id) then
+    frontier[h] := ahead(id, 1);
+  else
+    assert distance(oldest_open, id) < distance(oldest_open, frontier[h])
+      "crossings read out of bunch order";
+    cover "crossing read again" true;
+  end;
 end;
 
-procedure retire(k : link_t; h : half_t; id : bunch_id);
+procedure check_owner(k : link_t; h : half_t; id : bunch_id);
+begin
+  alias word : bank[k][slot_of(id)][h] do
+    if word.owner.live then
+      assert same(word.owner.id, id) "bank word holds another lap at its read";
+    end;
+  end;
+end;
+
+-- A bunch that no read can come back to. Its words can only come back as a
+-- stale read, so they take their worst form to merge states. That is the
+-- power-up form, which matches any lap tag, unless the tags are kept.
+procedure close_bunch(id : bunch_id);
 var s : slot_t;
 begin
+  assert distance(id, frontier[1]) > 0 & distance(id, frontier[1]) < ORBIT
+    "crossing passed without a read";
   s := slot_of(id);
-  if bank[k][s][h].owner.live then
-    assert same(bank[k][s][h].owner.id, id) "bank word holds another lap at its read";
-    bank[k][s][h].owner.live := false;
-    undefine bank[k][s][h].owner.id;
-
-    -- A word left behind can only come back as a stale read, so keep it in
-    -- its worst form (good, no hit) to merge states.
-    if h = 0 then
-      bank[k][s][h].hit := false;
-    else
-      bank[k][s][h].bad := false;
+  for k : link_t do
+    for h : half_t do
+      check_owner(k, h, id);
+      alias word : bank[k][s][h] do
+        if word.owner.live then
+          word.owner.live := false;
+          undefine word.owner.id;
+          if KEEP_TAGS then
+            if h = 0 then word.hit := false; else word.bad := false; end;
+          else
+            word.garbage := true;
+            undefine word.tag;
+            undefine word.hit;
+            undefine word.bad;
+          end;
+        end;
+      end;
     end;
+
+    -- Until the next lap's expected-slot clear the bit cannot be read, so
+    -- it takes its worst form, set, to merge states.
+    if !cleared(k, next_lap(id)) then
+      written[k][s] := true;
+    end;
+  end;
+end;
+
+procedure close_before(limit : bunch_id);
+begin
+  while !same(oldest_open, limit) do
+    close_bunch(oldest_open);
+    oldest_open := ahead(oldest_open, 1);
   end;
 end;
 
@@ -240,42 +359,71 @@ begin
   port1.live := true;
   port1.id   := reading.id;
   for k : link_t do
+    check_owner(k, 0, reading.id);
     alias word : bank[k][s][0] do
-      reading.link[k].fresh := word.owner.live;
+      if written[k][s] then
+        assert word.owner.live "written bit set for a slot not written for its bunch";
+      end;
+      reading.link[k].fresh   := word.owner.live;
+      reading.link[k].written := written[k][s];
       if word.garbage then
         reading.link[k].match := true;
+        reading.link[k].hit   := false;
       else
         reading.link[k].match := word.tag = tag_of(reading.id);
+        reading.link[k].hit   := word.hit;
       end;
     end;
-    retire(k, 0, reading.id);
+
+    -- Link 0 has a window of 1, so a next slot left unwritten means that
+    -- its crossing wrote this slot late.
+    reading.link[k].late := k = 0 & !written[k][slot_of(ahead(reading.id, 1))];
   end;
-  pass(0, reading.id);
+  visit(0, reading.id);
 end;
 
 procedure read_half1();
 var s : slot_t;
     fresh : boolean;
     bad : boolean;
+    good : boolean;
+    nonempty : boolean;
 begin
   s := slot_of(reading.id);
   port1.live := true;
   port1.id   := reading.id;
+  nonempty   := false;
   for k : link_t do
+    check_owner(k, 1, reading.id);
     alias word : bank[k][s][1] do
       fresh := reading.link[k].fresh & word.owner.live;
       if word.garbage then bad := false; else bad := word.bad; end;
     end;
-    retire(k, 1, reading.id);
 
     -- Status in order of priority: stale, bad, good
-    if reading.link[k].warm & reading.link[k].match & !bad then
-      assert fresh "read reports another lap's data as good";
-      cover "good read" true;
+    alias link : reading.link[k] do
+      good := link.warm & link.written & link.match & !bad;
+      if good then
+        assert fresh "read reports another lap's data as good";
+        cover "good read" true;
+        cover "good read of a late frame beside an unwritten slot" link.late;
+        nonempty := nonempty | link.hit;
+      end;
+      if link.warm & fresh then
+        assert link.written "slot written for its bunch reads stale";
+      end;
+      cover "bad read" link.warm & link.written & link.match & bad;
+      cover "unwritten slot read stale" link.warm & !link.written;
     end;
-    cover "bad read" reading.link[k].warm & reading.link[k].match & bad;
   end;
-  pass(1, reading.id);
+  visit(1, reading.id);
+
+  -- With no read left to cancel, nothing returns to this bunch
+  if in_flight[0].valid then
+    in_flight[0].nonempty := nonempty;
+  elsif !exists a : age_t do in_flight[a].valid endexists then
+    close_before(ahead(reading.id, 1));
+  end;
   undefine reading;
   reading.valid := false;
 end;
@@ -306,39 +454,89 @@ begin
   reading.id    := id;
   for k : link_t do
     reading.link[k].warm := warm[k] = WARM_CROSSINGS;
+    undefine reading.link[k].written;
     undefine reading.link[k].match;
     undefine reading.link[k].fresh;
+    undefine reading.link[k].hit;
+    undefine reading.link[k].late;
+  end;
+
+  cover "read at the highest lag" lag = MAX_LAG;
+  if no_skip > 0 then
+    no_skip := no_skip - 1;
+  end;
+  if CANCELS & lag < LAG_LIMIT then
+    in_flight[0].valid := true;
+    in_flight[0].lag   := lag;
   end;
 end;
 
-procedure decide(room : boolean);
+-- The read of CANCEL_AGE crossings ago is cancelled with the reads behind
+-- it. This boundary reads nothing and the next one reads its bunch again.
+procedure cancel_read(oldest : flight_t);
 var r : bunch_id;
 begin
+  cover "cancel" true;
+  r   := back(now(), CANCEL_AGE + 1 + LATENCY + oldest.lag);
+  lag := oldest.lag + RETURN_LAG;
+  for a : age_t do
+    undefine in_flight[a];
+    in_flight[a].valid := false;
+  end;
+  no_skip := NO_SKIP_READS;
+  close_before(r);
+end;
+
+procedure decide(room : boolean; cancel : boolean);
+var r : bunch_id;
+    oldest : flight_t;
+    limit : bunch_id;
+begin
+  oldest := in_flight[CANCEL_AGE - 1];
+  for step := 1 to CANCEL_AGE - 1 do
+    in_flight[CANCEL_AGE - step] := in_flight[CANCEL_AGE - step - 1];
+  end;
+  undefine in_flight[0];
+  in_flight[0].valid := false;
+
+  if cancel then
+    cancel_read(oldest);
+    return;
+  end;
+
   r := back(now(), 1 + LATENCY + lag);
 
   if !room & lag < LAG_LIMIT then
     cover "pause" true;
-    lag := lag + 1;
+    lag   := lag + 1;
+    limit := r;
 
-  elsif lag > 0 & !slot_map[slot_of(r)] then
+  elsif lag > 0 & no_skip = 0 & !slot_map[slot_of(r)] then
     cover "skip" true;
     cover "skip next to a marked slot" slot_map[slot_of(ahead(r, 1))];
     skip_check(r);
-    for k : link_t do
-      retire(k, 0, r);
-      retire(k, 1, r);
-    end;
-    pass(0, r);
-    pass(1, r);
+    visit(0, r);
+    visit(1, r);
     slot_map[slot_of(r)] := false;
-    lag := lag - 1;
-    start_read(ahead(r, 1));
+    lag   := lag - 1;
+    limit := ahead(r, 1);
+    start_read(limit);
 
   else
     cover "read without room at the lag limit" !room;
     cover "read at lag 0 across the wrap" lag = 0 & r.bunch = ORBIT - 1;
+    cover "skip held back after a return" lag > 0 & no_skip > 0 & !slot_map[slot_of(r)];
+    limit := r;
     start_read(r);
   end;
+
+  -- Bunches ahead of the oldest read that can still be cancelled stay open
+  for a : age_t do
+    if in_flight[a].valid then
+      limit := back(now(), a + 1 + LATENCY + in_flight[a].lag);
+    end;
+  end;
+  close_before(limit);
 end;
 
 -- ============================================================================
@@ -367,17 +565,11 @@ begin
 
   expected := back(now(), WRITE_DELAY + delay(k));
   own      := back(expected, late);
-
-  -- A write that lands more than one slot past the previous one leaves
-  -- slots behind, so the link restarts its warm count.
-  if late < last_lateness[k] then
-    cover "gap" true;
-    if STALE_ON_GAP then
-      warm[k] := 0;
-    end;
-  end;
   cover "late write at the window" late = window(k) & late > 0;
-  last_lateness[k] := late;
+
+  -- Set wins at the expected slot
+  clear_expected(k, expected);
+  set_written(k, own);
 
   write_word(k, 0, own, hit, bad);
   pending[k].valid := true;
@@ -391,17 +583,18 @@ end;
 -- Cycles
 -- ============================================================================
 
-startstate "count starts at bc0"
+procedure count_start();
 begin
   bunch   := 0;
   phase   := 0;
   parity  := false;
   elapsed := 0;
   lag     := 0;
+  -- Power-up content, then the reset's disable
   for k : link_t do
-    warm[k]          := 0;
-    last_lateness[k] := 0;
+    warm[k] := 0;
     for s : slot_t do
+      written[k][s] := true;
       for h : half_t do
         bank[k][s][h].garbage    := true;
         bank[k][s][h].owner.live := false;
@@ -411,6 +604,7 @@ begin
         undefine bank[k][s][h].bad;
       end;
     end;
+    disable_link(k);
     undefine pending[k];
     pending[k].valid := false;
   end;
@@ -419,15 +613,26 @@ begin
   end;
   undefine reading;
   reading.valid := false;
-  next_pass[0] := back(now(), 1 + LATENCY);
-  next_pass[1] := next_pass[0];
+  for a : age_t do
+    undefine in_flight[a];
+    in_flight[a].valid := false;
+  end;
+  no_skip       := 0;
+  frontier[0]   := back(now(), 1 + LATENCY);
+  frontier[1]   := frontier[0];
+  oldest_open   := frontier[0];
   settled       := false;
   settled_count := 0;
   port1.live := false;
   undefine port1.id;
 end;
 
-procedure cycle_phase0(late0 : lateness_t; kind0 : kind_t; room : boolean);
+startstate "count starts at bc0"
+begin
+  count_start();
+end;
+
+procedure cycle_phase0(late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean);
 begin
   -- Port 1, half 1 of the crossing read last cycle
   if reading.valid then
@@ -441,7 +646,7 @@ begin
   end;
 
   -- Read decision at edge -1
-  decide(room);
+  decide(room, cancel);
 
   -- Warm counts
   for k : link_t do
@@ -490,12 +695,15 @@ begin
 end;
 
 -- One rule runs both cycles of a crossing, so states are kept per crossing.
--- The environment chooses the result of link 0, the queue room and whether
--- pauses and hits stop for good.
-ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; settle : boolean do
+-- The environment chooses the result of link 0, the queue room, the cancel
+-- of a non-empty read and whether pauses, cancels and hits stop for good. A
+-- cancel comes from a full queue, so it is taken only without room.
+ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean; settle : boolean do
   rule "crossing"
     ((elapsed = WRITE_DELAY & allowed(late0, kind0))
      | (elapsed < WRITE_DELAY & late0 = 0 & kind0 = EMPTY))
+    & (!cancel | (!room & in_flight[CANCEL_AGE - 1].valid
+                  & in_flight[CANCEL_AGE - 1].nonempty))
     & (!settle | !settled)
     & (!(settled | settle) | (room & kind0 != HIT))
   ==>
@@ -504,11 +712,17 @@ ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; settle : boolean do
       settled := true;
     end;
 
-    cycle_phase0(late0, kind0, room);
+    cycle_phase0(late0, kind0, room, cancel);
     cycle_phase1();
 
-    if settled & settled_count < SETTLE_LIMIT then
-      settled_count := settled_count + 1;
+    -- Once settled, the environment makes choices that it can also make
+    -- unsettled, so a settled run that reaches lag 0 starts over.
+    if settled then
+      if lag = 0 then
+        count_start();
+      elsif settled_count < SETTLE_LIMIT then
+        settled_count := settled_count + 1;
+      end;
     end;
   end;
 end;
@@ -519,4 +733,3 @@ end;
 
 invariant "lag returns to 0 once pauses and hits stop"
   settled_count < SETTLE_LIMIT | lag = 0;
-
