@@ -672,6 +672,8 @@ begin
     if pending[k].valid then
       write_word(k, 1, pending[k].id, false, pending[k].bad);
       if pending[k].mark then
+        assert distance(frontier[0], pending[k].id) < ORBIT
+          "slot mark set after the read of its bunch";
         slot_map[pending[k].slot] := true;
       end;
     end;
