@@ -11,9 +11,10 @@ The ordering and replay rules of Manatee-EVB are checked in two Murphi
 models before their RTL. The link lock model follows one link through
 lock, loss of lock and resynchronization at the level of messages. The
 bank pipeline model follows the bank writes and reads cycle by cycle,
-with the lap tag, the flags, the slot map, the write window, pause, skip,
-lag and the warm count. Both are sized to the smallest configuration at
-which the requests that matter collide.
+with the lap tag, the flags, the written record, the slot map, the write
+window, pause, skip, cancel and return, lag and the warm count. Both are
+sized to the smallest configuration at which the requests that matter
+collide.
 
 ``make model`` generates each checker with rumur (Debian package
 ``rumur``), compiles it with ``cc -O2 -mcx16 -pthread``, runs it on two
@@ -91,7 +92,10 @@ The link model checks the properties in the following table.
        ``LOCK_LOSS`` of the model.
    * - Stale restart
      - A write that lands more than one slot past the link's previous
-       write comes with a restart of the warm count (section 5.1).
+       write comes with a restart of the warm count. Section 3.3 of the
+       interface specification has replaced this rule with the written
+       record (section 5.1 of this document), and the link model still
+       checks the old rule.
    * - Recovery
      - From every state the link can regain lock (liveness), and no state
        is a deadlock.
@@ -105,13 +109,17 @@ The link model checks the properties in the following table.
 Two links write their banks and the read control reads both at one bunch,
 with a shared slot map. Each bank word carries the lap tag, the hit and
 the bad flag of its half, and a ghost owner that names the bunch and orbit
-it was written for until the read passes that bunch. The environment
-chooses, at each crossing, the result of link 0 (a frame with a hit, on
-time or late by 1, or a bad frame), whether the queue has room for a whole
-crossing, and whether pauses and hits stop for good. Link 1 sends good
-frames without hits on time, since its window is 0. The bank holds
-power-up content until each word is first written. The model takes that
-content to match any lap tag with clear flags, which is the worst case.
+it was written for until no read of that bunch can follow. Each link keeps
+a written bit per slot, as section 5.2 of the interface specification
+gives it. The environment chooses, at each crossing, the result of link 0
+(a frame with a hit, on time or late by 1, or a bad frame), whether the
+queue has room for a whole crossing, whether the oldest non-empty read
+below ``LAG_LIMIT`` is cancelled, and whether pauses, cancels and hits
+stop for good. Link 1 sends good frames without hits on time, since its
+window is 0. The bank holds power-up content until each word is first
+written. The model takes that content to match any lap tag with clear
+flags, and every written bit to be set at power-up until the reset's
+disable clears it, which is the worst case.
 
 One rule runs both cycles of a crossing, so states are stored once per
 crossing. The steps fall in the cycles given in the following table, in
@@ -121,11 +129,14 @@ which b = r + L + lag.
 Step                                       Specification       Model
 =========================================  ==================  ====================
 Write of half 0 for the frame of X         t(X, 0) + 6         phase 0 of X + 3
+Written bits cleared and set for X         t(X, 0) + 6         phase 0 of X + 3
 Write of half 1                            t(X, 0) + 7         phase 1 of X + 3
 Slot mark visible in the map               t(X, 0) + 8         phase 0 of X + 4
 Read, skip or pause decided, map tested    c_r - 1             phase 0 of b + 1
-Read of half 0                             c_r                 phase 1 of b + 1
+Read of half 0, written bit taken          c_r                 phase 1 of b + 1
 Read of half 1                             c_r + 1             phase 0 of b + 2
+Cancel of the read of r, no read           4th boundary after  phase 0 of b + 5
+Read of r again at lag + 5                 5th boundary after  phase 0 of b + 6
 =========================================  ==================  ====================
 
 2.2 Sizes
@@ -134,25 +145,30 @@ Read of half 1                             c_r + 1             phase 0 of b + 2
 The sizes are given in the following table. The orbit keeps the shape of
 3564 = 13 x 256 + 236, a number of full laps and one short lap, so the
 first slots of the bank are rewritten after the short lap at the wrap.
-The latency is the least that the largest delay allows, and the lag limit
-brings L + ``LAG_LIMIT`` - D up to the short lap, which the block keeps 4
-crossings below. The model is therefore tighter than the bound of section
-6.2 of the interface specification.
+The latency is the least that gives link 0 a window of 1. With the 4
+crossings that a return adds, the lag limit brings L + ``LAG_LIMIT`` + 4 - D
+up to the short lap, which the block keeps 4 crossings below (232 against
+236). The model is therefore tighter than the bound of section 6.2 of the
+interface specification. A lag limit of 1 keeps every read that can be
+cancelled at lag 0, so every return comes back at lag 5.
 
-======================================  ===================  =============
-Quantity                                Block                Model
-======================================  ===================  =============
-Slots per bank                          256                  8
-Orbit                                   13 x 256 + 236       1 x 8 + 7
-Links                                   8 to 10              2
-Delays                                  0 to 255             0 and 1
-``LATENCY``                             D + 4 or more        5
-``LAG_LIMIT``                           64 at reset          2
-Write windows                           L - D - 4            1 and 0
-L + ``LAG_LIMIT`` - least delay         232 at most          7
-Warm count                              256                  8
-Output queue                            32 words, 4 headers  room or none
-======================================  ===================  =============
+========================================  ===================  =============
+Quantity                                  Block                Model
+========================================  ===================  =============
+Slots per bank                            256                  11
+Orbit                                     13 x 256 + 236       1 x 11 + 10
+Links                                     8 to 10              2
+Delays                                    0 to 255             0 and 1
+``LATENCY``                               D + 4 or more        5
+``LAG_LIMIT``                             64 at reset          1
+Highest lag                               ``LAG_LIMIT`` + 4    5
+Write windows                             L - D - 4            1 and 0
+L + ``LAG_LIMIT`` + 4 - least delay       232 at most          10
+Reads taken back by a cancel              4                    4
+Reads not skipped after a return          8                    8
+Warm count                                256                  11
+Output queue                              32 words, 4 headers  room or none
+========================================  ===================  =============
 
 2.3 Properties
 --------------
@@ -169,18 +185,33 @@ The bank model checks the properties in the following table.
      - A word that holds an unread lap is never written for another lap,
        and no address is written and read in one cycle.
    * - Window
-     - No word is written after the read has passed its bunch.
+     - No word is written and no slot mark is set after the read has
+       passed its bunch.
+   * - Record
+     - At every read of half 0, warm or not, a written bit of 1 means that
+       the slot holds a write of the bunch read, in the orbit being read.
    * - Data
      - A link reported good for bunch r returns, in both halves, the words
-       written for bunch r in the orbit being read. Old laps and power-up
-       content come out stale or bad.
+       written for bunch r in the orbit being read. Unwritten slots, old
+       laps and power-up content come out stale or bad.
+   * - Written slots
+     - A warm link whose slot holds, in both halves, the write of bunch r
+       in the orbit being read, on time or late, is never reported stale
+       for r.
    * - Order
-     - Reads and skips pass every bunch once, in bunch order, across the
-       wrap. A skipped bunch holds no hit.
+     - Reads and skips pass every bunch in bunch order, across the wrap,
+       and none is passed without a read. After a return the bunches of
+       the cancelled reads are read again in order. A skipped bunch holds
+       no hit.
    * - Lag
-     - Once pauses and hits stop, the lag is 0 within 7 crossings. From
-       every state the environment can stop them, so the lag can always
-       return to 0.
+     - Once pauses, cancels and hits stop, the lag is 0 within 13
+       crossings. From every state the environment can stop them, so the
+       lag can always return to 0.
+
+Covers confirm among others that a late frame next to a slot left
+unwritten is read good, that a warm link reads an unwritten slot as stale,
+that reads happen at lag 5 and are taken back by a cancel, and that a
+return holds back a skip.
 
 3 What the models leave out
 ===========================
@@ -194,17 +225,34 @@ message as an idle crossing, since only ``FRAME_ERR`` tells them apart.
 The bank model leaves out the front end, whose result it chooses when the
 result is written. Link 0 sends no good frame without a hit and no late
 frame without a hit, and link 1 sends neither hits nor bad frames. Each
-of these behaves in the banks and the map like a case that is present,
-and each would multiply the states by up to seven. The model does not
-enable or disable links or the event builder while running, has no
-``bc0`` error and no core reset, and stops at the link status. The
-compactor, the hit values, truncation and lost crossings are outside it,
-and the queue is only the choice of room or none. With one full lap, the
-slot of the short lap is written once per orbit, so its lap tag alternates
-between two values. The variant bank_no_parity of section 4.2 therefore
-runs with 5 full laps (orbit 47), whose lap counts per orbit match the
-block's modulo 4, and bank_steady_gaps was also run at that size by hand
-(544,628 states to the failure).
+of these behaves in the banks, the map and the record like a case that is
+present, and each would multiply the states. Link 0 is late by 1 at most,
+so a jump of its writes leaves one slot behind at a time. Longer jumps
+clear and set the same two bits per crossing.
+
+The model does not enable or disable links or the event builder while
+running, and has no ``bc0`` error and no core reset after the start. The
+clear of the written record by a disabled link is therefore checked only
+at the start, where the reset holds every link disabled. Without a ``bc0``
+error no write slot moves, so the warm count decides no read in the model
+(section 5.1).
+
+The compactor, the hit values, truncation and lost crossings are outside
+the model. The queue is only the choice of room or none and, for the
+oldest non-empty read below ``LAG_LIMIT``, of a cancel, which the model
+takes only without room. Lags 1 to 4 are reached only by skips from the
+return's lag of 5 and by a pause at lag 0.
+
+A bunch that no read can come back to gives its words the power-up form,
+which matches any lap tag, and its written bits the set form until the
+next lap's clear, which merges states. The lap tag therefore decides no
+read in the model. The variants bank_steady_gaps and bank_no_parity of
+section 4.2 keep the tags, take the status without the written bit and
+leave out cancels, so that the tag alone is checked. With one full lap,
+the slot of the short lap is written once per orbit, so its lap tag
+alternates between two values. The variant bank_no_parity therefore runs
+with 5 full laps (orbit 65), whose lap counts per orbit match the block's
+modulo 4.
 
 4 Results
 =========
@@ -212,15 +260,15 @@ block's modulo 4, and bank_steady_gaps was also run at that size by hand
 4.1 Models
 ----------
 
-The results of ``make model`` are given in the following table. Times
-are for the checker alone, on two threads. Generating and compiling the
-checkers takes about 20 s more.
+The results of ``make model`` at commit bef814a are given in the following
+table. Times are for the checker alone, on two threads of a shared
+machine. Generating and compiling the checkers takes about 20 s more.
 
 =================  ==========  ==========  ======
 Model              States      Rules       Time
 =================  ==========  ==========  ======
-link_lock          136,004     259,358     2 s
-bank_pipeline      1,314,330   7,543,266   67 s
+link_lock          136,004     259,358     1 s
+bank_pipeline      2,854,490   13,814,396  184 s
 =================  ==========  ==========  ======
 
 4.2 Bad variants
@@ -228,76 +276,134 @@ bank_pipeline      1,314,330   7,543,266   67 s
 
 Each variant below is built by ``make model-variants`` from a copy of the
 model with the change shown and must fail with the message shown. The
-results are given in the following table, with the states explored up to
-the failure, which vary slightly between runs on two threads.
+results at commit bef814a are given in the following table, with the
+states and rules explored up to the failure, which vary between runs on
+two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 36 28 14
+   :widths: 20 34 26 10 10 6
 
    * - Variant
      - Change
      - Failure
      - States
+     - Rules
+     - Time
    * - lock_loss_equal
      - Lock is dropped when the count equals ``LOCK_LOSS``
      - consecutive errors stay bounded
-     - 25,416
+     - 14,230
+     - 22,774
+     - 0 s
    * - lock_any_bunch
      - Lock on a BC0 frame at any expected bunch
      - lock gained without a good BC0 frame
-     - 270
+     - 221
+     - 326
+     - 0 s
    * - lock_window_wide
      - Window one larger in the front end
      - own-slot write outside the window
-     - 2,141
+     - 1,582
+     - 2,603
+     - 0 s
    * - lock_no_restart
      - No warm restart when the writes jump ahead
      - slot left unwritten without a stale restart
-     - 4,493
-   * - bank_spec_as_written
-     - No warm restart when the writes jump ahead
+     - 4,516
+     - 7,833
+     - 0 s
+   * - bank_no_expected_clear
+     - The written bit of the expected slot is not cleared
+     - written bit set for a slot not written for its bunch
+     - 5,960
+     - 17,441
+     - 0 s
+   * - bank_no_written_set
+     - The written bit of the slot written is not set
+     - slot written for its bunch reads stale
+     - 14,432
+     - 61,202
+     - 1 s
+   * - bank_no_disable_clear
+     - The disable held by reset does not clear the written bits
+     - written bit set for a slot not written for its bunch
+     - 2
+     - 1
+     - 0 s
+   * - bank_status_unrecorded
+     - Status without the written bit
      - read reports another lap's data as good
-     - 1,365
+     - 15,132
+     - 73,158
+     - 1 s
    * - bank_steady_gaps
-     - As above, and power-up content never matches a tag
+     - As above, tags kept, power-up content never matches a tag, no
+       cancels
      - read reports another lap's data as good
-     - 441,043
+     - 3,259,393
+     - 18,961,996
+     - 255 s
    * - bank_no_parity
-     - As above, without the parity term of the lap tag, orbit 47
+     - As above, without the parity term of the lap tag, orbit 65
      - read reports another lap's data as good
-     - 78,834
+     - 271,504
+     - 1,464,552
+     - 20 s
    * - bank_lag_limit_high
-     - ``LAG_LIMIT`` 4 and warm count 10, so L + ``LAG_LIMIT`` - D is the
-       short lap plus 2
+     - ``LAG_LIMIT`` 3, so L + ``LAG_LIMIT`` + 4 - D is the short lap plus
+       2, settle bound 40
+     - bank word written for a new lap before the previous lap's read
+     - 1,096,164
+     - 3,591,108
+     - 44 s
+   * - bank_old_bound
+     - ``LAG_LIMIT`` 5, the model's bound raised by 4 as from 228 to 232,
+       settle bound 40
      - bank word holds another lap at its read
-     - 121
+     - 21,103
+     - 38,483
+     - 0 s
    * - bank_window_wide
      - Late frames of link 0 only at lateness 3, the window plus 2
-     - lag returns to 0 once pauses and hits stop
-     - 315,835
+     - slot mark set after the read of its bunch
+     - 13
+     - 23
+     - 0 s
    * - bank_window_wider
      - Late frames of link 0 only at lateness 4, the window plus 3
      - skipped a crossing that holds a hit
+     - 13
      - 23
+     - 0 s
    * - bank_skip_unmarked
      - Skip without testing the slot map
      - skipped a crossing that holds a hit
-     - 527
-   * - bank_warm_short
-     - Warm count 6
-     - read reports another lap's data as good
-     - 110
+     - 205
+     - 403
+     - 0 s
+   * - bank_return_skip
+     - 3 reads without a skip after a return
+     - skipped a crossing that holds a hit
+     - 216,824
+     - 788,289
+     - 10 s
    * - bank_settle_short
-     - Lag required at 0 within 6 crossings
+     - Lag required at 0 within 12 crossings
      - lag returns to 0 once pauses and hits stop
-     - 14,824
+     - 627,575
+     - 2,820,222
+     - 37 s
+
+The whole of ``make model model-variants`` took 12 min 16 s.
 
 4.3 Margins
 -----------
 
-The bounds were also moved by hand in a copy of the bank model, to find
-where each one fails. The results are given in the following table.
+The bounds were also moved by hand in a copy of the bank model at commit
+bef814a, to find where each one fails. The passing runs used twelve
+threads. The results are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -309,24 +415,28 @@ where each one fails. The results are given in the following table.
      - First value that fails
    * - Late-frame window of link 0
      - 1
-     - 2 (2,113,001 states)
+     - 2 (3,474,111 states)
      - 3 (stale mark), 4 (skipped hit)
-   * - L + ``LAG_LIMIT`` - least delay
-     - 7
-     - 8 (2,175,551 states)
-     - 9 (overwrite)
-   * - Warm count
+   * - L + ``LAG_LIMIT`` + 4 - least delay
+     - 10
+     - 11 (12,085,405 states)
+     - 12 (overwrite)
+   * - Reads without a skip after a return
      - 8
-     - 7 (1,302,308 states)
-     - 6 (power-up content)
+     - 4 (1,893,194 states)
+     - 3 (skipped hit)
+   * - Warm count
+     - 11
+     - 0 (2,933,762 states)
+     - none
    * - Crossings for the lag to settle
-     - 7
-     - 7
-     - 6
+     - 13
+     - 13
+     - 12
 
 The window runs let late frames arrive only at the window edge, and the
-lag-limit runs raise the warm count with the lag limit, so that each run
-tests one bound.
+lag-limit runs raise the settle bound to 40, so that each run tests one
+bound.
 
 5 Findings
 ==========
@@ -334,43 +444,51 @@ tests one bound.
 5.1 Slots left unwritten by a late link
 ---------------------------------------
 
-Section 3.3 of the interface specification states that each crossing of
-an enabled link writes exactly one slot, so that every slot is rewritten
-once per lap. The first part holds and the second does not. A late frame
-is written at its own slot and not at the slot of its crossing. When the
-lateness of a link's writes falls, because a late frame is followed by an
-on-time or less late frame or by a loss of lock, the writes jump ahead by
-the fall, and the slots in between get no write in that lap. Both models
-show the consequences.
+Each crossing of an enabled link writes exactly one slot, but a late
+frame is written at its own slot and not at the slot of its crossing.
+When the lateness of a link's writes falls, because a late frame is
+followed by an on-time or less late frame or by a loss of lock, the writes
+jump ahead by the fall, and the slots in between get no write in that lap.
+Such a slot still holds an earlier lap or power-up content. The lap tag
+does not catch every case. A slot of 0 to 235 that misses four
+consecutive writes, or a slot of 236 to 255 that misses three across the
+orbit wrap, returns the old frame with a matching tag (bank_steady_gaps).
+Without the parity term of the tag, two misses are enough at slots 0 to
+235 and one at slots 236 to 255 (bank_no_parity).
 
-In the first lap after the count starts or the link is enabled, a slot
-that is left behind still holds its power-up content when the warm count
-declares the link warm. About one power-up word in sixteen passes the tag
-and flag checks. The bank model found this with link 0 late by 1 for one
-crossing of its first lap (bank_spec_as_written).
+Sections 3.3 and 5.2 of the interface specification therefore give each
+link one written bit per slot. At the half-0 bank write of crossing X the
+bit of the expected slot X - D_k is cleared and the bit of the slot
+written is set, and the set wins when the two are one slot. A core reset
+and a disabled link clear every bit. The bit of r is taken at the edge
+that reads half 0 of r. A link reads stale for r when it is not warm, the
+bit is 0 or the lap tag differs. The warm count is cleared only at an
+enable, at the count start and at a ``bc0`` error, and a write less late
+than the one before it no longer clears it.
 
-In the steady state, a slot that is left behind in consecutive laps keeps
-the frame of an earlier lap while the lap tag runs on. With the lap tag of
-section 5.1 of the interface specification, a read returns the old frame
-as good when a slot of 0 to 235 misses four consecutive writes, or a slot
-of 236 to 255 misses three that span the orbit wrap (for example laps 12,
-0 and 1). Without the parity term, two misses are enough at slots 0 to 235
-(laps 0 and 1 after lap 13) and one at slots 236 to 255 (lap 0 after lap
-12). The bank model found a slot that missed four writes running, at
-orbit 15 and at orbit 47, and one that missed two at orbit 47 without the
-parity term (bank_steady_gaps, bank_no_parity).
+The clear for bunch r comes with the crossing that expects r, which is
+after the last read of the slot's previous lap and before any write of r
+within the bounds of section 6.2 of the interface specification. The bit
+of r at its read is therefore 1 exactly when some crossing wrote r in that
+lap, on time or late. Only the slots that a link left unwritten read
+stale, and its late frames are read good at their own bunches. The bank
+model checks both directions. A set bit always belongs to a write of the
+bunch read (bank_no_expected_clear and bank_no_disable_clear fail there),
+and a warm read of a slot written for its bunch is never stale
+(bank_no_written_set fails there). With the status blind to the bit, an
+unwritten slot returns the previous lap as good (bank_status_unrecorded).
 
-Both models therefore include a rule, since adopted in sections 3.3 and
-5.2 of the interface specification. A link's warm count is cleared whenever one of its writes
-lands more than one slot past the slot of its previous write, which is
-whenever the lateness of its writes falls, and at a ``bc0`` error, which
-moves the write slot arbitrarily. The read of a slot left behind comes at
-most L + ``LAG_LIMIT`` - D crossings (232) after the jump, while the link
-needs 256 crossings to be warm again, so every such read is stale. With
-this rule the lap tag no longer decides any read in the bank model, which
-also passes with the tag check removed (1,314,330 states). The tag stays
-as a second check. The cost is that a link which catches up after a late
-frame is reported stale for 256 crossings.
+The disable clear and the warm count each keep power-up content from
+being read as good. The clear holds every bit at 0 until its slot is
+written. Because 256 exceeds L + ``LAG_LIMIT`` + 4 - D, every slot that a
+warm link reads has also had its expected-slot clear since the enable or
+the count start. With no ``bc0`` error, the model passes with a warm count
+of 0, and bank_no_disable_clear fails only on the written-bit check, at a
+read while the link is cold. After a ``bc0`` error
+the count jumps, and bits written under the old count can stand at slots
+whose expected-slot clear under the new count is still to come. The warm
+restart at the ``bc0`` error keeps those reads stale, which the model does
+not check.
 
 5.2 Lowering LOCK_LOSS under a locked link
 ------------------------------------------
@@ -401,31 +519,36 @@ the exclusion in every cycle.
 
 The write window has one crossing to spare, as section 3.3 of the plan
 states. At two crossings beyond it the frame still lands before its read,
-but its slot mark reaches the map after the read has cleared the slot.
-The stale mark then blocks a skip in the next lap, which the model finds
-as a lag that does not settle in time. At three crossings beyond it a
-crossing with a hit is skipped.
+but its slot mark reaches the map after the read has cleared the slot, and
+the stale mark would block a skip in the next lap. The model checks where
+each mark is set that the read has not yet passed its bunch. At three
+crossings beyond the window a crossing with a hit is skipped.
 
-The bound on L + ``LAG_LIMIT`` - D holds up to the short lap plus 1 and
-fails at the short lap plus 2, which is 237 and 238 in the block. The
-plan derives a need of less than 236 by comparing the last read of half 1
-with the first write of half 0, which are different addresses. The
-specified 232 leaves 5 crossings.
+Reads now come at lags up to ``LAG_LIMIT`` + 4, so the bound applies to
+L + ``LAG_LIMIT`` + 4 - D. It holds up to the short lap plus 1 and fails at
+the short lap plus 2 (bank_lag_limit_high), which is 237 and 238 in the
+block, the same edge as for the bank words before the return. The written
+bits change and are taken at the edges of the half-0 words, so they share
+that edge. The specified 228 gives at most 232 and leaves 5 crossings. The
+previous bound of 232 would give 236 with the return and leave 1, which
+the model's own configuration covers, since it sits 4 crossings above the
+block's. The variant bank_old_bound therefore raises the model's lag
+limit by 4, to the short lap plus 4, and fails.
 
-The warm count must reach at least L + ``LAG_LIMIT`` - D crossings. A
-skip at the lag limit reads bunch r + 1, whose slot the skip test does not
-look at, so the first such read can meet power-up content (bank_warm_short).
-The block's 256 against at most 232 leaves 24 crossings.
+A return must keep at least the 4 reads that the cancel took back from
+being skipped, because the cancelled reads cleared their slots' marks. The
+model passes with 4 and skips a crossing with a hit at 3
+(bank_return_skip). The specified 8 leave 4 reads.
 
 5.5 Lag recovery
 ----------------
 
 The lag cannot fall while every crossing holds a hit above the skip
 floor, which is the designed behaviour of section 6.2 of the plan. Once
-pauses and hits stop, the marked slots already written are read in turn
-and every later crossing skips one slot. The model's lag then reaches 0
-within L + 2 ``LAG_LIMIT`` - 2 crossings (7), with the least delay 0, and
-not within 6.
+pauses, cancels and hits stop, the marked slots already written are read
+in turn, the reads after a return are not skipped, and every later
+crossing skips one slot. The model's lag then reaches 0 within 13
+crossings and not within 12.
 
 6 Decisions
 ===========
@@ -447,8 +570,8 @@ the specification leaves a choice.
      - Not checked against each other. P_k comes from channel 0.
    * - Lock at a ``bc0`` error
      - Kept. The frames then fail the bunch-counter check and the link
-       loses lock by errors. The warm count restarts (section 5.1 of this
-       document).
+       loses lock by errors. The warm count restarts, and the written bits
+       are kept (section 5.1 of this document).
    * - Frame that makes the ``LOCK_LOSS``-th error
      - Written by its own row, at its own slot if late. The link is
        unlocked from the next crossing.
@@ -460,11 +583,18 @@ the specification leaves a choice.
      - Cannot meet. A mark enters at the end of the half-1 write cycle and
        the read clears its slot at the end of the decision cycle, which
        is a phase-0 cycle.
-   * - Words already read
-     - Kept as good words without a hit, the worst case for a later stale
-       read, so that states merge.
+   * - Words of a bunch that no read can come back to
+     - Taken to the power-up form, and the written bit to 1 until the
+       next lap's clear, the worst case for a later read, so that states
+       merge. With the tags kept, they are good words without a hit.
+   * - Written bits at power-up
+     - All 1, then cleared by the disable that the reset holds.
    * - First read
      - Decided in the first crossing of the count, with every link cold.
+   * - Cancel
+     - Seen at the fourth crossing boundary after the read decision, which
+       reads nothing. The reads decided in between are taken back, and the
+       next boundary reads the cancelled bunch again.
 
 7 Test cases
 ============
@@ -481,16 +611,20 @@ plan is named.
    * - Case
      - What went wrong
      - Rule
-   * - A link late by 1 for one crossing of the first lap after the count
-       starts or the link is enabled, power-up content in its bank
-     - The slot left behind is read as good once the link is warm
-     - Warm count cleared when the writes jump ahead (section 5.1 of this
-       document)
+   * - A warm link late by 1 for two crossings, then on time
+     - The late frames and the frames around them must be read good, and
+       only the slot left unwritten stale
+     - Written record (section 5.2)
+   * - A link late by 1 for one crossing, in any lap, with the previous
+       lap's frame or power-up content in the slot left behind
+     - The slot left behind is read as good
+     - Expected-slot clear of the written record (section 5.2)
    * - A link late by 1 at the same bunch in consecutive laps, then on
        time, for a slot of 236 to 255 at laps 12, 0 and 1 and for a slot
        of 0 to 235 over four laps
-     - The frame of an earlier lap is read as good
-     - As above, and the lap tag with its parity term (section 5.1)
+     - The frame of an earlier lap is read as good by the lap tag alone
+     - Written record (section 5.2), and the lap tag with its parity term
+       (section 5.1)
    * - Lap tag without the parity term, a slot of 236 to 255 left behind
        at lap 0, or a slot of 0 to 235 at laps 0 and 1
      - The frame of the previous orbit is read as good
@@ -509,21 +643,26 @@ plan is named.
        read, and at W_k + 3 its crossing is skipped with the hit
      - Window row of section 3.3, so the frame is written bad at its
        expected slot
-   * - ``LAG_LIMIT`` with L + ``LAG_LIMIT`` - D above 232
-     - A slot is written for the next orbit before its read
+   * - ``LAG_LIMIT`` with L + ``LAG_LIMIT`` - D above 228
+     - With a return, a slot is written for the next orbit before its read
      - Refusal of section 6.2, a write answered with ``pslverr``
    * - Lag at the limit with no room in the first 256 crossings, so that
        a skip reads r + 1
      - Power-up content at r + 1 is read as good if the link is warm too
-       early
-     - Warm count of section 5.2
+       early and its written bit is not clear
+     - Written bits cleared while the link is disabled, and the warm count
+       of section 5.2
+   * - A cancel of a non-empty crossing read at a lag below the limit,
+       with hits in the crossings read after it
+     - A crossing read again after the return is skipped with its hits
+     - No skip for 8 reads after a return (section 5.4)
    * - Skip of an unmarked slot next to a marked one, late frame with a
        hit at the window edge
      - A crossing with a hit is skipped
      - Skip rule of section 5.4 and the slot map of section 6.3 of the
        plan
-   * - A burst to the lag limit, then empty crossings with ``out_ready``
-       high
-     - The lag takes longer than L + 2 ``LAG_LIMIT`` - 2 - D crossings to
-       reach 0
+   * - A return to lag ``LAG_LIMIT`` + 4, then empty crossings with
+       ``out_ready`` high
+     - The lag takes longer than the 8 reads without a skip and one skip
+       per crossing to reach 0
      - Skip rule of section 5.4
