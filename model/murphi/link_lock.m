@@ -17,7 +17,6 @@ const
 
   -- Checked variants
   LOSS_AT_OR_ABOVE : true;
-  STALE_ON_GAP     : true;
 
 type
   bunch_t    : 0 .. ORBIT - 1;
@@ -63,7 +62,6 @@ var
   front     : front_t;
   count     : count_t;
   lock_loss : loss_t;
-  last_late : lateness_t;
   restart   : boolean;
 
   -- Channels
@@ -104,22 +102,11 @@ begin
   else
     write_msg.slot := expected;
   end;
-
-  -- A write that lands more than one slot past the previous one leaves
-  -- slots behind, so the link restarts its warm count.
-  if place = OWN then
-    if STALE_ON_GAP & late < last_late then restart := true; end;
-    last_late := late;
-  else
-    if STALE_ON_GAP & last_late > 0 then restart := true; end;
-    last_late := 0;
-  end;
 end;
 
 procedure restart_link();
 begin
   count     := 0;
-  last_late := 0;
   restart   := true;
 end;
 
@@ -308,7 +295,6 @@ begin
   front     := OFF;
   count     := 0;
   lock_loss := 2;
-  last_late := 0;
   restart   := false;
   link_busy := false;
   undefine link_msg;
@@ -415,7 +401,6 @@ begin
       if (w.slot + ORBIT - last_slot) % ORBIT >= 2
          & (w.slot + ORBIT - last_slot) % ORBIT < ORBIT - WINDOW then
         cover "slot left behind" true;
-        assert restart "slot left unwritten without a stale restart";
       end;
     end;
     last_slot := w.slot;

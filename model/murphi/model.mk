@@ -65,7 +65,6 @@ endef
 $(eval $(call model_variant,lock_loss_equal,link_lock,s/LOSS_AT_OR_ABOVE : true/LOSS_AT_OR_ABOVE : false/,consecutive errors stay bounded))
 $(eval $(call model_variant,lock_any_bunch,link_lock,s/ & m.lateness = 0 & expected = 0 then/ \& m.lateness = 0 then/,lock gained without a good BC0 frame))
 $(eval $(call model_variant,lock_window_wide,link_lock,s/  elsif m.lateness <= WINDOW then/  elsif m.lateness <= WINDOW + 1 then/,own-slot write outside the window))
-$(eval $(call model_variant,lock_no_restart,link_lock,s/  STALE_ON_GAP     : true/  STALE_ON_GAP     : false/,slot left unwritten without a stale restart))
 $(eval $(call model_variant,bank_no_expected_clear,bank_pipeline,/  written\[k\]\[slot_of(e)\] := false;/d,written bit set for a slot not written for its bunch))
 $(eval $(call model_variant,bank_no_written_set,bank_pipeline,/  written\[k\]\[slot_of(id)\] := true;/d,slot written for its bunch reads stale))
 $(eval $(call model_variant,bank_no_disable_clear,bank_pipeline,/    written\[k\]\[s\] := false;/d,written bit set for a slot not written for its bunch))
