@@ -364,7 +364,9 @@ bank's half-0 words, and the bit of r is taken at the edge at which half 0
 of r is read. Within the bounds of section 6.2, a slot's expected-slot
 clear for r comes after the read of the bunch 256 earlier (236 across the
 orbit wrap) and before any write for r, so the bit of r is 1 at its read
-exactly when some crossing wrote slot r for bunch r.
+exactly when some crossing wrote slot r for bunch r. After a ``bc0``
+error the count jumps and this order does not hold, and the warm count
+makes the link stale until it does again.
 
 5.3 Hits
 --------

@@ -90,12 +90,10 @@ The link model checks the properties in the following table.
        lost at exactly the ``LOCK_LOSS``-th consecutive error. In every
        case a locked link never sees 3 consecutive errors, the largest
        ``LOCK_LOSS`` of the model.
-   * - Stale restart
-     - A write that lands more than one slot past the link's previous
-       write comes with a restart of the warm count. Section 3.3 of the
-       interface specification has replaced this rule with the written
-       record (section 5.1 of this document), and the link model still
-       checks the old rule.
+   * - Slot left behind
+     - A write can land more than one slot past the link's previous write
+       (a cover). How such a slot reads is checked by the bank pipeline
+       model against the written record of section 5.1.
    * - Recovery
      - From every state the link can regain lock (liveness), and no state
        is a deadlock.
@@ -260,14 +258,14 @@ modulo 4.
 4.1 Models
 ----------
 
-The results of ``make model`` at commit bef814a are given in the following
-table. Times are for the checker alone, on two threads of a shared
+The results of ``make model`` are given in the following table, for
+link_lock at commit 97ae4ec and for bank_pipeline at commit bef814a. Times are for the checker alone, on two threads of a shared
 machine. Generating and compiling the checkers takes about 20 s more.
 
 =================  ==========  ==========  ======
 Model              States      Rules       Time
 =================  ==========  ==========  ======
-link_lock          136,004     259,358     1 s
+link_lock          80,775      153,441     1 s
 bank_pipeline      2,854,490   13,814,396  184 s
 =================  ==========  ==========  ======
 
@@ -276,7 +274,8 @@ bank_pipeline      2,854,490   13,814,396  184 s
 
 Each variant below is built by ``make model-variants`` from a copy of the
 model with the change shown and must fail with the message shown. The
-results at commit bef814a are given in the following table, with the
+results, at commit 97ae4ec for the lock variants and bef814a for the bank
+variants, are given in the following table, with the
 states and rules explored up to the failure, which vary between runs on
 two threads.
 
@@ -293,26 +292,20 @@ two threads.
    * - lock_loss_equal
      - Lock is dropped when the count equals ``LOCK_LOSS``
      - consecutive errors stay bounded
-     - 14,230
-     - 22,774
+     - 10,328
+     - 16,976
      - 0 s
    * - lock_any_bunch
      - Lock on a BC0 frame at any expected bunch
      - lock gained without a good BC0 frame
-     - 221
-     - 326
+     - 294
+     - 466
      - 0 s
    * - lock_window_wide
      - Window one larger in the front end
      - own-slot write outside the window
-     - 1,582
-     - 2,603
-     - 0 s
-   * - lock_no_restart
-     - No warm restart when the writes jump ahead
-     - slot left unwritten without a stale restart
-     - 4,516
-     - 7,833
+     - 1,654
+     - 2,788
      - 0 s
    * - bank_no_expected_clear
      - The written bit of the expected slot is not cleared
