@@ -482,7 +482,8 @@ allows. A crossing read before the disable and cancelled after it
 (section 5.4) still returns, and reading goes on until the last crossing
 read before the disable has been read again, within the 8 reads after the
 return and unless a ``bc0`` error comes first. These reads carry no
-restart bit, and an enable meanwhile takes effect as below. Enabling it
+restart bit, and an enable meanwhile takes effect as below, with the
+highest lag in ``STATUS`` starting again when reading starts. Enabling it
 starts reading at the first crossing boundary at which the count is
 running and the compactor is empty. Enabling a link clears its lock, its
 consecutive-error count and its warm state.

@@ -681,9 +681,10 @@ module hit_compactor #(
     end
   end
 
-  // Registered to keep it off the read decision's path. It is only used to
-  // start reading after an enable, which waits anyway, so one cycle late is
-  // safe.
+  // Registered to keep it off the read decision's path. It only starts
+  // reading after an enable, and it misses reads of the last two decisions,
+  // which is safe because an enable waits anyway and a cancel leaves at
+  // least 20 words queued or accepted, which outlast any owed reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       empty <= 1'b1;

@@ -148,10 +148,12 @@ module read_control #(
   // are not skipped, because the cancelled reads cleared their marks.
   // Crossings read before a disable are owed their return: reading goes on
   // until the last of them is read again, within the unskipped reads and
-  // unless a bc0 error moves the count. Owed reads neither start reading
-  // after an enable nor carry its restart bit. A rewind comes within four
-  // decisions of its read, and rewinds are taken for five decisions after
-  // reading stops.
+  // unless a bc0 error moves the count. A return within five decisions of a
+  // bc0 error owes nothing, since every link is stale after the error and
+  // gives no hit to cancel. Owed reads neither start reading after an
+  // enable nor carry its restart bit, and the highest lag starts again when
+  // reading does. A rewind comes within four decisions of its read, and
+  // rewinds are taken for five decisions after reading stops.
   localparam logic [7:0] RETURN_LAG      = 8'd5;
   localparam logic [3:0] RETURN_READS    = 4'd8;
   localparam logic [2:0] DRAIN_DECISIONS = 3'd5;
@@ -163,6 +165,8 @@ module read_control #(
   logic         owed_active;
   logic [11:0]  last_bunch;
   logic [2:0]   drain;
+  logic [2:0]   moved;
+  logic         start_rise;
   logic         held;
   logic         pause;
   logic         skip;
@@ -173,6 +177,7 @@ module read_control #(
   assign owed_active = owed && (unskipped != 4'd0);
   assign go_enabled  = eb_enable && (enabled_reading || compactor_empty);
   assign go          = go_enabled || owed_active;
+  assign start_rise  = decide && go_enabled && !enabled_reading;
   assign pause = go && !held && pause_request && (lag < lag_limit);
   assign skip  = go && !held && !pause && (lag != 8'd0) && !read_marked && (unskipped == 4'd0);
   assign read  = go && !held && !pause;
@@ -219,6 +224,7 @@ module read_control #(
       owed            <= 1'b0;
       last_bunch      <= '0;
       drain           <= '0;
+      moved           <= '0;
       lag             <= 8'd0;
       lag_highest     <= 8'd0;
       enable_seen     <= 1'b0;
@@ -231,7 +237,7 @@ module read_control #(
       skip_event  <= decide && skip;
       lag         <= lag_next;
 
-      if (enable_rise || (lag_next > lag_highest)) begin
+      if (enable_rise || start_rise || (lag_next > lag_highest)) begin
         lag_highest <= lag_next;
       end
 
@@ -244,8 +250,13 @@ module read_control #(
       if (decide) begin
         drain <= go ? DRAIN_DECISIONS : drain - 3'(drain != 3'd0);
       end
+      if (bc0_error) begin
+        moved <= DRAIN_DECISIONS;
+      end else if (decide) begin
+        moved <= moved - 3'(moved != 3'd0);
+      end
       if (returning) begin
-        owed <= 1'b1;
+        owed <= (moved == 3'd0) && !bc0_error;
       end else if (bc0_error || (unskipped == 4'd0)
                    || (decide && read && (read_bunch == last_bunch))) begin
         owed <= 1'b0;
