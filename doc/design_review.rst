@@ -21,7 +21,9 @@ that two links share, on resets of either domain during an access and on
 the register read path across the die showed no fault. The first sign-off
 run on the routed layout (signoff_01) added the cases T1 and T2, and the
 routed run route_07 added T3 and the sign-off run signoff_07 added T4,
-all from setup at ss_100C_1v60. Each row below gives the failing case, its
+all from setup at ss_100C_1v60. Four faults seen at the ports of the
+laid-out block added the cases R1 to R4, and a reading of their repair
+against the specification, made apart from the repair, added R5. Each row below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or flow run that covers it. Bench runs are named by their
 ``+test`` argument. A row whose cover has not passed yet is marked open.
@@ -195,18 +197,22 @@ The findings and their cover are listed in the following table.
        A train of crossings above 21 hits each can therefore truncate
        below the lag limit.
      - Moderate
-     - None in the design. A full reserve needs 1,344 more flip-flops. The
-       specification states the bound, and at a mean of 4 hits the case
-       has a probability far below 1e-20 per crossing.
-     - Stated in the plan, section 7.2; no bench run (open)
+     - A crossing read below the lag limit that does not fit is
+       cancelled with the crossings behind it and read again at a higher
+       lag (row R2), so the reserve no longer bounds truncation. A full
+       reserve would have needed 1,344 more flip-flops.
+     - As row R2
    * - S6
      - A late link that catches up leaves slots of that lap unwritten,
        and a slot missed four laps running returned an old frame as good
        (found by the bank pipeline model).
      - Serious
-     - A write less late than the one before, and every bc0 error, restart
-       the link's warm count, so the link reads stale for 256 crossings.
-     - Bank pipeline model; ``+test=wrap``, ``+test=errors``, passing
+     - Each link keeps a record of the slots written in the lap, so
+       exactly the slots left unwritten read stale (row R1). Every bc0
+       error restarts the link's warm count, so the link reads stale for
+       256 crossings.
+     - Bank pipeline model; ``+test=wrap``, ``+test=errors``,
+       ``+test=late_gap``, passing
    * - C1
      - Sections 6.4 and 14 still place the pedestal and threshold words in
        ``config_regs``. Section 6.4 feeds each reader's 240 bits from there
@@ -363,3 +369,87 @@ The findings and their cover are listed in the following table.
        every corner (0.008 ns at ss, at a link reader's ``hit_valid``, not
        on these paths), and bench, gate simulation, ``rtl``, ``equiv``,
        ``crossings`` and the mutant bars pass
+   * - R1
+     - A link late for two crossings and then on time again wrote slots
+       54, 55, 55, 56 and 58 (bunch X+1-D never sent). The write to 58
+       was less late than the one before, which cleared the link's warm
+       count, so slots 37 to 56, the two late frames among them, and the
+       next 256 crossings read stale: no header carried the link's hits
+       for about 276 crossings.
+     - Serious
+     - Each link keeps one written bit per slot. The half-0 write of each
+       crossing clears the bit of its expected slot and sets the bit of
+       the slot written, and a slot reads stale when its bit is 0
+       (interface sections 3.3 and 5.2). The warm count is cleared only
+       at an enable, at count start and at a bc0 error.
+     - ``+test=late_gap`` fails on the RTL before the repair (63
+       crossings with hits gave no header, 254 bunches of the link lost)
+       and passes after it, where only the unwritten bunch lacks a
+       header. The bank pipeline model checks that no unwritten slot, old
+       lap or power-up content is read as good and that a warm link reads
+       a slot written for its bunch as written (2,854,490 states at commit
+       bef814a), and its variants without the expected-slot clear, without
+       the set or without the disable clear fail
+   * - R2
+     - After a spell of back-pressure at lag 27, with ``LAG_LIMIT`` 57,
+       crossings of 16, 21, 21 and 21 hits read at consecutive boundaries
+       truncated bunch 31 to 20 hits, 30 below the limit. The pause is
+       registered while half 1 of a crossing three boundaries back is not
+       counted yet, and a 64-hit reserve cannot cover three unseen
+       crossings of up to 48 hits.
+     - Serious
+     - A crossing read below the lag limit that does not fit, or finds no
+       free header entry, is cancelled with the crossings read behind it,
+       and the read returns to it at its lag plus 5 (interface section
+       5.4, plan section 7.2). Reads can then reach ``LAG_LIMIT`` + 4, so
+       the configuration bound is L + ``LAG_LIMIT`` - D_k <= 228.
+     - ``+test=burst_reserve`` fails before the repair (bunch 31
+       truncated at lag 27) and passes after it (no truncation, bunch 31
+       cancelled and read again at lag 36, ``OUT_LOSS`` 0). Random runs of
+       the repair with up to 238 cancels each, on a full header queue and
+       at ``LAG_LIMIT`` - 1, showed no truncation below the limit and no
+       lost or repeated crossing (a review run, not part of the
+       repository)
+   * - R3
+     - With ``LOCK_LOSS`` 1, a stray start word in phase 0 of X+1 after
+       crossing X completed no frame counted ``FRAME_ERR`` 2, one of them
+       while the link was already unlocked.
+     - Minor
+     - A framing error is judged with the lock state that includes a lock
+       result still pending in that cycle, at lock loss and at lock gain.
+     - ``+test=frame_error`` fails before the repair (``LINK_ERR0[0]``
+       0x00020000 against 0x00010000) and passes after it
+   * - R4
+     - ``STATUS`` read back to back while the lag grew showed the lag one
+       above the highest lag in 3 of 12 reads.
+     - Minor
+     - The highest lag steps with the lag.
+     - ``+test=status_lag`` fails before the repair (8 of 51 reads) and
+       passes after it (0 of 51)
+   * - R5
+     - In the repair of R2, an event-builder disable at any read decision
+       between a cancelled read and its return dropped the return. The
+       compactor's epoch had toggled and read control's had not, so every
+       crossing read after the next enable was taken as empty until a core
+       reset, and the cancelled crossings were lost with no count.
+     - Serious
+     - A crossing read before a disable and cancelled after it still
+       returns, and reading goes on until the last crossing read before
+       the disable has been read again (interface section 6.1).
+     - ``+test=disable_cancel`` (run after ``resets``) clears EB_EN 1 to
+       10 boundaries after a cancelled read, each offset twice, and fails
+       on the RTL before the repair (a header after the enable counting
+       no lost crossing for a crossing read before the disable, and at
+       offset 3 no header at all after the enable). It passes after the
+       repair. A first form of the repair let an enable during the owed
+       re-reads start reading before the compactor was empty. Random runs
+       with EB_EN cleared and set every 500 crossings under back-pressure
+       (review runs, not part of the repository) found 45 stuck states
+       and 150,026 uncounted lost crossings in 240 runs before the
+       repair. At commit 7ecbcfe, 310 such runs found no stuck state, no
+       uncounted loss and no early start over 69,973 enables, and left
+       two minor cases: the highest lag in ``STATUS`` kept an owed read's
+       lag after the enable, and a return after a ``bc0`` error still owed
+       reads of the new count. The final form takes both out; the review
+       runs were not repeated on it. Bench, coverage and mutants passing
+       on the final form

@@ -829,7 +829,7 @@ pedestal and threshold words have since moved to ``link_settings`` (section
 cells, and eight copies of ``link_settings`` with 488 cells each. The
 synthesis of commit 6b6c0d1 gave 46,554 cells in all. The written record
 of section 5 adds 1,227 cells to each writer, and synthesis now gives
-57,202 cells (run synth_02), so the planned size of the block is about
+57,225 cells (run synth_02), so the planned size of the block is about
 57,000 cells at 8 links.
 
 15 Protocol models

@@ -137,3 +137,11 @@ stages and the settings that belong to this block.
   load only where it is installed.
 - The scan chains are stitched by location, so tester patterns must be
   taken from the chain list of this run.
+- Release 1.0 carries four faults that are seen at its ports, each
+  repaired in the RTL after the release (design review rows R1 to R4).
+  A link late for some crossings and then on time again is read stale
+  for about 256 crossings, with its late frames. A train of dense
+  crossings can be truncated below ``LAG_LIMIT``. ``FRAME_ERR`` can count
+  a framing error in the crossing after a lock loss, and ``STATUS`` can
+  show the lag one above the highest lag. The repaired RTL is not
+  released, and its layout is not complete.

@@ -100,3 +100,4 @@ route_17b,place,8,57261,2853.84x2137.92,,-2.300,-15.076,0.046,,,,route_17_writte
 route_17c,cts,8,57273,2853.84x2137.92,,0.003,,0.088,,,,route_17_written_record_overflow.rst
 route_17c,route,8,57273,2853.84x2137.92,,,,,1177,,,route_17_written_record_overflow.rst
 synth_02f,synth,8,57202,2853.84x2137.92,46.6,,,,,,564908,synth_02_written_record.rst
+synth_02g,synth,8,57225,2853.84x2137.92,46.6,,,,,,565159,synth_02_written_record.rst

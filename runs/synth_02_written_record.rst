@@ -26,8 +26,9 @@ that is committed, in which both slot numbers are decoded by nibbles so
 that each bit takes one set term and one keep term. The last row adds the
 change to the compactor's output registers that keeps the cancel of
 section 7.2 of the design plan out of their load enables, and the rows of
-commits 803cc04 and 7ecbcfe the return owed at an event-builder disable.
-Commit 7ecbcfe is the RTL of run route_18. The figures are given in the following table.
+commits 803cc04, 7ecbcfe and e2415c0 the return owed at an event-builder
+disable. Commit 7ecbcfe is the RTL of run route_18, and e2415c0 the RTL
+at the end of these changes. The figures are given in the following table.
 
 =====================  ======  ============  ===========  ===========
 RTL                    Cells   Writer cells  Cell area    Starting
@@ -39,6 +40,7 @@ nibble decode          58,567  1,375         562,086      0.4652
 with send timing       57,261  1,375         564,386      0.4656
 803cc04                57,273  1,375         565,109      0.4657
 7ecbcfe                57,202  1,375         564,908      0.4657
+e2415c0                57,225  1,375         565,159      0.4657
 =====================  ======  ============  ===========  ===========
 
 The eight SRAMs take 2,276,308 um2 in every row. In the committed form a

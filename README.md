@@ -12,7 +12,8 @@ a 25 MHz APB port.
 ![Routed layout](doc/images/layout.png)
 
 The picture shows the routed block of run `route_16` (its final
-database, after the two ECO rounds): eight banks in rows of 3, 2 and 3, the
+database, after the two ECO rounds), whose RTL is older than the repairs
+of design review rows R1 to R5: eight banks in rows of 3, 2 and 3, the
 link front ends along the north edge, each reader and its settings
 between its bank's read edge and the compactor, and the compactor in the
 east strip, where the routing is densest.
@@ -21,7 +22,17 @@ east strip, where the routing is densest.
 
 The targets of the specification are listed against the measured figures
 below. Every figure names the run that gave it, and the runs are recorded
-in [runs/](runs/). The last full sign-off run, `signoff_08`, judged the
+in [runs/](runs/).
+
+**The layout figures are of the RTL before the repairs.** After
+`route_16`, four faults seen at the block's ports were repaired in the
+RTL (design review rows R1 to R4), and the reading of that repair added
+R5. The repaired RTL, at commit e2415c0, passes the bench, coverage and
+the mutant bars (rows marked e2415c0 below), and its synthesis gives the
+cell and utilization rows. Its layout, run `route_18`, is not complete
+(it has not passed global routing), so no layout or sign-off figure in the table is of the
+repaired RTL, and each layout row below stands for it only as the figure
+of the previous RTL. The last full sign-off run, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
 at commit c11d85f and pulled twice to flow-only commits (6d83302,
 7c70101) between stops, so that every stage up to the route stage ran at
@@ -32,7 +43,7 @@ ECO stages and all after them at 7c70101 (run record
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Links | 8 to 10, nearest 40,000 cells | 8 links | `synth_01` |
-| Cells | about 40,000 (ceiling 80,000) | 46,849 synthesized; size check passes | `route_16`, `signoff_08` |
+| Cells | about 40,000 (ceiling 80,000) | 57,225 synthesized at e2415c0; 46,849 in `route_16`, whose size check passes | `synth_02g`; `route_16`, `signoff_08` |
 | Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | met: 0.008 ns at `link[6].u_reader/hit_valid[0]` (no margin left); 3.097 ns at tt, 4.371 ns at ff | `signoff_08` |
 | Hold, every corner, both modes | slack >= 0 | met: 0.371 ns at ss, 0.157 ns at tt, 0.101 ns at ff | `signoff_08` |
 | Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_08` |
@@ -41,8 +52,9 @@ ECO stages and all after them at 7c70101 (run record
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.355 ns at ss and 0.096 ns at ff by the plan's check, met; sign-off's clock checks pass; `pclk` met at every corner | `signoff_08`, `make check-clock` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | met (clocks passes) | `signoff_08` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
+| Starting utilization on that outline | 45% +- 1% (floorplan check) | 46.6% at e2415c0 (missed, listed open), 45.2% before the repairs | `synth_02` |
 | Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 651bd78 |
-| Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes | `route_16` (`make scan-sim`), `signoff_08` |
+| Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes; capture cycles and `scan_en` transitions are not timed, since both sign-off modes hold `scan_en` constant | `route_16` (`make scan-sim`), `signoff_08` |
 | Signal layers | met1 to met4 | zero router violations; routing passes | `signoff_08` |
 | Antennas | none | none | `signoff_08` |
 | Slew and capacitance, every corner | slew 0.75 ns (SDC), capacitance as in Liberty | slew over on 40 pins at ss, 13 at tt, none at ff (worst 1.191 ns at `link[6].u_clock_gate.u_cell/CLK`; 37 of the 40 on clock nets), missed; capacitance met at every corner | `signoff_08` |
@@ -51,32 +63,38 @@ ECO stages and all after them at 7c70101 (run record
 | Static IR drop | <= 3% per rail | ir passes | `signoff_08` |
 | Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 39.4% of 19,245 nets and 83 of 100 paths at ss, 39.0% and 99 at ff (missed) | `signoff_08` (`make correlation`) |
 | Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | with the 0.33 ns margin 0.020 ns against 0.008 ns at ss, 0.012 ns optimistic (missed); 0.142 ns pessimistic at ff (met) | `signoff_08` (`make correlation`) |
-| Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 | bench `workload` |
-| Bank read to header | <= 6 cycles | 5 | bench `workload` |
-| Truncated crossings in the workload | 0 | 0 | bench `workload` |
+| Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 at e2415c0 | bench `workload` |
+| Bank read to header | <= 6 cycles | 5 at e2415c0 | bench `workload` |
+| Truncated crossings in the workload | 0 | 0 at e2415c0 | bench `workload` |
 
 ## Status
 
-The block is **not signed off**. `signoff_08` gave SIGNOFF FAIL with 26
-checks passed: `slack` failed only because its pending row no longer
-matched a failure, since setup is now met (0.008 ns at ss), and
-`electrical` stayed open. With that row taken out (commit be2660a), a run
-of `slack` and `electrical` alone on the same database passed `slack` (45
-of 45) and left `electrical` open, so the remaining sign-off misses are
-electrical (slew, mostly on clock nets), and the project's clock
-insertion, skew and correlation checks. They stand in
-[signoff/pending](signoff/pending) with their figures. A full sign-off
-run with the new pending file has not been made.
+The block is **not signed off**. The RTL was repaired after the last
+layout (design review rows R1 to R5), and the repaired RTL has no routed
+layout and no sign-off run yet, so sign-off stands where `signoff_08` left
+it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
+failing only on a pending row that no longer matched a failure, and
+`electrical` open. With that row taken out (commit be2660a), a run of
+`slack` and `electrical` alone on the same database passed `slack` (45
+of 45) and left `electrical` open. The misses of that layout stand in
+[signoff/pending](signoff/pending) with their figures: electrical (slew,
+mostly on clock nets), the project's clock insertion, skew and
+correlation checks, and, for the repaired RTL, the starting utilization.
+The electrical row still covers every item of that check, because the
+item names of the failing slew items come from a sign-off report of the
+new layout, which has not been made.
 
 Release 1.0, tagged `v1.0` on commit 14f35ab, hands on the layout, views
 and figures of `route_14` and `signoff_07` at flow version 1.0, not
 signed off, as the [release notes](doc/release_notes.rst) say. The
 commits after it change the ECO rounds (flow versions 1.1, 1.3 and 1.4),
 the counters' clear in the RTL (commit 921cfec, review row T4), the
-placement stage (flow version 1.2) and the records. Their layout,
-`route_16`, is not released yet; the release notes still describe 1.0.
-Figures in this README come from `signoff_08` on commit 7c70101 unless a
-row names another run.
+placement stage (flow version 1.2), the RTL repairs of rows R1 to R5 and
+the records. Neither `route_16` nor the repaired RTL is released; the
+release notes describe 1.0 and list the faults that it carries. Layout
+and sign-off figures in this README come from `signoff_08` on commit
+7c70101 unless a row names another run, and function figures of the
+repaired RTL from commit e2415c0.
 
 For release 1.0, the release bars, `signoff run signoff/manatee_evb.toml --release` on the
 same final database in the clone of 64a32c5, gave SIGNOFF FAIL with 27
@@ -107,16 +125,31 @@ Closed:
   coverage and mutants pass on it, and bench, gate simulation, `rtl`,
   `equiv`, `crossings` and the mutant bars pass on the `route_16` layout
   (`signoff_08`).
-- Testbench of twelve self-checking runs, passing, with line coverage
-  99.35% and the mutant bars passing (30 of 30 over all modules, 19 of 20
-  in control logic). The new run `late` reads back slots that late frames
-  wrote and catches the mutant on the `result_own` enable. The run
-  `saturate` also drives every link's `LOCK_LOST` past 65,535, which
-  catches a wrapping `LOCK_LOST` that the counter change of row T4 drew
-  as a mutant. The last control
-  survivor (the `result_bad` enable inverted) moves a set bit between the
-  Bad and Dropped flags of a crossing that is not good, which no port
-  shows. That is an argument from the specification, not a proof.
+- RTL repairs of design review rows R1 to R5 (commit e2415c0): a record
+  of the slots each link wrote in the lap in place of the warm restart on
+  a gap, cancel and return in place of truncation below `LAG_LIMIT` (and
+  the configuration bound 228), `FRAME_ERR` judged with the settled lock
+  state, the highest lag stepped with the lag, and the return of a
+  cancelled crossing kept across an event-builder disable. Each has a
+  directed bench run that fails on the RTL before it and passes after it
+  (`late_gap`, `burst_reserve`, `frame_error`, `status_lag`,
+  `disable_cancel`).
+- Testbench of twelve self-checking entries, five of them with a directed
+  run chained after them, passing at commit e2415c0, with
+  line coverage 99.38% and branch coverage 98.78%, and the mutant bars
+  passing (29 of 30 over all modules, 19 of 20 in control logic). The
+  run `late` reads back slots that late frames wrote and catches the
+  mutant on the `result_own` enable. The run `saturate` also drives every
+  link's `LOCK_LOST` past 65,535, which catches a wrapping `LOCK_LOST`
+  that the counter change of row T4 drew as a mutant. Two mutants
+  survive. The control survivor (the `result_bad` enable inverted) moves
+  a set bit between the Bad and Dropped flags of a crossing that is not
+  good, which no port shows. The other (the set term of link 7's slot
+  record inverted) sets the bit of the slot last written one cycle late
+  and keeps it set while the link is disabled. Every read of a bunch
+  follows the clear of its slot in that lap, and a link reads stale for
+  256 crossings after an enable, so no port shows it either. Both are
+  arguments from the specification, not proofs.
 - Layer R and C fitted to this block's extraction (run `rcfit_01`).
 - Port registers within sign-off's 0.5 ns of their mean at every corner
   (`signoff_08`; by the plan's check `clk` 0.355 ns at ss), with a clock
@@ -148,6 +181,28 @@ Closed:
 
 Open:
 
+- Layout of the repaired RTL (run `route_18` at 7ecbcfe, whose later
+  change in e2415c0 touches only read control). Placement and the clock tree
+  close: setup after the tree is within 11 ps with the 0.33 ns margin
+  (`route_18`). Global routing does not: 77 overflows with the writers
+  free (`route_17a`), over 1,100 with them fenced in channel B
+  (`route_17c`), and 282 in `route_18`, spread over five areas, with the
+  north band's fence at its full density since each writer holds a
+  256-bit slot record. Two placements from the same commit were judged at global routing (run record `route_18`). Until a layout routes, the
+  repaired RTL has no sign-off figure, and bench and gate simulation on
+  its netlists, `rtl`, `equiv` and the other layout checks have not run
+  on it.
+- Starting utilization of the repaired RTL: 46.6% (0.4657, `synth_02g`)
+  on the outline fixed at RTL freeze, against 45% +- 1%. The written
+  record adds 2,048 flip-flops, and those with one gate a bit and the
+  read selection already exceed the band; the banks have no free write
+  cycle or bit to hold it. Two forms were synthesized (0.4677 and
+  0.4652 before the other repairs), and the miss is listed in
+  [signoff/pending](signoff/pending), where the floorplan check reads it.
+- The electrical pending row covers every item of the `electrical`
+  check, not only the slew items that fail. Narrowing it needs the item
+  names from a sign-off report, and the next one is that of the repaired
+  RTL's layout.
 - Setup is met at sign-off with no margin: 0.008 ns at ss on
   `signoff_08` (`route_16`), where `signoff_07` missed by 0.159 ns. Three
   changes closed it: the RTL of review row T4, the register pull at
