@@ -67,7 +67,9 @@ The findings and their cover are listed in the following table.
        after 236 crossings, and a 2-bit lap tag from bits 9:8 repeats for
        slots 236 to 255 across the wrap.
      - Serious
-     - L + lag limit - least delay <= 232, enforced by ``config_regs``;
+     - L + lag limit - least delay <= 228 (232 before the return of row
+       R2 allowed reads at up to the lag limit plus 4), enforced by
+       ``config_regs``;
        lap tag = bits 9:8 + 2 x orbit parity, modulo 4; late frames only
        inside the write window, otherwise written bad at the expected
        slot.

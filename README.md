@@ -175,9 +175,11 @@ Closed:
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit ff6d730 with an
-  empty HOME passed 3 of 3 steps in 712 s (function 142 s, flow 495 s,
-  early sign-off 74 s). The aim is 20 minutes.
+- CI: a trial of `.ci/run` from a clean clone of commit fe59509 with an
+  empty HOME passed 3 of 3 steps in 961 s (function 286 s, flow 594 s,
+  early sign-off 81 s), on a machine shared with layout runs. The
+  floorplan check reports the starting utilization as listed open. The
+  aim is 20 minutes.
 
 Open:
 
