@@ -101,3 +101,8 @@ route_17c,cts,8,57273,2853.84x2137.92,,0.003,,0.088,,,,route_17_written_record_o
 route_17c,route,8,57273,2853.84x2137.92,,,,,1177,,,route_17_written_record_overflow.rst
 synth_02f,synth,8,57202,2853.84x2137.92,46.6,,,,,,564908,synth_02_written_record.rst
 synth_02g,synth,8,57225,2853.84x2137.92,46.6,,,,,,565159,synth_02_written_record.rst
+route_18,cts,8,57202,2853.84x2137.92,,-0.011,,0.086,,,,route_18_repaired_rtl_congestion.rst
+route_18,route,8,57202,2853.84x2137.92,,,,,282,,,route_18_repaired_rtl_congestion.rst
+route_18b,route,8,57202,2853.84x2137.92,,0.021,,,577,,,route_18_repaired_rtl_congestion.rst
+route_18c,route,8,57202,2853.84x2137.92,,-0.377,,,204,,,route_18_repaired_rtl_congestion.rst
+route_18d,route,8,57225,2853.84x2137.92,,-0.375,,,268,,,route_18_repaired_rtl_congestion.rst

@@ -112,7 +112,9 @@ setup at ss from -0.613 to -0.159 ns. Flow version 1.1 (commit 7104563) adds two
 to the ECO rounds (implementation flow, section 6.3), described under
 Open below.
 
-Closed:
+Closed (layout, sign-off and own-check items are those of `route_16` and
+its RTL, commit 7c70101; function items are of the repaired RTL where
+they say so):
 
 - Specification, plan, review table and the two Murphi models.
 - RTL at 8 links, with the register-file access in the core domain and
@@ -190,7 +192,7 @@ Open:
   free (`route_17a`), over 1,100 with them fenced in channel B
   (`route_17c`), and 282 in `route_18`, spread over five areas, with the
   north band's fence at its full density since each writer holds a
-  256-bit slot record. Two placements from the same commit were judged at global routing (run record `route_18`). Until a layout routes, the
+  256-bit slot record. Three trials judged at global routing (a lower placement density and two splits of the free height between the bands, run record `route_18`) gave 577, 204 and 268: the north band needs more height, and the channels and the south band cannot give it up. Until a layout routes, the
   repaired RTL has no sign-off figure, and bench and gate simulation on
   its netlists, `rtl`, `equiv` and the other layout checks have not run
   on it.
