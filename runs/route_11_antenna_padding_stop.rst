@@ -49,7 +49,7 @@ Commit 82e7ffd legalizes the cells that a repair adds again, with every
 other cell held, in both antenna steps of the route stage and in the ECO
 stage's antenna rounds. A full run from the start of the route stage
 takes about three hours to the ECO stage and six to the end of
-``make signoff``, so no new full run was started in this session; the
+``make signoff``, so no new full run was started then; the
 continuation below is a trial, not a sign-off run.
 
 4 Trials beside the run

@@ -192,8 +192,11 @@ Open:
   free (`route_17a`), over 1,100 with them fenced in channel B
   (`route_17c`), and 282 in `route_18`, spread over five areas, with the
   north band's fence at its full density since each writer holds a
-  256-bit slot record. Three trials judged at global routing (a lower placement density and two splits of the free height between the bands, run record `route_18`) gave 577, 204 and 268: the north band needs more height, and the channels and the south band cannot give it up. Until a layout routes, the
-  repaired RTL has no sign-off figure, and bench and gate simulation on
+  256-bit slot record. Three trials judged at global routing (a lower
+  placement density and two splits of the free height between the bands,
+  run record `route_18`) gave 577, 204 and 268: the north band needs more
+  height, and the channels and the south band cannot give it up. Until a
+  layout routes, the repaired RTL has no sign-off figure, and bench and gate simulation on
   its netlists, `rtl`, `equiv` and the other layout checks have not run
   on it.
 - Starting utilization of the repaired RTL: 46.6% (0.4657, `synth_02g`)
