@@ -484,8 +484,6 @@ Banks           Block   ``ram_rows``, ``ram_row_orients``, ``ram_channel_um``, `
 Pins            Block   ``link_pin_layers``, ``east_pin_layer``, ``south_pin_layer`` and
                         ``west_pin_layer`` set the layer of each edge
 Fences          Block   ``fence_density`` and ``fence_gap_um`` size the fences of the bands
-Routing         Block   ``route_layer_adjustments`` holds back global-route capacity on each
-                        layer, set against this placement's congestion (section 6.3)
 Margins         Flow    ``synth_margin_ns``, ``place_margin_ns`` and ``cts_margin_ns`` are the
                         flow's method, with values refitted for each block (section 5)
 Port model      Flow    ``abc_driver`` and ``abc_load_ff`` model the chip's drivers and loads
@@ -496,11 +494,15 @@ Grid            Flow    ``rail_width_um``, ``strap4_width_um``, ``strap4_pitch_u
                         ``strap5_width_um`` and ``strap5_pitch_um`` set the supply grid
 Method          Flow    ``place_density``, ``place_timing_driven``, ``place_routability``,
                         ``place_repair_timing``, ``min_routing_layer``, ``max_routing_layer``,
-                        ``max_wire_length_um``, ``clock_layer`` and ``route_antenna_rounds``
+                        ``max_wire_length_um`` and ``clock_layer``
 Run             Flow    ``threads``
 ==============  ======  ==========================================================================
 
-The ECO rounds' own settings stand in ``eco.tcl``, since every stage
+The route stage's own settings stand in ``route.tcl``, so that a change
+to them reruns the route stage alone: ``route_layer_adjustments`` holds
+back global-route capacity on each layer, set against the placement's
+congestion (section 6.3), and ``route_antenna_rounds`` counts the rounds
+of antenna repair. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
 reads the block settings: among them ``eco_route_layer_adjustments`` and
 ``eco_congestion_iterations`` for the rounds' global route, and
 ``eco_violation_retries`` (section 6.3).

@@ -3,6 +3,16 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+
+# Route-stage settings. They stand here rather than in settings.tcl, which
+# every stage reads, so that a change reruns the route stage alone.
+# Capacity held back from global routing on each layer for the detailed
+# router, which needs met1 and met2 beside the cell pins.
+set route_layer_adjustments {met1 0.30 met2 0.20 met3 0.05 met4 0.0}
+# Rounds of antenna repair on the detailed routes, each with its own
+# detailed route
+set route_antenna_rounds    3
+
 source flow/clock_report.tcl
 read_views
 read_db $flow_dir/cts.odb

@@ -114,14 +114,5 @@ set pull_min_um        100.0
 set cts_margin_ns       0.33
 set clock_layer         met3
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# Capacity held back from global routing on each layer for the detailed
-# router, which needs met1 and met2 beside the cell pins. met3 keeps 5%,
-# since it carries most of the overflow beside the writers' slot records.
-set route_layer_adjustments {met1 0.30 met2 0.20 met3 0.05 met4 0.0}
-# Rounds of antenna repair on the detailed routes, each with its own
-# detailed route
-set route_antenna_rounds    3
+# The route stage's own settings stand in route.tcl, so that a change to
+# them reruns the route stage alone.
