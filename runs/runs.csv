@@ -106,3 +106,8 @@ route_18,route,8,57202,2853.84x2137.92,,,,,282,,,route_18_repaired_rtl_congestio
 route_18b,route,8,57202,2853.84x2137.92,,0.021,,,577,,,route_18_repaired_rtl_congestion.rst
 route_18c,route,8,57202,2853.84x2137.92,,-0.377,,,204,,,route_18_repaired_rtl_congestion.rst
 route_18d,route,8,57225,2853.84x2137.92,,-0.375,,,268,,,route_18_repaired_rtl_congestion.rst
+route_19a,route,8,57202,2853.84x2137.92,,,,,0,,,route_19_layer_adjustments.rst
+route_19b,route,8,57202,2853.84x2137.92,,,,,0,,,route_19_layer_adjustments.rst
+route_19,cts,8,57225,2853.84x2137.92,,-1.048,-14.306,0.085,,,,route_19_layer_adjustments.rst
+route_19,route,8,57225,2853.84x2137.92,,-0.872,,-0.724,0,0,,route_19_layer_adjustments.rst
+route_19,eco1,8,57225,2853.84x2137.92,,-0.464,,0.094,,365,,route_19_layer_adjustments.rst

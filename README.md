@@ -29,8 +29,8 @@ in [runs/](runs/).
 RTL (design review rows R1 to R4), and the reading of that repair added
 R5. The repaired RTL, at commit e2415c0, passes the bench, coverage and
 the mutant bars (rows marked e2415c0 below), and its synthesis gives the
-cell and utilization rows. Its layout, run `route_18`, is not complete
-(it has not passed global routing), so no layout or sign-off figure in the table is of the
+cell and utilization rows. Its layout, run `route_19`, is routed but not
+timing-closed and has not reached finish, so no layout or sign-off figure in the table is of the
 repaired RTL, and each layout row below stands for it only as the figure
 of the previous RTL. The last full sign-off run, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
@@ -70,8 +70,9 @@ ECO stages and all after them at 7c70101 (run record
 ## Status
 
 The block is **not signed off**. The RTL was repaired after the last
-layout (design review rows R1 to R5), and the repaired RTL has no routed
-layout and no sign-off run yet, so sign-off stands where `signoff_08` left
+signed-off attempt (design review rows R1 to R5); the repaired RTL has a
+routed layout (`route_19`, no router violation) whose timing is not yet
+closed, and no sign-off run, so sign-off stands where `signoff_08` left
 it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
 failing only on a pending row that no longer matched a failure, and
 `electrical` open. With that row taken out (commit be2660a), a run of
@@ -185,20 +186,21 @@ they say so):
 
 Open:
 
-- Layout of the repaired RTL (run `route_18` at 7ecbcfe, whose later
-  change in e2415c0 touches only read control). Placement and the clock tree
-  close: setup after the tree is within 11 ps with the 0.33 ns margin
-  (`route_18`). Global routing does not: 77 overflows with the writers
-  free (`route_17a`), over 1,100 with them fenced in channel B
-  (`route_17c`), and 282 in `route_18`, spread over five areas, with the
-  north band's fence at its full density since each writer holds a
-  256-bit slot record. Three trials judged at global routing (a lower
-  placement density and two splits of the free height between the bands,
-  run record `route_18`) gave 577, 204 and 268: the north band needs more
-  height, and the channels and the south band cannot give it up. Until a
-  layout routes, the repaired RTL has no sign-off figure, and bench and gate simulation on
-  its netlists, `rtl`, `equiv` and the other layout checks have not run
-  on it.
+- Timing closure of the repaired RTL's layout (run `route_19` at commit
+  74bb30d, RTL e2415c0). Global routing now has no overflow: with the
+  met1 and met2 adjustments at 0.20 and 0.15 in place of 0.30 and 0.20,
+  route_18's placement routed globally with none (trial `route_19a`),
+  where route_18 had 282. The route stage of `route_19` ended with no
+  router violation and 4 nets over the antenna ratio, but its
+  extraction reads setup -0.872 ns with `scan_en` low, hold -0.724 ns and
+  557 slew and capacitance violations. The first ECO round met setup
+  and hold on its estimate, but its antenna rounds left 365 router
+  violations (334 shorts), so the round was not kept; the second round,
+  which would have repeated it, was stopped. The clock insertion of
+  `route_19` is 5.649 to 6.099 ns at ss after the tree. No layout of
+  the repaired RTL has reached finish, so it has no sign-off figure, and
+  gate simulation on its netlists, `rtl`, `equiv` and the other layout
+  checks have not run on it (run record `route_19`).
 - Starting utilization of the repaired RTL: 46.6% (0.4657, `synth_02g`)
   on the outline fixed at RTL freeze, against 45% +- 1%. The written
   record adds 2,048 flip-flops, and those with one gate a bit and the
