@@ -680,22 +680,25 @@ puts "eco: [llength $stale_nets] of [dict size $stale_candidates] changed nets l
 # 679 diodes on nets whose routed wires met the rule. The rounds after the
 # detailed route below repair what the round's own nets break.
 #
-# The route stage's layer adjustments and 40 congestion iterations gave the
-# round's nets long detours here: in route_16's first round the global
-# router, which had only what the routed block left, sent 58 of the 518
-# nets on the round's new cells over twice their pin span (56 mm of guide
-# in all), mostly in the compactor and beside the east edge of bank 2;
-# u_hit_compactor/net18420, 91 um between its pins, took 1.4 mm and 349 fF
-# once routed, and made the round's worst path (-0.558 ns against -0.116
-# before it). On that round's database, with those nets' wires taken off,
-# adjustments of zero and 5 iterations left 10 such nets (6.6 mm), against
-# 39 with zero adjustments and 40 iterations, and 21 with the route
-# stage's adjustments and 5 iterations; the global router then leaves more
-# cells over capacity, which the detailed router settles or the round is
-# dropped below. These settings stand here rather than in the block
-# settings, which every stage reads.
+# The round's global route is of the whole block and does not see the
+# wires of the nets that keep them, so its guides for the round's nets are
+# only as good as its own solution. In route_16's first round, with the
+# route stage's layer adjustments and 40 congestion iterations, the global
+# router sent 58 of the 518 nets on the round's new cells over twice their
+# pin span (56 mm of guide in all); on that round's database adjustments of
+# zero and 5 iterations left 10 such nets (6.6 mm). Those 5 iterations
+# leave overflow, though: in route_19's first round 91 global-route cells
+# were over capacity, 83 of them cells of no capacity at all, and the
+# antenna repair routes the nets that gain a diode on the same solution.
+# One such net, link[7].u_settings/net17576, was given a met2 guide 440 um
+# straight across the SRAM of bank 7, and 359 of the 365 violations that
+# the round left were its shorts with the SRAM and the supplies. So the
+# round's global route now runs the route stage's 40 iterations, with
+# adjustments of zero, and the long detours are counted below. These
+# settings stand here rather than in the block settings, which every stage
+# reads.
 set eco_route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
-set eco_congestion_iterations 5
+set eco_congestion_iterations 40
 foreach {layer adjustment} $eco_route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -815,11 +818,13 @@ proc eco_destroy_wires {} {
     return $destroyed
 }
 #
-# The router is held to 25 passes. Full routes of this block have reached
-# zero in 11 to 14 (route_07), and a round that leaves violations is
-# dropped below, so a route that does not converge costs at most those
-# passes.
-set eco_route_passes 25
+# The router runs its own schedule of 64 passes, which ends as soon as no
+# violation is left. Full routes of this block have reached zero in 11 to
+# 16 passes (route_07, route_19's first round). A cap of 25 ended every
+# antenna round of route_19's first round on a pass that rips up whole
+# windows: round 1 was at 15 violations after pass 24 and ended at 47
+# after pass 25.
+set eco_route_passes 64
 set eco_access_retries 3
 proc eco_detailed_route {report} {
     global eco_route_passes eco_access_retries

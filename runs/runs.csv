@@ -111,3 +111,5 @@ route_19b,route,8,57202,2853.84x2137.92,,,,,0,,,route_19_layer_adjustments.rst
 route_19,cts,8,57225,2853.84x2137.92,,-1.048,-14.306,0.085,,,,route_19_layer_adjustments.rst
 route_19,route,8,57225,2853.84x2137.92,,-0.872,,-0.724,0,0,,route_19_layer_adjustments.rst
 route_19,eco1,8,57225,2853.84x2137.92,,-0.464,,0.094,,365,,route_19_layer_adjustments.rst
+eco_17a,eco1,8,57225,2853.84x2137.92,,,,,91,,,eco_17_antenna_rounds.rst
+eco_17b,eco1,8,57225,2853.84x2137.92,,-1.006,-13.902,0.099,8,0,,eco_17_antenna_rounds.rst
