@@ -204,11 +204,12 @@ saturates at 256 and gives the warm state.
 6.2 Lag
 -------
 
-The lag grows by one for each paused crossing and falls by one for each
-skipped one. Port 0 and port 1 both run at line rate, so reading can only
-catch up by skipping crossings that cannot give a hit. The lag returns to
-0 when the event builder is disabled, and its highest value since the
-enable is kept for ``STATUS``.
+The lag grows by one for each paused crossing, falls by one for each
+skipped one, and after a return is the lag of the cancelled read plus 5
+(section 7.2). Port 0 and port 1 both run at line rate, so reading can
+only catch up by skipping crossings that cannot give a hit. The lag
+returns to 0 when reading stops after the event builder is disabled, and
+its highest value since the enable is kept for ``STATUS``.
 
 6.3 Slot map
 ------------
