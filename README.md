@@ -195,12 +195,22 @@ Open:
   extraction reads setup -0.872 ns with `scan_en` low, hold -0.724 ns and
   557 slew and capacitance violations. The first ECO round met setup
   and hold on its estimate, but its antenna rounds left 365 router
-  violations (334 shorts), so the round was not kept; the second round,
-  which would have repeated it, was stopped. The clock insertion of
+  violations (334 shorts), so the round was not kept. With the round's
+  global route at 40 congestion iterations and the router's 64 passes
+  (commit 685c34e, run `eco_17b`), the round routes with no router or
+  antenna violation, but setup on extraction reads -1.006 ns, so that
+  round was not kept either (run record `eco_17`). The clock insertion of
   `route_19` is 5.649 to 6.099 ns at ss after the tree. No layout of
   the repaired RTL has reached finish, so it has no sign-off figure, and
   gate simulation on its netlists, `rtl`, `equiv` and the other layout
   checks have not run on it (run record `route_19`).
+- Reads owed to a cancelled crossing after a disable take the read
+  bunch and the lag limit from the live registers, which software can
+  rewrite once `EB_EN` is 0, so such a write sends crossings twice and
+  loses the cancelled ones. The repair (copies of `LATENCY` and
+  `LAG_LIMIT` held while a read can still come) is not on main yet. It
+  has no bench run, coverage, mutant, model or equivalence result, and
+  the layout of `route_19` is of the RTL without it.
 - Starting utilization of the repaired RTL: 46.6% (0.4657, `synth_02g`)
   on the outline fixed at RTL freeze, against 45% +- 1%. The written
   record adds 2,048 flip-flops, and those with one gate a bit and the
