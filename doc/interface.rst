@@ -481,8 +481,10 @@ Crossings already read complete and the queue drains as ``out_ready``
 allows. A crossing read before the disable and cancelled after it
 (section 5.4) still returns, and reading goes on until the last crossing
 read before the disable has been read again, within the 8 reads after the
-return and unless a ``bc0`` error comes first. These reads carry no
-restart bit, and an enable meanwhile takes effect as below, with the
+return and unless a ``bc0`` error comes first. These reads use the
+``LATENCY`` and ``LAG_LIMIT`` in force when the event builder was
+disabled, and a write of either meanwhile takes effect for reading once
+reading has stopped. These reads carry no restart bit, and an enable meanwhile takes effect as below, with the
 highest lag in ``STATUS`` starting again when reading starts. Enabling it
 starts reading at the first crossing boundary at which the count is
 running and the compactor is empty. Enabling a link clears its lock, its

@@ -201,6 +201,14 @@ per bank row to keep the fan-out short. It also keeps, for each link, a
 count of crossings written since the enable or the first ``bc0``, which
 saturates at 256 and gives the warm state.
 
+Reads owed to a cancelled crossing can go on after a disable, when
+``LATENCY`` and ``LAG_LIMIT`` can already be rewritten. ``read_control``
+therefore reads from copies of both that follow the register only while
+no read can come: reading has stopped, the five decisions in which a
+rewind is taken are over and no return is owed. The read bunch, the pause
+decision and the compactor's truncation decision use these copies. The
+write window of the link front ends takes the register itself.
+
 6.2 Lag
 -------
 

@@ -30,6 +30,7 @@ module hit_compactor #(
   // read_control samples this at edge -1 of the crossing that it decides,
   // so the value registered at edge -2 governs that read.
   output logic                 pause_request,
+  // LAG_LIMIT as read control holds it while reading goes on
   input  logic [7:0]           lag_limit,
   // A crossing read below the lag limit that does not fit is cancelled
   // with every crossing behind it, and read control returns to it

@@ -332,6 +332,7 @@ module manatee_evb #(
   logic [7:0]        rewind_lag;
   logic [7:0]        lag;
   logic [7:0]        lag_highest;
+  logic [7:0]        read_lag_limit;
   logic              reading;
   logic              pause_event;
   logic              skip_event;
@@ -373,6 +374,7 @@ module manatee_evb #(
     .half_epoch      (half_epoch),
     .lag             (lag),
     .lag_highest     (lag_highest),
+    .read_lag_limit  (read_lag_limit),
     .reading         (reading),
     .pause_event     (pause_event),
     .skip_event      (skip_event)
@@ -395,7 +397,7 @@ module manatee_evb #(
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .pause_request   (pause_request),
-    .lag_limit       (lag_limit),
+    .lag_limit       (read_lag_limit),
     .rewind          (rewind),
     .rewind_lag      (rewind_lag),
     .empty           (compactor_empty),

@@ -45,6 +45,8 @@ module read_control #(
   output logic               half_epoch,
   output logic [7:0]         lag,
   output logic [7:0]         lag_highest,
+  // LAG_LIMIT as reading uses it
+  output logic [7:0]         read_lag_limit,
   output logic               reading,
   output logic               pause_event,
   output logic               skip_event
@@ -92,16 +94,16 @@ module read_control #(
   // count and the wrap together do not fit in one cycle. A phase-0 cycle at
   // a count other than 0 always follows the phase-1 cycle of the bunch
   // before it. Bunch 0 can follow a bc0 in any cycle, so it takes 1 - L,
-  // which after an orbit end is the same value. LATENCY is therefore read
-  // one cycle earlier than the count. No output can show that, because
-  // LATENCY is written only while the event builder is disabled, and the
-  // enable needs another access.
+  // which after an orbit end is the same value. L is the held latency
+  // below, which changes only while no read can come, so reading it a
+  // cycle before the count shows at no output.
   logic [13:0] next_offset;
   logic [13:0] zero_offset;
+  logic [7:0]  read_latency;
 
   always_ff @(posedge clk) begin
-    next_offset <= {2'b00, bunch} + 14'd2 - {6'd0, latency};
-    zero_offset <= 14'd1 - {6'd0, latency};
+    next_offset <= {2'b00, bunch} + 14'd2 - {6'd0, read_latency};
+    zero_offset <= 14'd1 - {6'd0, read_latency};
   end
 
   assign base_offset = (bunch == 12'd0) ? zero_offset : next_offset;
@@ -178,7 +180,7 @@ module read_control #(
   assign go_enabled  = eb_enable && (enabled_reading || compactor_empty);
   assign go          = go_enabled || owed_active;
   assign start_rise  = decide && go_enabled && !enabled_reading;
-  assign pause = go && !held && pause_request && (lag < lag_limit);
+  assign pause = go && !held && pause_request && (lag < read_lag_limit);
   assign skip  = go && !held && !pause && (lag != 8'd0) && !read_marked && (unskipped == 4'd0);
   assign read  = go && !held && !pause;
 
@@ -283,6 +285,29 @@ module read_control #(
       end else if (enable_rise) begin
         restart_pending <= 1'b1;
       end
+    end
+  end
+
+  // Held latency and lag limit
+  // LATENCY and LAG_LIMIT can be written as soon as the event builder is
+  // disabled, while reads owed to a cancelled crossing may still go on.
+  // Reading and the compactor's truncation take these copies, which follow
+  // the registers only while no read can come: reading has stopped, the
+  // five decisions in which a rewind is taken are over and no return is
+  // owed. The owed reads therefore land on the cancelled bunch and judge
+  // the limit as the reads before the disable did. The reset values are
+  // those of the register.
+  logic settled;
+
+  assign settled = !reading && (drain == 3'd0) && !owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_latency   <= 8'h10;
+      read_lag_limit <= 8'h40;
+    end else if (settled) begin
+      read_latency   <= latency;
+      read_lag_limit <= lag_limit;
     end
   end
 
