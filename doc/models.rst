@@ -12,13 +12,15 @@ models before their RTL. The link lock model follows one link through
 lock, loss of lock and resynchronization at the level of messages. The
 bank pipeline model follows the bank writes and reads cycle by cycle,
 with the lap tag, the flags, the written record, the slot map, the write
-window, pause, skip, cancel and return, lag and the warm count. Both are
+window, pause, skip, cancel and return, lag and the warm count, and the
+reads owed to a return after the event builder is disabled. Both are
 sized to the smallest configuration at which the requests that matter
 collide.
 
 ``make model`` generates each checker with rumur (Debian package
-``rumur``), compiles it with ``cc -O2 -mcx16 -pthread``, runs it on two
-threads and fails on any error, deadlock or cover that is never hit.
+``rumur``), compiles it with ``cc -O2 -mcx16 -pthread``, runs it on
+``MODEL_THREADS`` threads (2 unless set) and fails on any error, deadlock
+or cover that is never hit.
 ``make model-variants`` runs the deliberate bad variants of section 4.2,
 each of which must fail with its own message. Neither target runs in CI.
 The models are ``model/murphi/link_lock.m`` and
@@ -110,14 +112,14 @@ the bad flag of its half, and a ghost owner that names the bunch and orbit
 it was written for until no read of that bunch can follow. Each link keeps
 a written bit per slot, as section 5.2 of the interface specification
 gives it. The environment chooses, at each crossing, the result of link 0
-(a frame with a hit, on time or late by 1, or a bad frame), whether the
-queue has room for a whole crossing, whether the oldest non-empty read
-below ``LAG_LIMIT`` is cancelled, and whether pauses, cancels and hits
-stop for good. Link 1 sends good frames without hits on time, since its
-window is 0. The bank holds power-up content until each word is first
-written. The model takes that content to match any lap tag with clear
-flags, and every written bit to be set at power-up until the reset's
-disable clears it, which is the worst case.
+(a frame with a hit, on time or late within its window, or a bad frame),
+whether the queue has room for a whole crossing, whether the oldest
+non-empty read below ``LAG_LIMIT`` is cancelled, and whether pauses,
+cancels and hits stop for good. Link 1 sends good frames without hits on
+time, since its window is 0. The bank holds power-up content until each
+word is first written. The model takes that content to match any lap tag
+with clear flags, and every written bit to be set at power-up until the
+reset's disable clears it, which is the worst case.
 
 One rule runs both cycles of a crossing, so states are stored once per
 crossing. The steps fall in the cycles given in the following table, in
@@ -137,6 +139,21 @@ Cancel of the read of r, no read           4th boundary after  phase 0 of b + 5
 Read of r again at lag + 5                 5th boundary after  phase 0 of b + 6
 =========================================  ==================  ====================
 
+Between crossings the environment can disable the event builder, and
+while it is disabled it can write ``LATENCY`` at any boundary. Reading
+stops at the next boundary, but a read made before the disable can still
+be cancelled. The return then reads on without skips until the last bunch
+read before the return has been read again or 8 reads have been made,
+which is the rule of the RTL with its last-read bunch and its count of
+unskipped reads. The front ends take a written ``LATENCY`` for their
+windows at once. The read bunch, the pause and the test of whether a read
+can be cancelled take the values held since the enable, as the read
+control's held copies of ``LATENCY`` and ``LAG_LIMIT`` do. The RTL lets
+the copies follow the registers once 5 decisions have passed without a
+read and no return is owed. The model checks at that point that no read
+can still be cancelled, and it starts the run over as soon as no read
+and no cancel can come.
+
 2.2 Sizes
 ---------
 
@@ -149,6 +166,10 @@ up to the short lap, which the block keeps 4 crossings below (232 against
 236). The model is therefore tighter than the bound of section 6.2 of the
 interface specification. A lag limit of 1 keeps every read that can be
 cancelled at lag 0, so every return comes back at lag 5.
+
+A ``LATENCY`` write after the disable gives 4, 5 or 6. A write of 6 also
+raises ``LAG_LIMIT`` to 6, one above the lag of a return, and the other
+writes give ``LAG_LIMIT`` 1.
 
 ========================================  ===================  =============
 Quantity                                  Block                Model
@@ -164,6 +185,9 @@ Write windows                             L - D - 4            1 and 0
 L + ``LAG_LIMIT`` + 4 - least delay       232 at most          10
 Reads taken back by a cancel              4                    4
 Reads not skipped after a return          8                    8
+Decisions drained after reading stops     5                    5
+``LATENCY`` written after a disable       0 to 255             4, 5 or 6
+``LAG_LIMIT`` written after a disable     0 to 255             1 or 6
 Warm count                                256                  11
 Output queue                              32 words, 4 headers  room or none
 ========================================  ===================  =============
@@ -198,9 +222,16 @@ The bank model checks the properties in the following table.
        for r.
    * - Order
      - Reads and skips pass every bunch in bunch order, across the wrap,
-       and none is passed without a read. After a return the bunches of
-       the cancelled reads are read again in order. A skipped bunch holds
-       no hit.
+       and none is passed without a read. Each read or skip takes the
+       bunch after the one last passed, and a return takes the cancelled
+       bunch. After a return the bunches of the cancelled reads are read
+       again in order. A skipped bunch holds no hit.
+   * - Owed reads
+     - After a disable, reading goes on only while a return is owed and
+       never passes the last bunch read before the disable. When reading
+       stops, every cancelled bunch has been read again. The held
+       ``LATENCY`` and ``LAG_LIMIT`` never follow the registers while a
+       read can still be cancelled.
    * - Lag
      - Once pauses, cancels and hits stop, the lag is 0 within 13
        crossings. From every state the environment can stop them, so the
@@ -208,8 +239,9 @@ The bank model checks the properties in the following table.
 
 Covers confirm among others that a late frame next to a slot left
 unwritten is read good, that a warm link reads an unwritten slot as stale,
-that reads happen at lag 5 and are taken back by a cancel, and that a
-return holds back a skip.
+that reads happen at lag 5 and are taken back by a cancel, that a
+return holds back a skip, and that a cancel after a disable is followed
+by owed reads after a ``LATENCY`` write and after a ``LAG_LIMIT`` write.
 
 3 What the models leave out
 ===========================
@@ -224,22 +256,50 @@ The bank model leaves out the front end, whose result it chooses when the
 result is written. Link 0 sends no good frame without a hit and no late
 frame without a hit, and link 1 sends neither hits nor bad frames. Each
 of these behaves in the banks, the map and the record like a case that is
-present, and each would multiply the states. Link 0 is late by 1 at most,
-so a jump of its writes leaves one slot behind at a time. Longer jumps
-clear and set the same two bits per crossing.
+present, and each would multiply the states. Link 0 is late by 1 at most
+while the event builder is enabled, so a jump of its writes leaves one
+slot behind at a time. Longer jumps clear and set the same two bits per
+crossing.
 
-The model does not enable or disable links or the event builder while
-running, and has no ``bc0`` error and no core reset after the start. The
-clear of the written record by a disabled link is therefore checked only
-at the start, where the reset holds every link disabled. Without a ``bc0``
-error no write slot moves, so the warm count decides no read in the model
-(section 5.1).
+The model does not enable or disable links while running, disables the
+event builder at most once per run and never enables it again, and has no
+``bc0`` error and no core reset after the start. The clear of the written
+record by a disabled link is therefore checked only at the start, where
+the reset holds every link disabled. Without a ``bc0`` error no write
+slot moves, so the warm count decides no read in the model (section 5.1).
 
 The compactor, the hit values, truncation and lost crossings are outside
 the model. The queue is only the choice of room or none and, for the
 oldest non-empty read below ``LAG_LIMIT``, of a cancel, which the model
 takes only without room. Lags 1 to 4 are reached only by skips from the
 return's lag of 5 and by a pause at lag 0.
+
+A run that disables the event builder starts over once no read and no
+cancel can come, which is before the block's held ``LATENCY`` and
+``LAG_LIMIT`` follow the registers. A written ``LATENCY`` therefore
+reaches the front ends but never a read, and neither an enable after the
+write nor an enable during the owed reads is modelled. The model's sizes
+rest on a latency of 5 and a lag limit of 1, so reads at another latency
+would be another configuration of the model. The check of the enable
+against section 6.2 of the interface specification is left to the
+register block.
+
+The disable is taken only while a read that can still be cancelled with
+hits is in flight, because otherwise no return can follow and reading
+simply stops. It is not taken after a stop of pauses, cancels and hits
+has been chosen, and no stop is chosen after it, since a stop only
+narrows what the environment can do. The write gives only the three
+pairs of section 2.2. Owed reads come at lag 5, at or above the held lag
+limit of 1, so they are never cancelled in the model. In the block, with
+``LAG_LIMIT`` at its reset value of 64, owed reads can be cancelled and
+returned to again, which the model does not check. Words written after
+the disable take the power-up form and their slot marks are dropped,
+since no read reaches them before the run starts over and owed reads are
+never skipped. A first copy of the model, with the disable allowed in
+every state, six pairs of values and stops chosen after the disable, did
+not end within 15 minutes on three threads, at over 21 million states.
+With the disable limited as above it passed with 10,478,240 states in
+529 s.
 
 A bunch that no read can come back to gives its words the power-up form,
 which matches any lap tag, and its written bits the set form until the
@@ -258,15 +318,17 @@ modulo 4.
 4.1 Models
 ----------
 
-The results of ``make model`` are given in the following table, for
-link_lock at commit 97ae4ec and for bank_pipeline at commit bef814a. Times are for the checker alone, on two threads of a shared
-machine. Generating and compiling the checkers takes about 20 s more.
+The results of ``make model MODEL_THREADS=3`` are given in the following
+table. Times are for the checker alone, on three threads of a shared
+machine. Generating and compiling the checkers takes about 15 s more.
+The bank model was not run on the default two threads, on which it takes
+longer and comes nearer the 600 s limit of the target.
 
 =================  ==========  ==========  ======
 Model              States      Rules       Time
 =================  ==========  ==========  ======
 link_lock          80,775      153,441     1 s
-bank_pipeline      2,854,490   13,814,396  184 s
+bank_pipeline      5,418,335   37,823,241  279 s
 =================  ==========  ==========  ======
 
 4.2 Bad variants
@@ -274,10 +336,9 @@ bank_pipeline      2,854,490   13,814,396  184 s
 
 Each variant below is built by ``make model-variants`` from a copy of the
 model with the change shown and must fail with the message shown. The
-results, at commit 97ae4ec for the lock variants and bef814a for the bank
-variants, are given in the following table, with the
-states and rules explored up to the failure, which vary between runs on
-two threads.
+results of ``make model-variants MODEL_THREADS=3`` are given in the
+following table, with the states and rules explored up to the failure,
+which vary between runs on more than one thread.
 
 .. list-table::
    :header-rows: 1
@@ -292,33 +353,33 @@ two threads.
    * - lock_loss_equal
      - Lock is dropped when the count equals ``LOCK_LOSS``
      - consecutive errors stay bounded
-     - 10,328
-     - 16,976
+     - 15,685
+     - 26,707
      - 0 s
    * - lock_any_bunch
      - Lock on a BC0 frame at any expected bunch
      - lock gained without a good BC0 frame
-     - 294
-     - 466
+     - 295
+     - 474
      - 0 s
    * - lock_window_wide
      - Window one larger in the front end
      - own-slot write outside the window
-     - 1,654
-     - 2,788
+     - 1,018
+     - 1,673
      - 0 s
    * - bank_no_expected_clear
      - The written bit of the expected slot is not cleared
      - written bit set for a slot not written for its bunch
-     - 5,960
-     - 17,441
+     - 3,049
+     - 8,949
      - 0 s
    * - bank_no_written_set
      - The written bit of the slot written is not set
      - slot written for its bunch reads stale
-     - 14,432
-     - 61,202
-     - 1 s
+     - 9,279
+     - 30,039
+     - 0 s
    * - bank_no_disable_clear
      - The disable held by reset does not clear the written bits
      - written bit set for a slot not written for its bunch
@@ -328,75 +389,110 @@ two threads.
    * - bank_status_unrecorded
      - Status without the written bit
      - read reports another lap's data as good
-     - 15,132
-     - 73,158
-     - 1 s
+     - 10,973
+     - 33,145
+     - 0 s
    * - bank_steady_gaps
      - As above, tags kept, power-up content never matches a tag, no
        cancels
      - read reports another lap's data as good
-     - 3,259,393
-     - 18,961,996
-     - 255 s
+     - 3,506,175
+     - 20,543,781
+     - 191 s
    * - bank_no_parity
      - As above, without the parity term of the lap tag, orbit 65
      - read reports another lap's data as good
-     - 271,504
-     - 1,464,552
+     - 393,028
+     - 2,182,751
      - 20 s
    * - bank_lag_limit_high
      - ``LAG_LIMIT`` 3, so L + ``LAG_LIMIT`` + 4 - D is the short lap plus
        2, settle bound 40
      - bank word written for a new lap before the previous lap's read
-     - 1,096,164
-     - 3,591,108
-     - 44 s
+     - 2,371,254
+     - 12,515,664
+     - 77 s
    * - bank_old_bound
      - ``LAG_LIMIT`` 5, the model's bound raised by 4 as from 228 to 232,
        settle bound 40
      - bank word holds another lap at its read
-     - 21,103
-     - 38,483
-     - 0 s
+     - 35,260
+     - 71,182
+     - 1 s
    * - bank_window_wide
      - Late frames of link 0 only at lateness 3, the window plus 2
      - slot mark set after the read of its bunch
-     - 13
-     - 23
+     - 19
+     - 31
      - 0 s
    * - bank_window_wider
      - Late frames of link 0 only at lateness 4, the window plus 3
      - skipped a crossing that holds a hit
-     - 13
-     - 23
+     - 19
+     - 31
      - 0 s
    * - bank_skip_unmarked
      - Skip without testing the slot map
      - skipped a crossing that holds a hit
-     - 205
-     - 403
+     - 827
+     - 2,152
      - 0 s
    * - bank_return_skip
      - 3 reads without a skip after a return
      - skipped a crossing that holds a hit
-     - 216,824
-     - 788,289
-     - 10 s
+     - 139,442
+     - 809,195
+     - 5 s
    * - bank_settle_short
      - Lag required at 0 within 12 crossings
      - lag returns to 0 once pauses and hits stop
-     - 627,575
-     - 2,820,222
-     - 37 s
+     - 198,666
+     - 1,069,826
+     - 6 s
+   * - bank_live_latency
+     - Reads take the ``LATENCY`` register instead of the held value
+     - read misses the crossing due
+     - 32,859
+     - 144,716
+     - 1 s
+   * - bank_live_lag_limit
+     - Pause and cancel take the ``LAG_LIMIT`` register instead of the
+       held value, highest lag 10
+     - bank word written for a new lap before the previous lap's read
+     - 147,832
+     - 806,865
+     - 5 s
+   * - bank_owed_dropped
+     - Reading stops at the disable, with no owed reads
+     - reading stopped before a cancelled crossing was read again
+     - 33,533
+     - 143,032
+     - 1 s
+   * - bank_owed_overrun
+     - Owed reads end only after 8 reads, not at the last bunch read
+     - read after the disable past the last crossing read before it
+     - 50,536
+     - 328,273
+     - 1 s
+   * - bank_drain_short
+     - Held values follow the registers 3 decisions after reading stops
+     - held latency follows while a read can still be cancelled
+     - 258
+     - 530
+     - 0 s
 
-The whole of ``make model model-variants`` took 12 min 16 s.
+With ``MODEL_THREADS=3``, ``make model`` took 4 min 54 s and
+``make model-variants`` 9 min 9 s.
 
 4.3 Margins
 -----------
 
-The bounds were also moved by hand in a copy of the bank model at commit
-bef814a, to find where each one fails. The passing runs used twelve
-threads. The results are given in the following table.
+The bounds were also moved by hand in copies of the bank model, to find
+where each one fails. The first five rows come from a copy at commit
+bef814a, before the disable was modelled, whose passing runs used twelve
+threads. The last two come from copies of the model with the disable and
+the ``LATENCY`` write, on three threads. The results are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -426,10 +522,19 @@ threads. The results are given in the following table.
      - 13
      - 13
      - 12
+   * - Decisions drained after reading stops
+     - 5
+     - 4 (5,418,335 states)
+     - 3 (held values follow too early)
+   * - Rise of ``LATENCY`` written after a disable
+     - 1
+     - 2 (6,641,210 states)
+     - 3 (write after the read)
 
 The window runs let late frames arrive only at the window edge, and the
 lag-limit runs raise the settle bound to 40, so that each run tests one
-bound.
+bound. The drain runs change ``DRAIN`` and the rise runs
+``LATENCY_HIGH``, whose write also raises ``LAG_LIMIT`` to 6.
 
 5 Findings
 ==========
@@ -543,6 +648,39 @@ in turn, the reads after a return are not skipped, and every later
 crossing skips one slot. The model's lag then reaches 0 within 13
 crossings and not within 12.
 
+5.6 LATENCY written during owed reads
+-------------------------------------
+
+Section 6.2 of the interface specification refuses a ``LATENCY`` write
+only while ``EB_EN`` is 1, so ``LATENCY`` and ``LAG_LIMIT`` can be written
+as soon as the event builder is disabled, while the reads owed to a
+return (section 6.1) still go on. When the read bunch is taken from the
+register, the return lands the change of ``LATENCY`` away from the
+cancelled bunch. A lower value leaves a cancelled crossing unsent, and a
+higher value sends a crossing again. The bank model finds the first case
+with ``LATENCY`` written 1 lower before the return (bank_live_latency).
+A ``LAG_LIMIT`` above the lag of a return lets the owed reads pause and
+be cancelled again, after which they fall behind the writes of the next
+lap (bank_live_lag_limit).
+
+The read control therefore keeps its own copies of both values for the
+read bunch, the pause and the compactor's choice between cancel and
+truncation. The copies follow the registers only once reading has
+stopped, the 5 decisions in which a return is taken are over and no
+return is owed. The model passes with these rules, and also with 4 such
+decisions. With 3 the copies can follow while a read is still in flight
+that is cancelled at the fourth decision after it (bank_drain_short).
+
+The front ends take the written ``LATENCY`` for their windows at once.
+In the model a rise of up to 2 keeps every late frame ahead of the last
+read. A rise
+of 3 lets link 0 accept a frame late by its new window at the first
+crossing after the disable and write it after the read of its bunch, so
+its hits are lost without a bad or lost mark and its slot mark outlives
+the read. With the held value the window would refuse the frame and
+write it bad at its expected slot, which no owed read reaches either, so
+the hits are lost in both cases.
+
 6 Decisions
 ===========
 
@@ -588,6 +726,16 @@ the specification leaves a choice.
      - Seen at the fourth crossing boundary after the read decision, which
        reads nothing. The reads decided in between are taken back, and the
        next boundary reads the cancelled bunch again.
+   * - ``LATENCY`` written after the disable
+     - Allowed at any crossing boundary until the run starts over. The
+       front ends take it at once, and reads keep the value held since the
+       enable.
+   * - End of the owed reads
+     - At the read of the last bunch read before the return, compared by
+       bunch number as in the RTL, or after 8 reads.
+   * - Run after reading stops for good
+     - Starts over at the count start, with the event builder enabled and
+       the model's ``LATENCY`` and ``LAG_LIMIT``.
 
 7 Test cases
 ============
@@ -659,3 +807,21 @@ plan is named.
      - The lag takes longer than the 8 reads without a skip and one skip
        per crossing to reach 0
      - Skip rule of section 5.4
+   * - A non-empty crossing read at lag 0 and cancelled after a disable,
+       with ``LATENCY`` written 1 lower or 1 higher before the return or
+       between the owed reads
+     - The owed reads land the change of ``LATENCY`` away from the
+       cancelled bunch, so a cancelled crossing is never sent or a sent
+       one is sent again
+     - Held ``LATENCY`` of the owed reads (section 6.1)
+   * - As above, with ``LAG_LIMIT`` written above 5 and no room during the
+       owed reads
+     - The owed reads pause or are cancelled again and fall behind the
+       writes of the next lap
+     - Held ``LAG_LIMIT`` of the owed reads (section 6.1)
+   * - A disable with a read at lag 0 in flight, ``LATENCY`` raised by 3,
+       then a good frame with a hit late by the new window
+     - The frame is written after the read of its bunch and its hits are
+       lost without a bad or lost mark
+     - Window row of section 3.3 with the written ``LATENCY``, not covered
+       by the held copies

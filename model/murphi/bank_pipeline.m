@@ -16,6 +16,7 @@ const
   LAG_LIMIT      : 1;
   RETURN_LAG     : 5;
   NO_SKIP_READS  : 8;
+  DRAIN          : 5;
   WARM_CROSSINGS : BANK;
   WRITE_DELAY    : 3;
 
@@ -25,9 +26,14 @@ const
   KEEP_TAGS      : false;
   CANCELS        : true;
 
+  -- Register values written after a disable
+  LATENCY_LOW    : LATENCY - 1;
+  LATENCY_HIGH   : LATENCY + 1;
+  LAG_LIMIT_HIGH : RETURN_LAG + 1;
+
   MAX_LAG        : LAG_LIMIT + RETURN_LAG - 1;
   CANCEL_AGE     : RETURN_LAG - 1;
-  MAX_WINDOW     : LATENCY - 4 + WINDOW_EXTRA;
+  MAX_WINDOW     : LATENCY_HIGH - 4 + WINDOW_EXTRA;
   SETTLE_LIMIT   : 13;
 
 type
@@ -42,6 +48,8 @@ type
   lateness_t : 0 .. MAX_WINDOW;
   kind_t     : enum { EMPTY, HIT, BAD };
   warm_t     : 0 .. WARM_CROSSINGS;
+  latency_t  : LATENCY_LOW .. LATENCY_HIGH;
+  limit_t    : LAG_LIMIT .. LAG_LIMIT_HIGH;
 
   bunch_id : record
     bunch  : bunch_t;
@@ -85,10 +93,11 @@ type
     link  : array [link_t] of link_read_t;
   end;
 
-  -- A read below LAG_LIMIT, which the queue can still cancel
+  -- A read below the lag limit, which the queue can still cancel
   flight_t : record
     valid    : boolean;
-    lag      : 0 .. LAG_LIMIT - 1;
+    id       : bunch_id;
+    lag      : 0 .. LAG_LIMIT_HIGH - 1;
     nonempty : boolean;
   end;
 
@@ -111,6 +120,13 @@ var
   settled       : boolean;
   settled_count : 0 .. SETTLE_LIMIT;
   port1         : owner_t;
+  enabled       : boolean;
+  latency       : latency_t;
+  lag_limit     : limit_t;
+  owed          : boolean;
+  last_read     : bunch_id;
+  drain         : 0 .. DRAIN;
+  due           : bunch_id;
 
 -- ============================================================================
 -- Bunch arithmetic
@@ -121,9 +137,28 @@ begin
   if k = 0 then return 0; else return 1; end;
 end;
 
-function window(k : link_t) : 0 .. MAX_WINDOW;
+-- The front ends take the LATENCY register as written
+function window(k : link_t) : lateness_t;
+var width : 0 .. LATENCY_HIGH;
 begin
-  return LATENCY - delay(k) - 4 + WINDOW_EXTRA;
+  -- A negative window is held at 0
+  if latency < delay(k) + 4 then
+    width := 0;
+  else
+    width := latency - delay(k) - 4;
+  end;
+  return width + WINDOW_EXTRA;
+end;
+
+-- Reads keep the values of the enable until no read can come
+function read_latency() : latency_t;
+begin
+  return LATENCY;
+end;
+
+function read_lag_limit() : limit_t;
+begin
+  return LAG_LIMIT;
 end;
 
 function position(id : bunch_id) : position_t;
@@ -253,6 +288,16 @@ end;
 -- Bank port 0
 -- ============================================================================
 
+procedure release_word(var word : word_t);
+begin
+  word.garbage    := true;
+  word.owner.live := false;
+  undefine word.owner.id;
+  undefine word.tag;
+  undefine word.hit;
+  undefine word.bad;
+end;
+
 procedure write_word(k : link_t; h : half_t; id : bunch_id; hit : boolean; bad : boolean);
 var s : slot_t;
 begin
@@ -269,6 +314,13 @@ begin
   if bank[k][s][h].owner.live then
     assert same(bank[k][s][h].owner.id, id)
       "bank word written for a new lap before the previous lap's read";
+  end;
+
+  -- After the disable nothing reads the bunches written, so their words
+  -- take the power-up form to merge states.
+  if !enabled then
+    release_word(bank[k][s][h]);
+    return;
   end;
 
   bank[k][s][h].garbage     := false;
@@ -462,11 +514,29 @@ begin
   end;
 
   cover "read at the highest lag" lag = MAX_LAG;
+  cover "read owed after the disable" !enabled;
+  cover "owed read after a LATENCY write" !enabled & latency != LATENCY;
+  cover "owed read after a LAG_LIMIT write" !enabled & lag_limit != LAG_LIMIT;
+  due := ahead(id, 1);
+
+  -- Return owed until the last bunch read before it is read again
+  if owed then
+    if id.bunch = last_read.bunch then
+      owed := false;
+    end;
+  else
+    last_read := id;
+  end;
   if no_skip > 0 then
     no_skip := no_skip - 1;
+    if no_skip = 0 then
+      owed := false;
+    end;
   end;
-  if CANCELS & lag < LAG_LIMIT then
+
+  if CANCELS & lag < read_lag_limit() then
     in_flight[0].valid := true;
+    in_flight[0].id    := id;
     in_flight[0].lag   := lag;
   end;
 end;
@@ -474,17 +544,32 @@ end;
 -- The read of CANCEL_AGE crossings ago is cancelled with the reads behind
 -- it. This boundary reads nothing and the next one reads its bunch again.
 procedure cancel_read(oldest : flight_t);
-var r : bunch_id;
 begin
   cover "cancel" true;
-  r   := back(now(), CANCEL_AGE + 1 + LATENCY + oldest.lag);
+  cover "cancel after the disable" !enabled;
   lag := oldest.lag + RETURN_LAG;
   for a : age_t do
     undefine in_flight[a];
     in_flight[a].valid := false;
   end;
   no_skip := NO_SKIP_READS;
-  close_before(r);
+  owed    := true;
+  drain   := DRAIN;
+  due     := oldest.id;
+  close_before(oldest.id);
+end;
+
+-- Bunches ahead of the oldest read that can still be cancelled stay open
+procedure close_open(limit : bunch_id);
+var bound : bunch_id;
+begin
+  bound := limit;
+  for a : age_t do
+    if in_flight[a].valid then
+      bound := in_flight[a].id;
+    end;
+  end;
+  close_before(bound);
 end;
 
 procedure decide(room : boolean; cancel : boolean);
@@ -504,9 +589,27 @@ begin
     return;
   end;
 
-  r := back(now(), 1 + LATENCY + lag);
+  -- Reading stopped by the disable
+  if !enabled & !(owed & no_skip > 0) then
+    lag     := 0;
+    no_skip := 0;
+    owed    := false;
+    if drain > 0 then
+      drain := drain - 1;
+    end;
+    close_open(due);
+    return;
+  end;
 
-  if !room & lag < LAG_LIMIT then
+  drain := DRAIN;
+  r     := back(now(), 1 + read_latency() + lag);
+  assert same(r, due) "read misses the crossing due";
+  if !enabled then
+    assert distance(r, frontier[0]) > 0 & distance(r, frontier[0]) < ORBIT
+      "read after the disable past the last crossing read before it";
+  end;
+
+  if !room & lag < read_lag_limit() then
     cover "pause" true;
     lag   := lag + 1;
     limit := r;
@@ -529,14 +632,7 @@ begin
     limit := r;
     start_read(r);
   end;
-
-  -- Bunches ahead of the oldest read that can still be cancelled stay open
-  for a : age_t do
-    if in_flight[a].valid then
-      limit := back(now(), a + 1 + LATENCY + in_flight[a].lag);
-    end;
-  end;
-  close_before(limit);
+  close_open(limit);
 end;
 
 -- ============================================================================
@@ -590,18 +686,22 @@ begin
   parity  := false;
   elapsed := 0;
   lag     := 0;
+
+  -- Event builder enabled with the model's values, nothing owed
+  enabled   := true;
+  latency   := LATENCY;
+  lag_limit := LAG_LIMIT;
+  owed      := false;
+  drain     := 0;
+  undefine last_read;
+
   -- Power-up content, then the reset's disable
   for k : link_t do
     warm[k] := 0;
     for s : slot_t do
       written[k][s] := true;
       for h : half_t do
-        bank[k][s][h].garbage    := true;
-        bank[k][s][h].owner.live := false;
-        undefine bank[k][s][h].owner.id;
-        undefine bank[k][s][h].tag;
-        undefine bank[k][s][h].hit;
-        undefine bank[k][s][h].bad;
+        release_word(bank[k][s][h]);
       end;
     end;
     disable_link(k);
@@ -618,9 +718,10 @@ begin
     in_flight[a].valid := false;
   end;
   no_skip       := 0;
-  frontier[0]   := back(now(), 1 + LATENCY);
+  frontier[0]   := back(now(), 1 + read_latency());
   frontier[1]   := frontier[0];
   oldest_open   := frontier[0];
+  due           := frontier[0];
   settled       := false;
   settled_count := 0;
   port1.live := false;
@@ -671,10 +772,13 @@ begin
   for k : link_t do
     if pending[k].valid then
       write_word(k, 1, pending[k].id, false, pending[k].bad);
+      -- Owed reads are never skipped, so marks after the disable are dropped
       if pending[k].mark then
         assert distance(frontier[0], pending[k].id) < ORBIT
           "slot mark set after the read of its bunch";
-        slot_map[pending[k].slot] := true;
+        if enabled then
+          slot_map[pending[k].slot] := true;
+        end;
       end;
     end;
     undefine pending[k];
@@ -706,7 +810,7 @@ ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean; se
      | (elapsed < WRITE_DELAY & late0 = 0 & kind0 = EMPTY))
     & (!cancel | (!room & in_flight[CANCEL_AGE - 1].valid
                   & in_flight[CANCEL_AGE - 1].nonempty))
-    & (!settle | !settled)
+    & (!settle | (!settled & enabled))
     & (!(settled | settle) | (room & kind0 != HIT))
   ==>
   begin
@@ -717,14 +821,76 @@ ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean; se
     cycle_phase0(late0, kind0, room, cancel);
     cycle_phase1();
 
+    -- The block's held LATENCY and LAG_LIMIT follow the registers once the
+    -- drain has run out with no return owed. No read may come after that.
+    if !enabled & drain = 0 & !owed then
+      assert !exists a : age_t do in_flight[a].valid endexists
+        "held latency follows while a read can still be cancelled";
+    end;
+
+    -- With no read left to come, the run starts over, since the model's
+    -- sizes rest on the values of the enable.
+    if !enabled & !owed & !reading.valid
+       & !exists a : age_t do in_flight[a].valid endexists then
+      assert same(due, frontier[0])
+        "reading stopped before a cancelled crossing was read again";
+      count_start();
+
     -- Once settled, the environment makes choices that it can also make
     -- unsettled, so a settled run that reaches lag 0 starts over.
-    if settled then
+    elsif settled then
       if lag = 0 then
         count_start();
       elsif settled_count < SETTLE_LIMIT then
         settled_count := settled_count + 1;
       end;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Event builder disable and LATENCY write
+-- ============================================================================
+
+-- Reading stops at the next boundary, and words of the bunches not yet read
+-- take the power-up form, since no read reaches them before the run starts
+-- over. Only a disable that a return can follow is taken.
+rule "event builder disable"
+  enabled & !settled
+  & exists a : age_t do
+      in_flight[a].valid & (a = 0 | in_flight[a].nonempty)
+    endexists
+==>
+begin
+  enabled := false;
+  for k : link_t do
+    for s : slot_t do
+      for h : half_t do
+        alias word : bank[k][s][h] do
+          if word.owner.live then
+            if distance(frontier[0], word.owner.id) < ORBIT then
+              release_word(word);
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- One write sets LATENCY and LAG_LIMIT together. A LATENCY above the
+-- model's value comes with a LAG_LIMIT at which owed reads could be
+-- cancelled again, and any other value with the model's LAG_LIMIT.
+ruleset value : latency_t do
+  rule "LATENCY write"
+    !enabled
+  ==>
+  begin
+    latency := value;
+    if value > LATENCY then
+      lag_limit := LAG_LIMIT_HIGH;
+    else
+      lag_limit := LAG_LIMIT;
     end;
   end;
 end;

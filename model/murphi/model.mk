@@ -78,3 +78,8 @@ $(eval $(call model_variant,bank_window_wider,bank_pipeline,s/  case HIT:   retu
 $(eval $(call model_variant,bank_skip_unmarked,bank_pipeline,s/  elsif lag > 0 \& no_skip = 0 \& !slot_map\[slot_of(r)\] then/  elsif lag > 0 \& no_skip = 0 then/,skipped a crossing that holds a hit))
 $(eval $(call model_variant,bank_return_skip,bank_pipeline,s/  NO_SKIP_READS  : 8;/  NO_SKIP_READS  : 3;/,skipped a crossing that holds a hit))
 $(eval $(call model_variant,bank_settle_short,bank_pipeline,s/  SETTLE_LIMIT   : 13;/  SETTLE_LIMIT   : 12;/,lag returns to 0 once pauses and hits stop))
+$(eval $(call model_variant,bank_live_latency,bank_pipeline,s/  return LATENCY;/  return latency;/,read misses the crossing due))
+$(eval $(call model_variant,bank_live_lag_limit,bank_pipeline,s/  return LAG_LIMIT;/  return lag_limit;/;s/  MAX_LAG        : LAG_LIMIT + RETURN_LAG - 1;/  MAX_LAG        : LAG_LIMIT_HIGH + RETURN_LAG - 1;/,bank word written for a new lap before the previous lap's read))
+$(eval $(call model_variant,bank_owed_dropped,bank_pipeline,s/  if !enabled \& !(owed \& no_skip > 0) then/  if !enabled then/,reading stopped before a cancelled crossing was read again))
+$(eval $(call model_variant,bank_owed_overrun,bank_pipeline,s/    if id.bunch = last_read.bunch then/    if false then/,read after the disable past the last crossing read before it))
+$(eval $(call model_variant,bank_drain_short,bank_pipeline,s/  DRAIN          : 5;/  DRAIN          : 3;/,held latency follows while a read can still be cancelled))
