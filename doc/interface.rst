@@ -484,11 +484,15 @@ read before the disable has been read again, within the 8 reads after the
 return and unless a ``bc0`` error comes first. These reads use the
 ``LATENCY`` and ``LAG_LIMIT`` in force when the event builder was
 disabled, and a write of either meanwhile takes effect for reading once
-reading has stopped. These reads carry no restart bit, and an enable meanwhile takes effect as below, with the
-highest lag in ``STATUS`` starting again when reading starts. Enabling it
-starts reading at the first crossing boundary at which the count is
-running and the compactor is empty. Enabling a link clears its lock, its
-consecutive-error count and its warm state.
+reading has stopped. These reads carry no restart bit. Enabling the event
+builder starts reading at the first crossing boundary at which the count
+is running, the compactor is empty and reading has been stopped for five
+crossing boundaries, the boundaries at which a crossing read before the
+disable can still be cancelled. An enable during the owed reads therefore
+waits for them, and the first reads after it use the ``LATENCY`` and
+``LAG_LIMIT`` that the enable was checked against (section 6.2). The
+highest lag in ``STATUS`` starts again when reading starts. Enabling a
+link clears its lock, its consecutive-error count and its warm state.
 
 6.2 Write rules
 ---------------

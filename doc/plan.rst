@@ -207,7 +207,11 @@ therefore reads from copies of both that follow the register only while
 no read can come: reading has stopped, the five decisions in which a
 rewind is taken are over and no return is owed. The read bunch, the pause
 decision and the compactor's truncation decision use these copies. The
-write window of the link front ends takes the register itself.
+write window of the link front ends takes the register itself. An enable
+starts reading only after four cycles in that state, the copy's path to a
+decision (copy, offset, base bunch, read bunch), so reads after an enable
+use the values that the enable was checked against, and an enable during
+owed reads waits for them and for the five decisions after them.
 
 6.2 Lag
 -------

@@ -155,13 +155,15 @@ module read_control #(
   // gives no hit to cancel. Owed reads neither start reading after an
   // enable nor carry its restart bit, and the highest lag starts again when
   // reading does. A rewind comes within four decisions of its read, and
-  // rewinds are taken for five decisions after reading stops.
+  // rewinds are taken for five decisions after reading stops. An enable
+  // starts reading only once the held values below are current.
   localparam logic [7:0] RETURN_LAG      = 8'd5;
   localparam logic [3:0] RETURN_READS    = 4'd8;
   localparam logic [2:0] DRAIN_DECISIONS = 3'd5;
 
   logic         go;
   logic         go_enabled;
+  logic         held_current;
   logic         enabled_reading;
   logic         owed;
   logic         owed_active;
@@ -177,7 +179,7 @@ module read_control #(
   logic [7:0]   chosen_slot;
 
   assign owed_active = owed && (unskipped != 4'd0);
-  assign go_enabled  = eb_enable && (enabled_reading || compactor_empty);
+  assign go_enabled  = eb_enable && (enabled_reading || (compactor_empty && held_current));
   assign go          = go_enabled || owed_active;
   assign start_rise  = decide && go_enabled && !enabled_reading;
   assign pause = go && !held && pause_request && (lag < read_lag_limit);
@@ -297,9 +299,27 @@ module read_control #(
   // owed. The owed reads therefore land on the cancelled bunch and judge
   // the limit as the reads before the disable did. The reset values are
   // those of the register.
-  logic settled;
+  //
+  // An enable starts reading only after four settled cycles. Once settled,
+  // the state stays so until reading starts, and a decision reads the
+  // latency that the copy held four cycles before it (copy, offset, base
+  // bunch, read bunch), so the first read after an enable, and the bounds
+  // that the enable was checked against, use the registers' values. An
+  // enable during owed reads or during the five decisions after reading
+  // stops therefore waits for them.
+  logic       settled;
+  logic [3:0] settled_cycles;
 
-  assign settled = !reading && (drain == 3'd0) && !owed;
+  assign settled      = !reading && (drain == 3'd0) && !owed;
+  assign held_current = settled && (settled_cycles == 4'b1111);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled_cycles <= 4'b0000;
+    end else begin
+      settled_cycles <= {settled_cycles[2:0], settled};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
