@@ -192,7 +192,8 @@ Late by 1 to W_k crossings          own slot        good              ``BX_ERR``
 Other bunch counter                 expected slot   bad               ``BX_ERR``
 ==================================  ==============  ================  ===============
 
-The write window is W_k = ``LATENCY`` - D_k - 4 crossings. A framing error
+The write window is W_k = ``LATENCY`` - D_k - 4 crossings, with the
+``LATENCY`` that reading uses (section 6.1). A framing error
 (section 3.1) also increments ``FRAME_ERR``. Every row other than "on
 time" increments the link's consecutive-error count, and an on-time frame
 clears it. When the count is at or above ``LOCK_LOSS`` the link drops
@@ -284,7 +285,8 @@ The restart bit is set in the first header of a crossing read after a
 core reset or an enable of the event builder. When it is set, the receiver
 discards whatever hits it still expects for earlier headers. A core reset
 empties the queue, so those hits never come. After an enable, reading
-starts only once the compactor is empty (section 6.1).
+starts only once the compactor is empty and the reads owed from before
+the enable are over (section 6.1).
 
 4.4 Timing
 ----------
@@ -382,7 +384,7 @@ one crossing may be evaluated with different values.
 -----------------------------------
 
 The read bunch is r = b - L - lag, where b is the local count. The lag
-starts at 0 whenever the event builder is enabled. Output words wait in a
+starts at 0 when reading starts after an enable. Output words wait in a
 queue of 32 hit words and 4 headers. At each crossing boundary one of the
 following happens.
 
@@ -481,18 +483,19 @@ Crossings already read complete and the queue drains as ``out_ready``
 allows. A crossing read before the disable and cancelled after it
 (section 5.4) still returns, and reading goes on until the last crossing
 read before the disable has been read again, within the 8 reads after the
-return and unless a ``bc0`` error comes first. These reads use the
-``LATENCY`` and ``LAG_LIMIT`` in force when the event builder was
-disabled, and a write of either meanwhile takes effect for reading once
-reading has stopped. These reads carry no restart bit. Enabling the event
-builder starts reading at the first crossing boundary at which the count
-is running, the compactor is empty and reading has been stopped for five
-crossing boundaries, the boundaries at which a crossing read before the
-disable can still be cancelled. An enable during the owed reads therefore
-waits for them, and the first reads after it use the ``LATENCY`` and
-``LAG_LIMIT`` that the enable was checked against (section 6.2). The
-highest lag in ``STATUS`` starts again when reading starts. Enabling a
-link clears its lock, its consecutive-error count and its warm state.
+return and unless a ``bc0`` error comes first. These reads carry no
+restart bit. They and the write windows (section 3.3) use the ``LATENCY``
+and ``LAG_LIMIT`` in force when the event builder was disabled. A write of
+either meanwhile takes effect for them once no read can come, that is
+five crossing boundaries after the last read, when a read can no longer
+be cancelled. Enabling the event builder starts reading at the first
+crossing boundary at which the count is running, the compactor is empty
+and at least seven boundaries have passed without a read since the last
+read, if any. An enable during the owed reads therefore waits for them,
+and the first reads after it use the ``LATENCY`` and ``LAG_LIMIT`` that
+the enable was checked against (section 6.2). The highest lag in
+``STATUS`` starts again when reading starts. Enabling a link clears its
+lock, its consecutive-error count and its warm state.
 
 6.2 Write rules
 ---------------

@@ -206,12 +206,13 @@ Reads owed to a cancelled crossing can go on after a disable, when
 therefore reads from copies of both that follow the register only while
 no read can come: reading has stopped, the five decisions in which a
 rewind is taken are over and no return is owed. The read bunch, the pause
-decision and the compactor's truncation decision use these copies. The
-write window of the link front ends takes the register itself. An enable
-starts reading only after four cycles in that state, the copy's path to a
-decision (copy, offset, base bunch, read bunch), so reads after an enable
-use the values that the enable was checked against, and an enable during
-owed reads waits for them and for the five decisions after them.
+decision, the compactor's truncation decision and the write window of
+the link front ends use these copies, so a late frame is never written
+after its owed read. An enable starts reading only after four cycles in
+that state, the copy's path to a decision (copy, offset, base bunch, read
+bunch), so reads after an enable use the values that the enable was
+checked against. An enable during owed reads therefore waits for them,
+for the five decisions after them and for two more boundaries.
 
 6.2 Lag
 -------

@@ -91,6 +91,8 @@ module manatee_evb #(
   logic [LINKS-1:0]     link_enable;
   logic [7:0]           latency;
   logic [7:0]           lag_limit;
+  logic [7:0]           read_latency;
+  logic [7:0]           read_lag_limit;
   logic [7:0]           lock_loss;
   logic [8*LINKS-1:0]   delay;
   logic [8*LINKS-1:0]   floor;
@@ -230,7 +232,7 @@ module manatee_evb #(
       .phase                (phase),
       .parity               (parity),
       .delay                (delay[8*k +: 8]),
-      .latency              (latency),
+      .latency              (read_latency),
       .lock_loss            (lock_loss),
       .floor                (floor[8*k +: 8]),
       .result_valid         (result_valid),
@@ -332,7 +334,6 @@ module manatee_evb #(
   logic [7:0]        rewind_lag;
   logic [7:0]        lag;
   logic [7:0]        lag_highest;
-  logic [7:0]        read_lag_limit;
   logic              reading;
   logic              pause_event;
   logic              skip_event;
@@ -374,6 +375,7 @@ module manatee_evb #(
     .half_epoch      (half_epoch),
     .lag             (lag),
     .lag_highest     (lag_highest),
+    .read_latency    (read_latency),
     .read_lag_limit  (read_lag_limit),
     .reading         (reading),
     .pause_event     (pause_event),

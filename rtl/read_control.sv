@@ -45,7 +45,8 @@ module read_control #(
   output logic               half_epoch,
   output logic [7:0]         lag,
   output logic [7:0]         lag_highest,
-  // LAG_LIMIT as reading uses it
+  // LATENCY and LAG_LIMIT as reading and the write windows use them
+  output logic [7:0]         read_latency,
   output logic [7:0]         read_lag_limit,
   output logic               reading,
   output logic               pause_event,
@@ -95,11 +96,11 @@ module read_control #(
   // a count other than 0 always follows the phase-1 cycle of the bunch
   // before it. Bunch 0 can follow a bc0 in any cycle, so it takes 1 - L,
   // which after an orbit end is the same value. L is the held latency
-  // below, which changes only while no read can come, so reading it a
+  // below. It follows the register only while no read can come, and a
+  // LATENCY write and the enable are separate accesses, so reading it a
   // cycle before the count shows at no output.
   logic [13:0] next_offset;
   logic [13:0] zero_offset;
-  logic [7:0]  read_latency;
 
   always_ff @(posedge clk) begin
     next_offset <= {2'b00, bunch} + 14'd2 - {6'd0, read_latency};
@@ -293,12 +294,13 @@ module read_control #(
   // Held latency and lag limit
   // LATENCY and LAG_LIMIT can be written as soon as the event builder is
   // disabled, while reads owed to a cancelled crossing may still go on.
-  // Reading and the compactor's truncation take these copies, which follow
-  // the registers only while no read can come: reading has stopped, the
-  // five decisions in which a rewind is taken are over and no return is
-  // owed. The owed reads therefore land on the cancelled bunch and judge
-  // the limit as the reads before the disable did. The reset values are
-  // those of the register.
+  // Reading, the compactor's truncation and the front ends' write windows
+  // take these copies, which follow the registers only while no read can
+  // come: reading has stopped, the five decisions in which a rewind is
+  // taken are over and no return is owed. The owed reads therefore land on
+  // the cancelled bunch, judge the limit as the reads before the disable
+  // did, and no late frame is written after its owed read. The reset
+  // values are those of the register.
   //
   // An enable starts reading only after four settled cycles. Once settled,
   // the state stays so until reading starts, and a decision reads the
