@@ -42,7 +42,7 @@
       "+test=wrap +seed=4",
       "+test=idle +seed=5",
       "+test=dense+burst_reserve +seed=6",
-      "+test=resets+disable_cancel +seed=7",
+      "+test=resets+disable_cancel+disable_latency +seed=7",
       "+test=config +seed=8",
       "+test=errors+frame_error +seed=9",
       "+test=saturate +seed=10",

@@ -30,6 +30,10 @@ package evb_model_pkg;
   localparam int        RETURN_READS  = 8;
   localparam int        CANCEL_SEEN   = 4;
 
+  // After a disable, an enable starts reading only once this many crossing
+  // boundaries in a row have read nothing
+  localparam int        STOP_BOUNDARIES = 5;
+
   // ==========================================================================
   // Frames
   // ==========================================================================
@@ -263,6 +267,15 @@ package evb_model_pkg;
     bit [7:0]  latency;
     bit [7:0]  lag_limit;
     bit [7:0]  lock_loss;
+
+    // LATENCY and LAG_LIMIT as reading uses them, and as the last enable
+    // was checked against. Reads owed after a disable keep the values of
+    // the period before, also across a write or an enable made meanwhile,
+    // and the enable's values apply from the first read after it.
+    bit [7:0]  read_latency;
+    bit [7:0]  read_lag_limit;
+    bit [7:0]  enable_latency;
+    bit [7:0]  enable_lag_limit;
     bit [7:0]  delay      [LINKS];
     bit [7:0]  skip_floor [LINKS];
     bit [31:0] pedestal   [CHANNELS];
@@ -333,6 +346,10 @@ package evb_model_pkg;
       latency   = LATENCY_RESET[7:0];
       lag_limit = LATENCY_RESET[15:8];
       lock_loss = LATENCY_RESET[23:16];
+      read_latency     = latency;
+      read_lag_limit   = lag_limit;
+      enable_latency   = latency;
+      enable_lag_limit = lag_limit;
 
       for (int k = 0; k < LINKS; k++) begin
         delay[k]            = 8'd0;
@@ -464,6 +481,12 @@ package evb_model_pkg;
       endcase
     endfunction
 
+    // First read after an enable
+    function void start_reading();
+      read_latency   = enable_latency;
+      read_lag_limit = enable_lag_limit;
+    endfunction
+
     // Apply an accepted write whose core cycle lies between lo and hi
     function void apply_write(bit [11:0] address, bit [31:0] data, longint lo, longint hi);
       register_kind_t kind;
@@ -475,6 +498,10 @@ package evb_model_pkg;
 
       case (kind)
         REG_CTRL: begin
+          if (value[0] && !ctrl[0]) begin
+            enable_latency   = latency;
+            enable_lag_limit = lag_limit;
+          end
           for (int k = 0; k < LINKS; k++)
             if (value[16 + k] != ctrl[16 + k]) begin
               enabled_before[k]   = ctrl[16 + k];

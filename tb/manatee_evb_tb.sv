@@ -167,7 +167,8 @@ module manatee_evb_tb;
     PLAN_SWEEP,
     PLAN_CHANNEL,
     PLAN_SCRIPT,
-    PLAN_STEADY
+    PLAN_STEADY,
+    PLAN_BEAT
   } plan_mode_t;
 
   link_mode_t  link_mode       [LINKS];
@@ -198,6 +199,7 @@ module manatee_evb_tb;
   int          steady_hits     = CHANNELS;
   longint      steady_from     = 0;
   longint      steady_to       = 0;
+  longint      beat_from       = NEVER;
   int          script_half0    [longint];
   int          script_half1    [longint];
   bit [7:0]    plan_charge     [1024][CHANNELS];
@@ -234,6 +236,11 @@ module manatee_evb_tb;
   // every link regains lock on it in each orbit.
   localparam int STORM_PERIOD = 255;
 
+  // Beat: channel 0 gives a hit in every crossing, and every channel in
+  // BEAT_LENGTH crossings from beat_from on
+  localparam int BEAT_LENGTH  = 3;
+  localparam int BEAT_CHARGE  = 200;
+
   bit          storm_on        = 1'b0;
   longint      storm_from      = 0;
   error_kind_t storm_kind      [LINKS];
@@ -267,6 +274,7 @@ module manatee_evb_tb;
       PLAN_BURSTS:    return (b % 100 < 6) ? 12 : poisson(0, plan_mean);
       PLAN_SPARSE:    return (b % 9 == 0) ? 2 : 0;
       PLAN_STEADY:    return (b >= steady_from && b < steady_to) ? steady_hits : 0;
+      PLAN_BEAT:      return (b >= beat_from && b < beat_from + BEAT_LENGTH) ? CHANNELS : 0;
       PLAN_SWEEP:     return (b >= sweep_start && (b < sweep_start + 4 ||
                               (b >= sweep_start + 60 && (b - sweep_start) % 20 == 0))) ? 2 : 0;
       default:        return 0;
@@ -344,6 +352,8 @@ module manatee_evb_tb;
       chosen[plan_channel] = 1'b1;
       wanted = 0;
     end
+    if (plan_mode == PLAN_BEAT)
+      chosen[0] = 1'b1;
     if (plan_mode == PLAN_SCRIPT) begin
       pick_in_half(pool, 0, script_half0.exists(b) ? script_half0[b] : 0, chosen);
       pick_in_half(pool, 1, script_half1.exists(b) ? script_half1[b] : 0, chosen);
@@ -383,6 +393,8 @@ module manatee_evb_tb;
           plan_charge[slot][n] = 8'(below(0, quiet + 1));
       end
     end
+    if (plan_mode == PLAN_BEAT)
+      plan_charge[slot][0] = 8'(BEAT_CHARGE);
   endfunction
 
   function automatic bit [95:0] build_frame(int k, longint x);
@@ -536,9 +548,10 @@ module manatee_evb_tb;
   longint      restart_crossing  = 0;
 
   // Disables, one record for each of the last two enable periods: the
-  // boundaries whose decisions can first see the disable, and the highest
-  // lag that STATUS shows once reading has stopped. Headers belong to the
-  // period of the last enable from its first header on.
+  // boundaries whose decisions can first see the disable, the highest lag
+  // that STATUS shows once reading has stopped, and the latency and lag
+  // limit that the period read with. Headers belong to the period of the
+  // last enable from its first header on.
   int          enables_made      = 0;
   int          header_period     = 0;
   bit          disable_made  [2] = '{1'b0, 1'b0};
@@ -546,6 +559,8 @@ module manatee_evb_tb;
   longint      disable_hi    [2];
   bit          disable_top_known [2] = '{1'b0, 1'b0};
   int          disable_top   [2];
+  int          disable_latency [2];
+  int          disable_limit [2];
   bit          lag_synced        = 1'b0;
   int          lag_checked       = 0;
   int          sweeps_replayed   = 0;
@@ -577,6 +592,11 @@ module manatee_evb_tb;
   int          late_reads [LINKS];
   bit          log_headers       = 1'b0;
   bit [63:0]   header_log [longint];
+  longint      header_seen [longint];
+  longint      header_order [$];
+  int          owed_after_enable = 0;
+  longint      last_word_cycle   = 0;
+  longint      quiet_from        = 0;
 
   function automatic void clear_statistics();
     seen_headers       = 0;
@@ -668,12 +688,12 @@ module manatee_evb_tb;
     longint crossing;
     int     now_lag;
 
-    crossing = previous_bunch + model.latency + previous_lag + 1;
+    crossing = previous_bunch + model.read_latency + previous_lag + 1;
     now_lag  = previous_lag;
     for (int i = 0; i < 1000; i++) begin
       longint r;
 
-      r = crossing - model.latency - now_lag;
+      r = crossing - model.read_latency - now_lag;
       if (now_lag > 0 && model.marked(r) == 2)
         return;
       if (now_lag > 0 && model.marked(r) == 0) begin
@@ -700,8 +720,8 @@ module manatee_evb_tb;
   // a lag at or above the limit can be lost. A crossing that must give hits
   // and can only have been read below the limit counts as missing.
   function automatic void gap_losses(longint from_bunch, longint to_bunch, longint from_read,
-                                     longint to_read, output int least, output int most,
-                                     output int missing, output longint first_missing);
+                                     longint to_read, int latency, int limit, output int least,
+                                     output int most, output int missing, output longint first_missing);
     least         = 0;
     most          = 0;
     missing       = 0;
@@ -715,13 +735,13 @@ module manatee_evb_tb;
       prediction_t limit;
       prediction_t late;
 
-      earliest = model.cycle_of_crossing(u + model.latency) + 3;
+      earliest = model.cycle_of_crossing(u + latency) + 3;
       lo = (earliest > from_read) ? earliest : from_read;
       hi = to_read;
-      if (u + model.latency + model.lag_limit + RETURN_EXCESS < model.crossing) begin
+      if (u + latency + limit + RETURN_EXCESS < model.crossing) begin
         longint latest;
 
-        latest = model.cycle_of_crossing(u + model.latency + model.lag_limit + RETURN_EXCESS) + 3;
+        latest = model.cycle_of_crossing(u + latency + limit + RETURN_EXCESS) + 3;
         if (latest < hi)
           hi = latest;
       end
@@ -729,8 +749,8 @@ module manatee_evb_tb;
         lo = hi;
 
       at_limit = NEVER;
-      if (u + model.latency + model.lag_limit < model.crossing)
-        at_limit = model.cycle_of_crossing(u + model.latency + model.lag_limit) + 3;
+      if (u + latency + limit < model.crossing)
+        at_limit = model.cycle_of_crossing(u + latency + limit) + 3;
       if (at_limit > hi) begin
         early = model.predict(u, lo);
         late  = model.predict(u, hi);
@@ -795,16 +815,16 @@ module manatee_evb_tb;
 
     off_lo      = disable_lo[period];
     off_hi      = disable_hi[period];
-    top         = disable_top_known[period] ? disable_top[period] : model.lag_limit + RETURN_EXCESS;
+    top         = disable_top_known[period] ? disable_top[period] : disable_limit[period] + RETURN_EXCESS;
     if (top < period_lag)
       top = period_lag;
-    least_bunch = off_lo - 2 - model.latency - top;
-    most_bunch  = off_hi - 1 - model.latency;
+    least_bunch = off_lo - 2 - disable_latency[period] - top;
+    most_bunch  = off_hi - 1 - disable_latency[period];
     if (!return_known || return_decided >= off_lo || off_hi - return_decided > CANCEL_SEEN + 1 + RETURN_READS)
       return;
 
     // A skip reads one bunch further, but never a crossing with a hit
-    spare = model.lag_limit - return_lag;
+    spare = disable_limit[period] - return_lag;
     step  = 1;
     for (int i = 1; i < CANCEL_SEEN; i++)
       if (prediction_can_be_empty(model.predict(return_bunch + i, model.cycle_of_crossing(return_decided) + 3)))
@@ -865,8 +885,10 @@ module manatee_evb_tb;
     if (from > most_bunch)
       fail($sformatf("bunch %0d gave a header after a disable, reading must stop by bunch %0d",
                      bunch_of(from), bunch_of(most_bunch)));
-    gap_losses(from, least_bunch + 1, from_read, read_hi, least, unused, missing, first_missing);
-    gap_losses(from, most_bunch + 1, from_read, read_hi, unused, most, unused, unused_bunch);
+    gap_losses(from, least_bunch + 1, from_read, read_hi, disable_latency[period], disable_limit[period], least,
+               unused, missing, first_missing);
+    gap_losses(from, most_bunch + 1, from_read, read_hi, disable_latency[period], disable_limit[period], unused,
+               most, unused, unused_bunch);
     if (missing != 0)
       fail($sformatf("%0d crossings with hits read before a disable from bunch %0d on gave no header, all read below the lag limit",
                      missing, bunch_of(first_missing)));
@@ -881,7 +903,7 @@ module manatee_evb_tb;
       if (disable_top[period] < period_lag)
         fail($sformatf("STATUS highest lag %0d after a disable, below the header lag %0d", disable_top[period],
                        period_lag));
-      else if (disable_top[period] > model.lag_limit && disable_top[period] > period_lag && lost == 0)
+      else if (disable_top[period] > disable_limit[period] && disable_top[period] > period_lag && lost == 0)
         fail($sformatf("STATUS highest lag %0d after a disable, but no header showed it and none counts a lost crossing",
                        disable_top[period]));
     end
@@ -905,6 +927,7 @@ module manatee_evb_tb;
     int            mandatory;
     int            possible;
     bit            had_headers;
+    bit            owed_late;
     longint        last_bunch;
     longint        last_read;
 
@@ -929,34 +952,49 @@ module manatee_evb_tb;
       fail($sformatf("header %016h names bunch %0d", word, bunch12));
       return;
     end
-    if (lag > model.lag_limit + RETURN_EXCESS)
-      fail($sformatf("header lag %0d above the lag limit %0d plus %0d", lag, model.lag_limit, RETURN_EXCESS));
-    if (restart != expect_restart)
+    // A header with no restart bit after an enable belongs to the period
+    // before, as a crossing still queued or an owed read that the enable
+    // waits for
+    owed_late = expect_restart && restart_after_enable && !restart && have_previous &&
+                enables_made - header_period == 1 && disable_made[header_period % 2];
+    if (owed_late) begin
+      owed_after_enable++;
+      enable_first_hi = NEVER;
+    end
+    if (restart != expect_restart && !owed_late)
       fail($sformatf("header of bunch %0d: restart %0b, expected %0b", bunch12, restart, expect_restart));
-    if (expect_restart && restart_after_enable && expected.size() != 0)
+    if (expect_restart && restart_after_enable && restart && expected.size() != 0)
       fail($sformatf("restart after an enable while %0d headers still wait for hits", expected.size()));
     restart_was_enable = 1'b0;
-    if (expect_restart) begin
+    if (expect_restart && !owed_late) begin
       expected.delete();
       have_previous      = 1'b0;
       restart_was_enable = restart_after_enable;
+      model.start_reading();
     end
-    expect_restart       = 1'b0;
-    restart_after_enable = 1'b0;
+    if (!owed_late) begin
+      expect_restart       = 1'b0;
+      restart_after_enable = 1'b0;
+    end
+    if (lag > model.read_lag_limit + RETURN_EXCESS)
+      fail($sformatf("header lag %0d above the lag limit %0d plus %0d", lag, model.read_lag_limit, RETURN_EXCESS));
 
-    newest     = model.crossing - model.latency - lag;
+    newest     = model.crossing - model.read_latency - lag;
     bunch      = newest - ((newest - bunch12) % BUNCHES + BUNCHES) % BUNCHES;
-    read_cycle = model.cycle_of_crossing(bunch + model.latency + lag) + 3;
+    read_cycle = model.cycle_of_crossing(bunch + model.read_latency + lag) + 3;
     delay      = first_seen - read_cycle;
 
     if (lag > highest_header_lag)
       highest_header_lag = lag;
-    if (log_headers)
-      header_log[bunch] = word;
+    if (log_headers) begin
+      header_log[bunch]  = word;
+      header_seen[bunch] = first_seen;
+      header_order.push_back(bunch);
+    end
     if (truncated) begin
       seen_truncated++;
-      if (lag < model.lag_limit)
-        fail($sformatf("bunch %0d truncated at lag %0d, below the limit %0d", bunch12, lag, model.lag_limit));
+      if (lag < model.read_lag_limit)
+        fail($sformatf("bunch %0d truncated at lag %0d, below the limit %0d", bunch12, lag, model.read_lag_limit));
     end
     seen_lost_field += lost;
 
@@ -1003,7 +1041,8 @@ module manatee_evb_tb;
       if (bunch <= previous_bunch) begin
         fail($sformatf("header of bunch %0d out of crossing order", bunch12));
       end else begin
-        gap_losses(previous_bunch, bunch, previous_read, read_cycle, least, most, missing, first_missing);
+        gap_losses(previous_bunch, bunch, previous_read, read_cycle, model.read_latency, model.read_lag_limit,
+                   least, most, missing, first_missing);
         if (missing != 0)
           fail($sformatf("%0d crossings with hits from bunch %0d on gave no header before bunch %0d, all read below the lag limit",
                          missing, bunch_of(first_missing), bunch12));
@@ -1024,13 +1063,13 @@ module manatee_evb_tb;
     if (!have_previous) begin
       period_lag       = lag;
       return_known     = 1'b0;
-      restart_crossing = bunch + model.latency + lag;
+      restart_crossing = bunch + model.read_latency + lag;
       restarts_seen++;
-    end else if (lag > model.lag_limit && lag > previous_lag && lost == 0) begin
+    end else if (lag > model.read_lag_limit && lag > previous_lag && lost == 0) begin
       return_known   = 1'b1;
       return_bunch   = bunch;
       return_lag     = lag - RETURN_LAG;
-      return_decided = bunch + model.latency + return_lag;
+      return_decided = bunch + model.read_latency + return_lag;
       returns_seen++;
     end
     if (lag > period_lag)
@@ -1042,7 +1081,7 @@ module manatee_evb_tb;
         model.pass_slot(u, 1'b1);
     end else begin
       for (longint u = enable_first_lo; u <= bunch; u++)
-        model.pass_slot(u, u > enable_first_hi);
+        model.pass_slot(u, u > enable_first_hi || u == bunch);
     end
     have_previous  = 1'b1;
     previous_bunch = bunch;
@@ -1121,11 +1160,14 @@ module manatee_evb_tb;
   endfunction
 
   function automatic void take_word(bit [63:0] word, longint first_seen);
+    if (word[63:58] == 6'd62 && word[18])
+      quiet_from = last_word_cycle;
+    last_word_cycle = cycle;
     if (verbose)
       $display("cycle %0d: word %016h first seen %0d, %0d entries waiting", cycle, word, first_seen, expected.size());
     if (word[63:58] == 6'd62)
       take_header(word, first_seen);
-    else if (expect_restart)
+    else if (expect_restart && !(restart_after_enable && expected.size() != 0))
       fail($sformatf("hit word %016h before the first header", word));
     else
       take_hit_word(word);
@@ -1425,7 +1467,7 @@ module manatee_evb_tb;
   function automatic void note_disable();
     longint last;
 
-    last = model.crossing + APB_CORE_CYCLES / 2 - model.latency;
+    last = model.crossing + APB_CORE_CYCLES / 2 - model.enable_latency;
     if (have_previous)
       for (longint u = previous_bunch + 1; u <= last; u++)
         model.pass_slot(u, 1'b0);
@@ -1438,6 +1480,8 @@ module manatee_evb_tb;
     disable_lo[enables_made % 2]        = first_decision_after(setup_edge_cycle + 4);
     disable_hi[enables_made % 2]        = first_decision_after(setup_edge_cycle + 5);
     disable_top_known[enables_made % 2] = 1'b0;
+    disable_latency[enables_made % 2]   = model.enable_latency;
+    disable_limit[enables_made % 2]     = model.enable_lag_limit;
   endfunction
 
   // Write whose refusal the run itself states
@@ -1483,8 +1527,8 @@ module manatee_evb_tb;
     if (disable_made[enables_made % 2] && !model.event_builder_enabled() && !data[17]) begin
       if (data[7:0] != 8'd0)
         fail($sformatf("STATUS lag %0d with reading stopped after a disable", data[7:0]));
-      if (data[15:8] > model.lag_limit + RETURN_EXCESS)
-        fail($sformatf("STATUS highest lag %0d above the lag limit %0d plus %0d", data[15:8], model.lag_limit,
+      if (data[15:8] > model.read_lag_limit + RETURN_EXCESS)
+        fail($sformatf("STATUS highest lag %0d above the lag limit %0d plus %0d", data[15:8], model.read_lag_limit,
                        RETURN_EXCESS));
       disable_top_known[enables_made % 2] = 1'b1;
       disable_top[enables_made % 2]       = data[15:8];
@@ -1644,7 +1688,7 @@ module manatee_evb_tb;
     read_register(12'h008, data);
     if (data[7:0] != 8'd0)
       fail($sformatf("STATUS lag %0d after traffic stopped", data[7:0]));
-    if (data[15:8] < highest_header_lag || data[15:8] > model.lag_limit + RETURN_EXCESS)
+    if (data[15:8] < highest_header_lag || data[15:8] > model.read_lag_limit + RETURN_EXCESS)
       fail($sformatf("STATUS highest lag %0d, headers showed %0d", data[15:8], highest_header_lag));
     if (!data[16])
       fail("STATUS count not running");
@@ -2987,6 +3031,385 @@ module manatee_evb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // LATENCY written while owed reads wait
+  // --------------------------------------------------------------------------
+
+  // Channel 0 of link 0 gives a hit in every crossing, so that no slot is
+  // skipped and every crossing read gives a header. With out_ready high, a
+  // beat of three crossings with a hit in every channel overflows the
+  // queue, and one of them is cancelled with the crossing behind it. A
+  // first round finds that crossing with the event builder left on. Each
+  // later round clears EB_EN between the cancelled read and its return,
+  // writes LATENCY and LAG_LIMIT in the next access and holds out_ready low
+  // from the disable, so that the owed reads pause until the write has
+  // been made in the core. The owed reads must still return to the
+  // cancelled bunch with the latency and lag limit from before the
+  // disable. In the last round EB_EN is set again while the owed reads
+  // wait, and the reads after the enable must wait for them and then use
+  // the new latency. LATENCY is written back before the next round.
+  localparam int        LATENCY_ROUNDS = 6;
+  localparam int        BEAT_LEAD      = 10;
+  localparam int        AFTER_ENABLE   = 40;
+  localparam bit [31:0] BEAT_SETTINGS  = 32'h0004_7814;
+
+  int round_latency [LATENCY_ROUNDS] = '{26,  26,  14,  20,  26,  26};
+  int round_limit   [LATENCY_ROUNDS] = '{120, 120, 120, 40,  60,  100};
+  int round_offset  [LATENCY_ROUNDS] = '{2,   1,   2,   2,   2,   2};
+  int round_low     [LATENCY_ROUNDS] = '{60,  150, 100, 160, 200, 200};
+  bit round_enable  [LATENCY_ROUNDS] = '{0,   0,   0,   0,   0,   1};
+
+  // Links left on at the disable. With link 0 alone the crossing read
+  // again gives 6 hits, so the compactor empties sooner after the owed
+  // reads. Links 1 to 7 stay off to the end of the run, since they could
+  // lock again only at the next bunch 0.
+  bit [LINKS-1:0] round_links [LATENCY_ROUNDS] = '{'1, '1, '1, '1, '1, 8'h01};
+
+  int owed_headers = 0;
+
+  // out_ready low for the given cycles from phase 0 of a boundary
+  task automatic hold_ready(longint boundary, int cycles);
+    while (model.crossing < boundary)
+      @(negedge clk);
+    ready_mode = READY_LOW;
+    wait_cycles(cycles);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // Headers of consecutive bunches from the first, up to last where last
+  // is 0 or above, none truncated and none counting a loss
+  function automatic void check_period(string label, longint order [$], longint last);
+    longint first;
+
+    if (order.size() == 0) begin
+      fail($sformatf("%s: no header", label));
+      return;
+    end
+    first = order[0];
+    foreach (order[i]) begin
+      bit [63:0] word;
+
+      if (order[i] != first + i) begin
+        fail($sformatf("%s: header %0d is of bunch %0d, expected %0d", label, i, bunch_of(order[i]),
+                       bunch_of(first + i)));
+        return;
+      end
+      word = header_log[order[i]];
+      if (word[19] || word[17:10] != 8'd0)
+        fail($sformatf("%s: header of bunch %0d at lag %0d, truncated %0b, %0d lost", label,
+                       bunch_of(order[i]), word[9:2], word[19], word[17:10]));
+    end
+    if (last >= 0 && order[$] != last)
+      fail($sformatf("%s: headers of bunches %0d to %0d, expected %0d to %0d", label, bunch_of(first),
+                     bunch_of(order[$]), bunch_of(first), bunch_of(last)));
+  endfunction
+
+  // Reads after an enable made while owed reads waited. They start once
+  // the owed reads have ended, STOP_BOUNDARIES boundaries have read nothing
+  // and the last word has left, with the restart bit in the first header,
+  // and every one of them reads at the new latency, so its header leaves
+  // 5 or 6 cycles after the read that this latency gives. One boundary is
+  // allowed after the last word, for the core to see the compactor empty.
+  function automatic void check_resumed(string label, longint owed [$], longint resumed [$], int latency,
+                                        int new_latency, longint enable_edge);
+    longint    stopped_at;
+    longint    resumed_at;
+    longint    quiet_at;
+    bit [63:0] word;
+
+    if (owed.size() == 0 || resumed.size() == 0) begin
+      fail($sformatf("%s: %0d headers before the enable and %0d after it", label, owed.size(), resumed.size()));
+      return;
+    end
+    stopped_at = owed[$] + latency + header_log[owed[$]][9:2];
+    word       = header_log[resumed[0]];
+    resumed_at = resumed[0] + new_latency + word[9:2];
+    quiet_at   = first_decision_after(quiet_from);
+    if (header_log[owed[$]][18])
+      fail($sformatf("%s: owed read of bunch %0d carries the restart bit", label, bunch_of(owed[$])));
+    if (!word[18])
+      fail($sformatf("%s: first header after the enable, of bunch %0d, has no restart bit", label,
+                     bunch_of(resumed[0])));
+    if (word[9:2] != 8'd0)
+      fail($sformatf("%s: first read after the enable at lag %0d", label, word[9:2]));
+    if (model.cycle_of_crossing(stopped_at) + 1 <= enable_edge)
+      fail($sformatf("%s: last owed read at boundary %0d, before the enable was made", label,
+                     bunch_of(stopped_at)));
+    if (resumed_at <= stopped_at + STOP_BOUNDARIES)
+      fail($sformatf("%s: reading resumed at boundary %0d, %0d after the last owed read at %0d", label,
+                     bunch_of(resumed_at), resumed_at - stopped_at, bunch_of(stopped_at)));
+    if (resumed_at < quiet_at)
+      fail($sformatf("%s: reading resumed at boundary %0d, before the last word left at %0d", label,
+                     bunch_of(resumed_at), bunch_of(quiet_at)));
+    if (resumed_at > quiet_at + 1 && resumed_at > stopped_at + STOP_BOUNDARIES + 1)
+      fail($sformatf("%s: reading resumed at boundary %0d, the last owed read was at %0d and the last word left at %0d",
+                     label, bunch_of(resumed_at), bunch_of(stopped_at), bunch_of(quiet_at)));
+    check_period($sformatf("%s, after the enable", label), resumed, -1);
+    foreach (resumed[i]) begin
+      longint delay;
+
+      word  = header_log[resumed[i]];
+      delay = header_seen[resumed[i]] - (model.cycle_of_crossing(resumed[i] + new_latency + word[9:2]) + 3);
+      if (delay < 5 || delay > 6) begin
+        fail($sformatf("%s: header of bunch %0d at lag %0d leaves %0d cycles after its read at LATENCY %0d",
+                       label, bunch_of(resumed[i]), word[9:2], delay, new_latency));
+        break;
+      end
+    end
+    $display("%s: last owed read at boundary %0d, last owed word in cycle %0d (boundary %0d), reading resumed at boundary %0d, %0d boundaries after the last owed read, with bunch %0d",
+             label, bunch_of(stopped_at), quiet_from, bunch_of(quiet_at), bunch_of(resumed_at),
+             resumed_at - stopped_at, bunch_of(resumed[0]));
+  endfunction
+
+  // One round. Round -1 finds the cancelled read, as boundaries after the
+  // read of the beat's first crossing.
+  task automatic latency_round(int round, int least_latency, inout int cancel_offset);
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [31:0] written;
+    longint    first_bunch;
+    int        first_lag;
+    int        latency;
+    int        limit;
+    int        restarts;
+    longint    target;
+    longint    cancel_bunch;
+    longint    last_bunch;
+    longint    write_edge;
+    longint    enable_edge;
+    real       now;
+    int        shift;
+    int        chosen;
+    int        new_latency;
+    int        cancel_lag;
+    int        split;
+    int        top;
+    longint    owed [$];
+    longint    resumed [$];
+    string     label;
+    string     early_enable;
+
+    early_enable = "";
+    if (round >= 0 && round_enable[round])
+      early_enable = ", enable during the owed reads";
+    label = (round < 0) ? "disable_latency: first round" : $sformatf("disable_latency: round %0d", round);
+    header_order.delete();
+    restarts = restarts_seen;
+    write_register(12'h000, ctrl_value(1'b1, '1));
+    wait (restarts_seen != restarts);
+    latency     = model.read_latency;
+    limit       = model.read_lag_limit;
+    first_bunch = previous_bunch;
+    first_lag   = previous_lag;
+    if (first_lag != 0)
+      fail($sformatf("%s: first header at lag %0d", label, first_lag));
+
+    // Beat
+    // It starts up to four crossings later than it might, so that both
+    // edges at which the core can take the disable fall between the
+    // decisions of the target boundary and the one before it.
+    @(negedge pclk);
+    now    = $realtime;
+    shift  = 0;
+    chosen = -1;
+    target = 0;
+    for (int i = 0; i < 5 && round >= 0 && chosen < 0; i++)
+      for (int j = 0; j < 80 && chosen < 0; j++) begin
+        longint early;
+        longint late;
+        longint x;
+
+        x = first_bunch + 2 * latency + first_lag + BEAT_LEAD + i + cancel_offset + round_offset[round];
+        if (write_window(now + 60.0 + 40.0 * j, early, late) && early == x && late == x) begin
+          shift  = i;
+          chosen = j;
+          target = x;
+        end
+      end
+    beat_from = first_bunch + latency + BEAT_LEAD + shift;
+    if (beat_from <= world_crossing)
+      fail($sformatf("%s: beat at bunch %0d, already sent", label, bunch_of(beat_from)));
+
+    // First round: the cancelled read, which gave no header, and the bunch
+    // read again five boundaries later
+    if (round < 0) begin
+      wait (world_crossing >= beat_from + latency + 40);
+      cancel_bunch = -1;
+      for (longint b = beat_from; b < beat_from + BEAT_LENGTH && cancel_bunch < 0; b++) begin
+        if (!header_log.exists(b) || !header_log.exists(b - 1))
+          continue;
+        if (header_log[b][9:2] >= header_log[b - 1][9:2] + RETURN_LAG)
+          cancel_bunch = b;
+        else if (header_log[b][9:2] != first_lag)
+          fail($sformatf("%s: bunch %0d of the beat read at lag %0d before the cancel", label, bunch_of(b),
+                         header_log[b][9:2]));
+      end
+      if (cancel_bunch < 0) begin
+        fail($sformatf("%s: no crossing of the beat from bunch %0d was read again", label, bunch_of(beat_from)));
+        cancel_offset = 0;
+      end else begin
+        cancel_offset = int'(cancel_bunch - beat_from);
+        $display("%s: beat from bunch %0d, bunch %0d cancelled at lag %0d, read again at lag %0d", label,
+                 bunch_of(beat_from), bunch_of(cancel_bunch), first_lag, header_log[cancel_bunch][9:2]);
+      end
+      beat_from = NEVER;
+      write_register(12'h000, ctrl_value(1'b0, '1));
+      wait_crossings(latency + limit + 20);
+      check_period(label, header_order, -1);
+      return;
+    end
+
+    // Disable between the cancelled read and its return, LATENCY at once
+    cancel_bunch = beat_from + cancel_offset;
+    last_bunch   = cancel_bunch + round_offset[round] - 1;
+    new_latency  = (round_latency[round] < least_latency) ? least_latency : round_latency[round];
+    written      = {8'd0, BEAT_SETTINGS[23:16], 8'(round_limit[round]), 8'(new_latency)};
+    if (chosen < 0 || $realtime > now + 40.0 * chosen - 1.0)
+      fail($sformatf("%s: no pclk edge times the disable to boundary %0d", label, bunch_of(target)));
+    while ($realtime < now + 40.0 * chosen - 1.0)
+      @(negedge pclk);
+    fork
+      hold_ready(target, round_low[round]);
+    join_none
+    write_register(12'h000, ctrl_value(1'b0, round_links[round]));
+    write_expect(12'h004, written, 1'b0);
+
+    // Latest edges at which the core makes the write and the enable
+    write_edge  = setup_edge_cycle + 5;
+    enable_edge = NEVER;
+    restarts    = restarts_seen;
+    if (round_enable[round]) begin
+      write_expect(12'h000, ctrl_value(1'b1, round_links[round]), 1'b0);
+      enable_edge = setup_edge_cycle + 5;
+    end
+    beat_from = NEVER;
+    wait (world_crossing >= target + round_low[round] / 2 + latency + 60);
+    if (round_enable[round]) begin
+      wait (restarts_seen != restarts || world_crossing >= target + round_low[round] + 200);
+      wait_crossings(AFTER_ENABLE);
+    end
+
+    // Headers before the enable, and after it where it was made early
+    split = header_order.size();
+    for (int i = 1; i < header_order.size() && split == header_order.size(); i++)
+      if (header_log[header_order[i]][18])
+        split = i;
+    for (int i = 0; i < header_order.size(); i++)
+      if (i < split)
+        owed.push_back(header_order[i]);
+      else
+        resumed.push_back(header_order[i]);
+    if (!round_enable[round] && resumed.size() != 0)
+      fail($sformatf("%s: header of bunch %0d with the restart bit and no enable", label, bunch_of(resumed[0])));
+
+    // The owed reads came after the write and found the bunches from the
+    // cancelled one to the last read before the disable
+    check_period(label, owed, last_bunch);
+    cancel_lag = -1;
+    if (header_log.exists(cancel_bunch)) begin
+      longint read_cycle;
+
+      cancel_lag = header_log[cancel_bunch][9:2];
+      read_cycle = model.cycle_of_crossing(cancel_bunch + latency + cancel_lag) + 3;
+      if (cancel_bunch + latency + cancel_lag <= target)
+        fail($sformatf("%s: bunch %0d read at boundary %0d, not after the disable at %0d", label,
+                       bunch_of(cancel_bunch), bunch_of(cancel_bunch + latency + cancel_lag), bunch_of(target)));
+      if (read_cycle - 2 <= write_edge)
+        fail($sformatf("%s: bunch %0d read again in cycle %0d, before the LATENCY write could be made", label,
+                       bunch_of(cancel_bunch), read_cycle));
+      if (read_cycle - 2 <= enable_edge && round_enable[round])
+        fail($sformatf("%s: bunch %0d read again in cycle %0d, before the enable could be made", label,
+                       bunch_of(cancel_bunch), read_cycle));
+      if (round_limit[round] < limit && cancel_lag < round_limit[round])
+        fail($sformatf("%s: bunch %0d read again at lag %0d, below the new limit %0d", label,
+                       bunch_of(cancel_bunch), cancel_lag, round_limit[round]));
+      if (header_log[cancel_bunch][45:40] != 6 * $countones(round_links[round]))
+        fail($sformatf("%s: bunch %0d gave %0d hits, expected %0d", label, bunch_of(cancel_bunch),
+                       header_log[cancel_bunch][45:40], 6 * $countones(round_links[round])));
+    end
+    owed_headers += int'(last_bunch - cancel_bunch + 1);
+
+    // Reads after the enable, then a disable with nothing owed
+    top = -1;
+    if (round_enable[round]) begin
+      check_resumed(label, owed, resumed, latency, new_latency, enable_edge);
+      foreach (resumed[i])
+        if (int'(header_log[resumed[i]][9:2]) > top)
+          top = header_log[resumed[i]][9:2];
+      read_register(12'h008, status);
+      if (!status[17] || int'(status[15:8]) != top)
+        fail($sformatf("%s: STATUS %08h after the enable, highest header lag since it %0d", label, status, top));
+      write_register(12'h000, ctrl_value(1'b0, round_links[round]));
+      wait_crossings(new_latency + round_limit[round] + 20);
+    end
+
+    read_register(12'h008, status);
+    if (status[17] || !status[18])
+      fail($sformatf("%s: STATUS %08h after the owed reads", label, status));
+    if (header_order.size() != 0 && status[15:8] != header_log[header_order[$]][9:2] && top < 0)
+      fail($sformatf("%s: STATUS highest lag %0d, the last header was read at lag %0d", label, status[15:8],
+                     header_log[header_order[$]][9:2]));
+    read_register(12'h508, data);
+    if (data != 32'd0)
+      fail($sformatf("%s: OUT_LOSS %08h", label, data));
+    $display("%s: LATENCY %0d to %0d, LAG_LIMIT %0d to %0d, disable at the cancelled read plus %0d, out_ready low %0d cycles%s; headers of bunches %0d to %0d, bunch %0d read again at lag %0d, highest lag %0d",
+             label, latency, new_latency, limit, round_limit[round], round_offset[round], round_low[round],
+             early_enable, bunch_of(header_order[0]),
+             bunch_of(header_order[$]), bunch_of(cancel_bunch), cancel_lag, status[15:8]);
+    write_expect(12'h004, BEAT_SETTINGS, 1'b0);
+  endtask
+
+  task automatic run_disable_latency();
+    bit [31:0] data;
+    int        cancel_offset;
+    int        least_latency;
+    int        restarts;
+
+    power_on();
+    write_register(12'h004, BEAT_SETTINGS);
+    setup_links(1, 12);
+    for (int n = 0; n < CHANNELS; n++)
+      write_register(12'h100 + 12'(4 * n), 32'h0A0A_0A0A);
+    for (int w = 0; w < THR_WORDS; w++)
+      write_register(12'h200 + 12'(4 * w), 32'h1414_1414);
+    for (int k = 0; k < LINKS; k++)
+      write_register(12'h080 + 12'(4 * k), 32'd30);
+    write_register(12'h000, ctrl_value(1'b0, '1));
+    plan_mode   = PLAN_BEAT;
+    mark_every  = 0;
+    log_headers = 1'b1;
+    start_orbit();
+    wait_crossings(262);
+    check_links('1, '1);
+    clear_statistics();
+
+    // A lowered LATENCY stays within the bounds of every link
+    least_latency = 0;
+    for (int k = 0; k < LINKS; k++)
+      if (link_delay[k] + 4 > least_latency)
+        least_latency = link_delay[k] + 4;
+
+    cancel_offset = 0;
+    latency_round(-1, least_latency, cancel_offset);
+    for (int round = 0; round < LATENCY_ROUNDS; round++)
+      latency_round(round, least_latency, cancel_offset);
+
+    // The next enable closes the last round
+    header_order.delete();
+    restarts = restarts_seen;
+    write_register(12'h000, ctrl_value(1'b1, round_links[LATENCY_ROUNDS - 1]));
+    wait (restarts_seen != restarts);
+    check_period("disable_latency: last enable", header_order, -1);
+    drain(20);
+    print_statistics("disable_latency");
+    $display("disable_latency: %0d headers of owed reads, %0d headers of a disabled period left after an enable",
+             owed_headers, owed_after_enable);
+    read_register(12'h508, data);
+    $display("OUT_LOSS: truncated %0d, lost %0d", data[15:0], data[31:16]);
+    check_output_counters();
+    check_link_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Counter saturation
   // --------------------------------------------------------------------------
 
@@ -3458,6 +3881,7 @@ module manatee_evb_tb;
     $display("reset_edges: %0d resets across accesses", sweeps);
   endtask
 
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3490,6 +3914,9 @@ module manatee_evb_tb;
     script_half0.delete();
     script_half1.delete();
     header_log.delete();
+    header_seen.delete();
+    header_order.delete();
+    beat_from         = NEVER;
     plan_mode         = PLAN_QUIET;
     plan_mean         = 4.0;
     mark_every        = 8;
@@ -3551,6 +3978,7 @@ module manatee_evb_tb;
         "frame_error":   run_frame_error();
         "status_lag":    run_status_lag();
         "disable_cancel": run_disable_cancel();
+        "disable_latency": run_disable_latency();
         default:         fail($sformatf("unknown run %s", runs[i]));
       endcase
       if (runs.size() > 1)
