@@ -12,8 +12,9 @@ models before their RTL. The link lock model follows one link through
 lock, loss of lock and resynchronization at the level of messages. The
 bank pipeline model follows the bank writes and reads cycle by cycle,
 with the lap tag, the flags, the written record, the slot map, the write
-window, pause, skip, cancel and return, lag and the warm count, and the
-reads owed to a return after the event builder is disabled. Both are
+window, pause, skip, cancel and return, lag and the warm count, the
+reads owed to a return after the event builder is disabled and the
+enable that follows them. Both are
 sized to the smallest configuration at which the requests that matter
 collide.
 
@@ -145,14 +146,24 @@ stops at the next boundary, but a read made before the disable can still
 be cancelled. The return then reads on without skips until the last bunch
 read before the return has been read again or 8 reads have been made,
 which is the rule of the RTL with its last-read bunch and its count of
-unskipped reads. The front ends take a written ``LATENCY`` for their
-windows at once. The read bunch, the pause and the test of whether a read
-can be cancelled take the values held since the enable, as the read
-control's held copies of ``LATENCY`` and ``LAG_LIMIT`` do. The RTL lets
+unskipped reads. The front ends' windows, the read bunch, the pause and
+the test of whether a read can be cancelled take the values held since
+the enable, as the read control's held copies of ``LATENCY`` and
+``LAG_LIMIT`` do. The RTL lets
 the copies follow the registers once 5 decisions have passed without a
 read and no return is owed. The model checks at that point that no read
-can still be cancelled, and it starts the run over as soon as no read
-and no cancel can come.
+can still be cancelled. A run that is not enabled again starts over as
+soon as no read and no cancel can come.
+
+The event builder can be enabled again at any boundary while it is
+disabled, during the owed reads as well as during the drain, if the
+registers pass the write rules of section 6.2 of the interface
+specification. Reading then starts at the third decision after the one
+that ends the drain, as the RTL does with its four settled cycles, and
+the model checks there that the held values already equal the registers.
+The first
+read is made at lag 0 at b - L with the new ``LATENCY``, and the bunches
+between the last read and it are passed without a read.
 
 2.2 Sizes
 ---------
@@ -169,7 +180,10 @@ cancelled at lag 0, so every return comes back at lag 5.
 
 A ``LATENCY`` write after the disable gives 4, 5 or 6. A write of 6 also
 raises ``LAG_LIMIT`` to 6, one above the lag of a return, and the other
-writes give ``LAG_LIMIT`` 1.
+writes give ``LAG_LIMIT`` 1. In a run that is enabled again the write
+gives 6 with ``LAG_LIMIT`` 0, which keeps L + ``LAG_LIMIT`` at the
+model's 6. The enable is refused when L < D + 4 for the delay of 1 or
+L + ``LAG_LIMIT`` - D exceeds 6, the model's counterpart of 228.
 
 ========================================  ===================  =============
 Quantity                                  Block                Model
@@ -187,7 +201,8 @@ Reads taken back by a cancel              4                    4
 Reads not skipped after a return          8                    8
 Decisions drained after reading stops     5                    5
 ``LATENCY`` written after a disable       0 to 255             4, 5 or 6
-``LAG_LIMIT`` written after a disable     0 to 255             1 or 6
+``LAG_LIMIT`` written after a disable     0 to 255             0, 1 or 6
+Decisions from the drain's end to a read  3                    3
 Warm count                                256                  11
 Output queue                              32 words, 4 headers  room or none
 ========================================  ===================  =============
@@ -231,7 +246,14 @@ The bank model checks the properties in the following table.
        never passes the last bunch read before the disable. When reading
        stops, every cancelled bunch has been read again. The held
        ``LATENCY`` and ``LAG_LIMIT`` never follow the registers while a
-       read can still be cancelled.
+       read can still be cancelled, and reading restarts after an enable
+       only once they have followed them.
+   * - Spare crossing
+     - Every read or skip of bunch r comes at least one crossing after
+       the slot mark of a frame for r, late by the window that the front
+       end takes from the held ``LATENCY``, reaches the map. This is
+       the crossing to spare of section 6.2 of the interface
+       specification, and it holds for the first reads after an enable.
    * - Lag
      - Once pauses, cancels and hits stop, the lag is 0 within 13
        crossings. From every state the environment can stop them, so the
@@ -242,6 +264,8 @@ unwritten is read good, that a warm link reads an unwritten slot as stale,
 that reads happen at lag 5 and are taken back by a cancel, that a
 return holds back a skip, and that a cancel after a disable is followed
 by owed reads after a ``LATENCY`` write and after a ``LAG_LIMIT`` write.
+Others confirm an enable during the owed reads and one during the drain,
+each followed by reads at the raised ``LATENCY``.
 
 3 What the models leave out
 ===========================
@@ -261,8 +285,7 @@ while the event builder is enabled, so a jump of its writes leaves one
 slot behind at a time. Longer jumps clear and set the same two bits per
 crossing.
 
-The model does not enable or disable links while running, disables the
-event builder at most once per run and never enables it again, and has no
+The model does not enable or disable links while running, and has no
 ``bc0`` error and no core reset after the start. The clear of the written
 record by a disabled link is therefore checked only at the start, where
 the reset holds every link disabled. Without a ``bc0`` error no write
@@ -274,28 +297,43 @@ oldest non-empty read below ``LAG_LIMIT``, of a cancel, which the model
 takes only without room. Lags 1 to 4 are reached only by skips from the
 return's lag of 5 and by a pause at lag 0.
 
-A run that disables the event builder starts over once no read and no
-cancel can come, which is before the block's held ``LATENCY`` and
-``LAG_LIMIT`` follow the registers. A written ``LATENCY`` therefore
-reaches the front ends but never a read, and neither an enable after the
-write nor an enable during the owed reads is modelled. The model's sizes
-rest on a latency of 5 and a lag limit of 1, so reads at another latency
-would be another configuration of the model. The check of the enable
-against section 6.2 of the interface specification is left to the
-register block.
+The disable chooses whether an enable follows. A run without one starts
+over once no read and no cancel can come, which is before the block's
+held ``LATENCY`` and ``LAG_LIMIT`` follow the registers, and the words
+written after its disable take the power-up form. A run with one keeps
+those words until neither an owed read nor the first read after the
+enable can reach them, writes ``LATENCY`` only as 6 with ``LAG_LIMIT``
+0, and enables only after that write and before the held values follow
+the registers. After its disable link 0 sends only hits late by its
+window, which land last. Once reading has restarted, the run goes on for
+7 crossings, until the bunches written before the restart have been
+read, and then starts over. An enable with unchanged values, an enable
+that lowers ``LATENCY`` and a second enable in one run are therefore not
+modelled, and neither are reads at the new values beyond those 7
+crossings. With ``LAG_LIMIT`` 0 they neither pause, skip nor cancel. The
+compactor is outside the model, so its empty state does not hold the
+enable back.
+
+A first copy with the enable allowed at unchanged values, every frame
+after the disable and no end to the run after the restart did not end
+within 10 minutes on three threads, at over 15 million states with 3.7
+million queued. With the enable only after a write of 6 and 0 and the
+run ended 7 crossings after the restart, it reached 9.2 million states in
+10 minutes. The restriction of link 0 to late hits gave the results of
+section 4.1.
 
 The disable is taken only while a read that can still be cancelled with
 hits is in flight, because otherwise no return can follow and reading
 simply stops. It is not taken after a stop of pauses, cancels and hits
 has been chosen, and no stop is chosen after it, since a stop only
-narrows what the environment can do. The write gives only the three
-pairs of section 2.2. Owed reads come at lag 5, at or above the held lag
+narrows what the environment can do. The write gives only the pairs of
+section 2.2. Owed reads come at lag 5, at or above the held lag
 limit of 1, so they are never cancelled in the model. In the block, with
 ``LAG_LIMIT`` at its reset value of 64, owed reads can be cancelled and
-returned to again, which the model does not check. Words written after
-the disable take the power-up form and their slot marks are dropped,
-since no read reaches them before the run starts over and owed reads are
-never skipped. A first copy of the model, with the disable allowed in
+returned to again, which the model does not check. In a run that is not
+enabled again, words written after the disable take the power-up form
+and their slot marks are dropped, since no read reaches them before the
+run starts over and owed reads are never skipped. A first copy of the model, with the disable allowed in
 every state, six pairs of values and stops chosen after the disable, did
 not end within 15 minutes on three threads, at over 21 million states.
 With the disable limited as above it passed with 10,478,240 states in
@@ -328,7 +366,7 @@ longer and comes nearer the 600 s limit of the target.
 Model              States      Rules       Time
 =================  ==========  ==========  ======
 link_lock          80,775      153,441     1 s
-bank_pipeline      5,418,335   37,823,241  279 s
+bank_pipeline      5,310,924   33,525,699  435 s
 =================  ==========  ==========  ======
 
 4.2 Bad variants
@@ -353,32 +391,32 @@ which vary between runs on more than one thread.
    * - lock_loss_equal
      - Lock is dropped when the count equals ``LOCK_LOSS``
      - consecutive errors stay bounded
-     - 15,685
-     - 26,707
+     - 12,816
+     - 21,391
      - 0 s
    * - lock_any_bunch
      - Lock on a BC0 frame at any expected bunch
      - lock gained without a good BC0 frame
-     - 295
-     - 474
+     - 150
+     - 256
      - 0 s
    * - lock_window_wide
      - Window one larger in the front end
      - own-slot write outside the window
-     - 1,018
-     - 1,673
+     - 948
+     - 1,568
      - 0 s
    * - bank_no_expected_clear
      - The written bit of the expected slot is not cleared
      - written bit set for a slot not written for its bunch
-     - 3,049
-     - 8,949
+     - 6,398
+     - 18,126
      - 0 s
    * - bank_no_written_set
      - The written bit of the slot written is not set
      - slot written for its bunch reads stale
-     - 9,279
-     - 30,039
+     - 3,587
+     - 11,051
      - 0 s
    * - bank_no_disable_clear
      - The disable held by reset does not clear the written bits
@@ -389,100 +427,108 @@ which vary between runs on more than one thread.
    * - bank_status_unrecorded
      - Status without the written bit
      - read reports another lap's data as good
-     - 10,973
-     - 33,145
+     - 13,031
+     - 43,596
      - 0 s
    * - bank_steady_gaps
      - As above, tags kept, power-up content never matches a tag, no
        cancels
      - read reports another lap's data as good
-     - 3,506,175
-     - 20,543,781
-     - 191 s
+     - 3,276,791
+     - 18,794,208
+     - 286 s
    * - bank_no_parity
      - As above, without the parity term of the lap tag, orbit 65
      - read reports another lap's data as good
-     - 393,028
-     - 2,182,751
-     - 20 s
+     - 292,526
+     - 1,571,763
+     - 24 s
    * - bank_lag_limit_high
      - ``LAG_LIMIT`` 3, so L + ``LAG_LIMIT`` + 4 - D is the short lap plus
        2, settle bound 40
      - bank word written for a new lap before the previous lap's read
-     - 2,371,254
-     - 12,515,664
-     - 77 s
+     - 277,438
+     - 1,228,335
+     - 13 s
    * - bank_old_bound
      - ``LAG_LIMIT`` 5, the model's bound raised by 4 as from 228 to 232,
        settle bound 40
      - bank word holds another lap at its read
-     - 35,260
-     - 71,182
+     - 52,173
+     - 102,135
      - 1 s
    * - bank_window_wide
      - Late frames of link 0 only at lateness 3, the window plus 2
      - slot mark set after the read of its bunch
-     - 19
-     - 31
+     - 24
+     - 37
      - 0 s
    * - bank_window_wider
      - Late frames of link 0 only at lateness 4, the window plus 3
      - skipped a crossing that holds a hit
-     - 19
-     - 31
+     - 24
+     - 37
      - 0 s
    * - bank_skip_unmarked
      - Skip without testing the slot map
      - skipped a crossing that holds a hit
-     - 827
-     - 2,152
+     - 400
+     - 898
      - 0 s
    * - bank_return_skip
      - 3 reads without a skip after a return
-     - skipped a crossing that holds a hit
-     - 139,442
-     - 809,195
-     - 5 s
+     - skipped a crossing that holds a hit, or reading stopped before a
+       cancelled crossing was read again (section 5.4)
+     - 302,751
+     - 1,296,220
+     - 14 s
    * - bank_settle_short
      - Lag required at 0 within 12 crossings
      - lag returns to 0 once pauses and hits stop
-     - 198,666
-     - 1,069,826
-     - 6 s
+     - 1,092,489
+     - 5,900,037
+     - 67 s
    * - bank_live_latency
      - Reads take the ``LATENCY`` register instead of the held value
      - read misses the crossing due
-     - 32,859
-     - 144,716
-     - 1 s
+     - 122,035
+     - 621,510
+     - 6 s
    * - bank_live_lag_limit
      - Pause and cancel take the ``LAG_LIMIT`` register instead of the
        held value, highest lag 10
      - bank word written for a new lap before the previous lap's read
-     - 147,832
-     - 806,865
-     - 5 s
+     - 185,502
+     - 913,914
+     - 9 s
    * - bank_owed_dropped
      - Reading stops at the disable, with no owed reads
      - reading stopped before a cancelled crossing was read again
-     - 33,533
-     - 143,032
-     - 1 s
+     - 81,338
+     - 452,020
+     - 4 s
    * - bank_owed_overrun
      - Owed reads end only after 8 reads, not at the last bunch read
      - read after the disable past the last crossing read before it
-     - 50,536
-     - 328,273
-     - 1 s
+     - 254,925
+     - 1,187,190
+     - 13 s
    * - bank_drain_short
      - Held values follow the registers 3 decisions after reading stops
      - held latency follows while a read can still be cancelled
-     - 258
-     - 530
+     - 49
+     - 72
+     - 0 s
+   * - bank_enable_early
+     - An enable starts reading at the next decision, on the held values
+       of the disable
+     - reading restarted before the held values followed the registers
+     - 263
+     - 676
      - 0 s
 
-With ``MODEL_THREADS=3``, ``make model`` took 4 min 54 s and
-``make model-variants`` 9 min 9 s.
+With ``MODEL_THREADS=3``, on a machine shared with a layout run,
+``make model`` took 7 min 47 s and ``make model-variants`` 19 min 2 s.
 
 4.3 Margins
 -----------
@@ -524,7 +570,7 @@ following table.
      - 12
    * - Decisions drained after reading stops
      - 5
-     - 4 (5,418,335 states)
+     - 4 (5,307,577 states)
      - 3 (held values follow too early)
    * - Rise of ``LATENCY`` written after a disable
      - 1
@@ -534,7 +580,11 @@ following table.
 The window runs let late frames arrive only at the window edge, and the
 lag-limit runs raise the settle bound to 40, so that each run tests one
 bound. The drain runs change ``DRAIN`` and the rise runs
-``LATENCY_HIGH``, whose write also raises ``LAG_LIMIT`` to 6.
+``LATENCY_HIGH``, whose write also raises ``LAG_LIMIT`` to 6. The drain
+runs use the model with the front ends' windows on the held ``LATENCY``
+(357 s on three threads for ``DRAIN`` 4). The rise runs come from the
+earlier form with the windows on the written value, whose failure at 3
+led to the held window (section 5.6).
 
 5 Findings
 ==========
@@ -636,7 +686,10 @@ limit by 4, to the short lap plus 4, and fails.
 A return must keep at least the 4 reads that the cancel took back from
 being skipped, because the cancelled reads cleared their slots' marks. The
 model passes with 4 and skips a crossing with a hit at 3
-(bank_return_skip). The specified 8 leave 4 reads.
+(bank_return_skip). The specified 8 leave 4 reads. A return owed after a
+disable also ends with these reads, so at 3 the owed reads can stop
+before the cancelled crossing is read again, and the variant fails with
+whichever of the two the checker finds first.
 
 5.5 Lag recovery
 ----------------
@@ -671,15 +724,39 @@ return is owed. The model passes with these rules, and also with 4 such
 decisions. With 3 the copies can follow while a read is still in flight
 that is cancelled at the fourth decision after it (bank_drain_short).
 
-The front ends take the written ``LATENCY`` for their windows at once.
-In the model a rise of up to 2 keeps every late frame ahead of the last
-read. A rise
-of 3 lets link 0 accept a frame late by its new window at the first
-crossing after the disable and write it after the read of its bunch, so
-its hits are lost without a bad or lost mark and its slot mark outlives
-the read. With the held value the window would refuse the frame and
-write it bad at its expected slot, which no owed read reaches either, so
-the hits are lost in both cases.
+The front ends' windows take the held ``LATENCY`` too. With the written
+value, a rise of 3 or more during the owed reads lets link 0 accept a
+frame late by its new window and write it after the read of its bunch,
+so its hits are lost without a bad or lost mark and its slot mark
+outlives the read (a copy of the model with a wider ``LATENCY`` range
+and the written value in the window). With the held value the window
+refuses the frame and writes it bad at its expected slot, as section 3.3
+of the interface specification requires of a frame late beyond its
+window. The model takes the window from the held value and passes at its
+rise of 1. The copy with the wider range was not run with the held
+window, because its write rule leaves the model's reach at that range.
+
+5.7 Enable after owed reads
+---------------------------
+
+An enable that starts reading as soon as ``EB_EN`` is 1 keeps the held
+values of the disable, because the copies follow the registers only while
+reading is stopped. Reading then goes on with the values of the disable
+and not with those that the enable was checked against, and the written
+values take effect only when reading next stops. With the front ends'
+windows on the written value, as in an earlier form of the model, the
+first reads also missed the window that the new values give, and a frame
+late by the new window landed without the crossing to spare. With the
+windows on the held value the reads and windows agree, so the model
+checks the start of reading directly: at an enable, the held values must
+equal the registers (bank_enable_early).
+
+Section 6.1 of the interface specification therefore starts reading only
+once reading has been stopped for the boundaries at which a read can
+still be cancelled, and the RTL waits four settled cycles more, so that
+the read bunch is formed from the copies after they follow the registers.
+An enable during the owed reads waits for them. The model passes with the
+wait, and its first reads after the enable use the new ``LATENCY``.
 
 6 Decisions
 ===========
@@ -735,7 +812,12 @@ the specification leaves a choice.
        bunch number as in the RTL, or after 8 reads.
    * - Run after reading stops for good
      - Starts over at the count start, with the event builder enabled and
-       the model's ``LATENCY`` and ``LAG_LIMIT``.
+       the model's ``LATENCY`` and ``LAG_LIMIT``, unless the disable chose
+       an enable to follow.
+   * - Enable while disabled
+     - Reading starts at the third decision after the drain ends, as in
+       the RTL, on the registers' values. An enable that comes after the
+       held values follow is a plain start and is not modelled.
 
 7 Test cases
 ============
@@ -821,7 +903,13 @@ plan is named.
      - Held ``LAG_LIMIT`` of the owed reads (section 6.1)
    * - A disable with a read at lag 0 in flight, ``LATENCY`` raised by 3,
        then a good frame with a hit late by the new window
-     - The frame is written after the read of its bunch and its hits are
-       lost without a bad or lost mark
-     - Window row of section 3.3 with the written ``LATENCY``, not covered
-       by the held copies
+     - With the window on the written ``LATENCY``, the frame is written
+       after the read of its bunch and its hits are lost without a bad or
+       lost mark
+     - Front ends' windows on the held ``LATENCY`` (section 3.3)
+   * - A disable with a cancelled read at lag 0, ``LATENCY`` raised by 1
+       or more with ``LAG_LIMIT`` lowered to match, an enable during the
+       owed reads and one during the drain, hits late by the new window
+     - Reading restarts on the held ``LATENCY`` and ``LAG_LIMIT`` of the
+       disable, not on the values that the enable was checked against
+     - Start of reading after an enable (section 6.1)

@@ -31,6 +31,11 @@ const
   LATENCY_HIGH   : LATENCY + 1;
   LAG_LIMIT_HIGH : RETURN_LAG + 1;
 
+  -- Enable bound on L + LAG_LIMIT - D, the model's own reach
+  REACH_LIMIT    : LATENCY + LAG_LIMIT;
+  ENABLE_WAIT    : 2;
+  ENABLE_READS   : LATENCY_HIGH + 1;
+
   MAX_LAG        : LAG_LIMIT + RETURN_LAG - 1;
   CANCEL_AGE     : RETURN_LAG - 1;
   MAX_WINDOW     : LATENCY_HIGH - 4 + WINDOW_EXTRA;
@@ -49,7 +54,7 @@ type
   kind_t     : enum { EMPTY, HIT, BAD };
   warm_t     : 0 .. WARM_CROSSINGS;
   latency_t  : LATENCY_LOW .. LATENCY_HIGH;
-  limit_t    : LAG_LIMIT .. LAG_LIMIT_HIGH;
+  limit_t    : 0 .. LAG_LIMIT_HIGH;
 
   bunch_id : record
     bunch  : bunch_t;
@@ -102,31 +107,37 @@ type
   end;
 
 var
-  bunch         : bunch_t;
-  phase         : half_t;
-  parity        : boolean;
-  elapsed       : 0 .. WRITE_DELAY;
-  lag           : lag_t;
-  warm          : array [link_t] of warm_t;
-  written       : array [link_t] of array [slot_t] of boolean;
-  bank          : array [link_t] of array [slot_t] of array [half_t] of word_t;
-  slot_map      : array [slot_t] of boolean;
-  pending       : array [link_t] of write_t;
-  reading       : read_t;
-  in_flight     : array [age_t] of flight_t;
-  no_skip       : 0 .. NO_SKIP_READS;
-  frontier      : array [half_t] of bunch_id;
-  oldest_open   : bunch_id;
-  settled       : boolean;
-  settled_count : 0 .. SETTLE_LIMIT;
-  port1         : owner_t;
-  enabled       : boolean;
-  latency       : latency_t;
-  lag_limit     : limit_t;
-  owed          : boolean;
-  last_read     : bunch_id;
-  drain         : 0 .. DRAIN;
-  due           : bunch_id;
+  bunch          : bunch_t;
+  phase          : half_t;
+  parity         : boolean;
+  elapsed        : 0 .. WRITE_DELAY;
+  lag            : lag_t;
+  warm           : array [link_t] of warm_t;
+  written        : array [link_t] of array [slot_t] of boolean;
+  bank           : array [link_t] of array [slot_t] of array [half_t] of word_t;
+  slot_map       : array [slot_t] of boolean;
+  pending        : array [link_t] of write_t;
+  reading        : read_t;
+  in_flight      : array [age_t] of flight_t;
+  no_skip        : 0 .. NO_SKIP_READS;
+  frontier       : array [half_t] of bunch_id;
+  oldest_open    : bunch_id;
+  settled        : boolean;
+  settled_count  : 0 .. SETTLE_LIMIT;
+  port1          : owner_t;
+  enabled        : boolean;
+  started        : boolean;
+  enable_follows : boolean;
+  latency        : latency_t;
+  lag_limit      : limit_t;
+  held_latency   : latency_t;
+  held_limit     : limit_t;
+  quiet          : 0 .. ENABLE_WAIT;
+  enable_reads   : 0 .. ENABLE_READS;
+  owed           : boolean;
+  last_read      : bunch_id;
+  drain          : 0 .. DRAIN;
+  due            : bunch_id;
 
 -- ============================================================================
 -- Bunch arithmetic
@@ -137,28 +148,31 @@ begin
   if k = 0 then return 0; else return 1; end;
 end;
 
--- The front ends take the LATENCY register as written
-function window(k : link_t) : lateness_t;
-var width : 0 .. LATENCY_HIGH;
+-- The front ends take the held LATENCY, as reads do
+function specified_window(k : link_t) : 0 .. LATENCY_HIGH;
 begin
   -- A negative window is held at 0
-  if latency < delay(k) + 4 then
-    width := 0;
+  if held_latency < delay(k) + 4 then
+    return 0;
   else
-    width := latency - delay(k) - 4;
+    return held_latency - delay(k) - 4;
   end;
-  return width + WINDOW_EXTRA;
 end;
 
--- Reads keep the values of the enable until no read can come
+function window(k : link_t) : lateness_t;
+begin
+  return specified_window(k) + WINDOW_EXTRA;
+end;
+
+-- Reads take the held copies
 function read_latency() : latency_t;
 begin
-  return LATENCY;
+  return held_latency;
 end;
 
 function read_lag_limit() : limit_t;
 begin
-  return LAG_LIMIT;
+  return held_limit;
 end;
 
 function position(id : bunch_id) : position_t;
@@ -316,9 +330,10 @@ begin
       "bank word written for a new lap before the previous lap's read";
   end;
 
-  -- After the disable nothing reads the bunches written, so their words
-  -- take the power-up form to merge states.
-  if !enabled then
+  -- In a run that is not enabled again nothing reads the bunches written
+  -- after the disable, so their words take the power-up form to merge
+  -- states.
+  if !started & !enable_follows then
     release_word(bank[k][s][h]);
     return;
   end;
@@ -499,8 +514,20 @@ begin
   end;
 end;
 
+-- A frame late by its link's window has had its slot mark in the map for
+-- a crossing by the decision that passes its bunch, which is the crossing
+-- to spare of the bounds.
+procedure check_spare(id : bunch_id);
+begin
+  for k : link_t do
+    assert distance(id, now()) >= WRITE_DELAY + delay(k) + specified_window(k) + 2
+      "bunch decided without a crossing to spare after its window";
+  end;
+end;
+
 procedure start_read(id : bunch_id);
 begin
+  check_spare(id);
   slot_map[slot_of(id)] := false;
   reading.valid := true;
   reading.id    := id;
@@ -514,9 +541,10 @@ begin
   end;
 
   cover "read at the highest lag" lag = MAX_LAG;
-  cover "read owed after the disable" !enabled;
-  cover "owed read after a LATENCY write" !enabled & latency != LATENCY;
-  cover "owed read after a LAG_LIMIT write" !enabled & lag_limit != LAG_LIMIT;
+  cover "read owed after the disable" !started;
+  cover "owed read after a LATENCY write" !started & latency != LATENCY;
+  cover "owed read after a LAG_LIMIT write" !started & lag_limit != LAG_LIMIT;
+  cover "read after an enable at a raised LATENCY" started & read_latency() > LATENCY;
   due := ahead(id, 1);
 
   -- Return owed until the last bunch read before it is read again
@@ -546,7 +574,7 @@ end;
 procedure cancel_read(oldest : flight_t);
 begin
   cover "cancel" true;
-  cover "cancel after the disable" !enabled;
+  cover "cancel after the disable" !started;
   lag := oldest.lag + RETURN_LAG;
   for a : age_t do
     undefine in_flight[a];
@@ -555,6 +583,7 @@ begin
   no_skip := NO_SKIP_READS;
   owed    := true;
   drain   := DRAIN;
+  quiet   := 0;
   due     := oldest.id;
   close_before(oldest.id);
 end;
@@ -570,6 +599,86 @@ begin
     end;
   end;
   close_before(bound);
+end;
+
+-- Words ahead of the frontier that neither an owed read nor the first
+-- read after an enable can reach take the power-up form, to merge states
+-- and to let the next lap write their slots.
+procedure release_unreachable();
+var bound : bunch_id;
+begin
+  bound := back(now(), 1 + LATENCY_HIGH);
+  for k : link_t do
+    for s : slot_t do
+      for h : half_t do
+        alias word : bank[k][s][h] do
+          if word.owner.live then
+            if distance(frontier[1], word.owner.id) < ORBIT
+               & distance(word.owner.id, bound) > 0
+               & distance(word.owner.id, bound) < ORBIT then
+              release_word(word);
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A bunch passed without a read while reading was stopped. A later lap
+-- may already hold its slot, so only its own words are released.
+procedure pass_bunch(id : bunch_id);
+var s : slot_t;
+begin
+  s := slot_of(id);
+  for k : link_t do
+    for h : half_t do
+      alias word : bank[k][s][h] do
+        if word.owner.live then
+          if same(word.owner.id, id) then
+            release_word(word);
+          end;
+        end;
+      end;
+    end;
+    if !cleared(k, next_lap(id)) then
+      written[k][s] := true;
+    end;
+  end;
+end;
+
+-- An enable takes the held values from the registers and reads at lag 0
+-- from b - L. Bunches between the last read and the first are never read.
+procedure restart_reading();
+var first : bunch_id;
+begin
+  assert held_latency = latency & held_limit = lag_limit
+    "reading restarted before the held values followed the registers";
+  started      := true;
+  enable_reads := 1;
+  held_latency := latency;
+  held_limit   := lag_limit;
+  cover "reading restarted by an enable" true;
+  if !(owed & no_skip > 0) then
+    lag   := 0;
+    first := back(now(), 1 + read_latency());
+    while !same(frontier[1], first) do
+      if same(oldest_open, frontier[1]) then
+        pass_bunch(oldest_open);
+        oldest_open := ahead(oldest_open, 1);
+      end;
+      frontier[1] := ahead(frontier[1], 1);
+    end;
+    frontier[0] := first;
+    due         := first;
+  end;
+end;
+
+-- An enable starts reading once the held values have followed the
+-- registers for the pipeline of the read bunch
+function enable_ready() : boolean;
+begin
+  return enabled & drain = 0 & !owed & quiet = ENABLE_WAIT;
 end;
 
 procedure decide(room : boolean; cancel : boolean);
@@ -589,22 +698,29 @@ begin
     return;
   end;
 
+  if !started & enable_ready() then
+    restart_reading();
+  end;
+
   -- Reading stopped by the disable
-  if !enabled & !(owed & no_skip > 0) then
+  if !started & !(owed & no_skip > 0) then
     lag     := 0;
     no_skip := 0;
     owed    := false;
     if drain > 0 then
       drain := drain - 1;
+    elsif quiet < ENABLE_WAIT then
+      quiet := quiet + 1;
     end;
     close_open(due);
     return;
   end;
 
   drain := DRAIN;
+  quiet := 0;
   r     := back(now(), 1 + read_latency() + lag);
   assert same(r, due) "read misses the crossing due";
-  if !enabled then
+  if !started then
     assert distance(r, frontier[0]) > 0 & distance(r, frontier[0]) < ORBIT
       "read after the disable past the last crossing read before it";
   end;
@@ -618,6 +734,7 @@ begin
     cover "skip" true;
     cover "skip next to a marked slot" slot_map[slot_of(ahead(r, 1))];
     skip_check(r);
+    check_spare(r);
     visit(0, r);
     visit(1, r);
     slot_map[slot_of(r)] := false;
@@ -688,11 +805,17 @@ begin
   lag     := 0;
 
   -- Event builder enabled with the model's values, nothing owed
-  enabled   := true;
-  latency   := LATENCY;
-  lag_limit := LAG_LIMIT;
-  owed      := false;
-  drain     := 0;
+  enabled        := true;
+  started        := true;
+  enable_follows := false;
+  latency        := LATENCY;
+  lag_limit      := LAG_LIMIT;
+  held_latency   := LATENCY;
+  held_limit     := LAG_LIMIT;
+  owed           := false;
+  drain          := 0;
+  quiet          := 0;
+  enable_reads   := 0;
   undefine last_read;
 
   -- Power-up content, then the reset's disable
@@ -772,11 +895,12 @@ begin
   for k : link_t do
     if pending[k].valid then
       write_word(k, 1, pending[k].id, false, pending[k].bad);
-      -- Owed reads are never skipped, so marks after the disable are dropped
+      -- Owed reads are never skipped, so marks after a disable that no
+      -- enable follows are dropped
       if pending[k].mark then
         assert distance(frontier[0], pending[k].id) < ORBIT
           "slot mark set after the read of its bunch";
-        if enabled then
+        if started | enable_follows then
           slot_map[pending[k].slot] := true;
         end;
       end;
@@ -803,14 +927,17 @@ end;
 -- One rule runs both cycles of a crossing, so states are kept per crossing.
 -- The environment chooses the result of link 0, the queue room, the cancel
 -- of a non-empty read and whether pauses, cancels and hits stop for good. A
--- cancel comes from a full queue, so it is taken only without room.
+-- cancel comes from a full queue, so it is taken only without room. After
+-- a disable that an enable follows, link 0 sends only hits late by its
+-- window, which land last.
 ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean; settle : boolean do
   rule "crossing"
     ((elapsed = WRITE_DELAY & allowed(late0, kind0))
      | (elapsed < WRITE_DELAY & late0 = 0 & kind0 = EMPTY))
     & (!cancel | (!room & in_flight[CANCEL_AGE - 1].valid
                   & in_flight[CANCEL_AGE - 1].nonempty))
-    & (!settle | (!settled & enabled))
+    & (!settle | (!settled & started))
+    & (!enable_follows | elapsed < WRITE_DELAY | (kind0 = HIT & late0 = window(0)))
     & (!(settled | settle) | (room & kind0 != HIT))
   ==>
   begin
@@ -823,18 +950,32 @@ ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean; se
 
     -- The block's held LATENCY and LAG_LIMIT follow the registers once the
     -- drain has run out with no return owed. No read may come after that.
-    if !enabled & drain = 0 & !owed then
+    if !started & drain = 0 & !owed then
       assert !exists a : age_t do in_flight[a].valid endexists
         "held latency follows while a read can still be cancelled";
+      held_latency := latency;
+      held_limit   := lag_limit;
+    end;
+    if !started & enable_follows then
+      release_unreachable();
     end;
 
-    -- With no read left to come, the run starts over, since the model's
-    -- sizes rest on the values of the enable.
-    if !enabled & !owed & !reading.valid
+    -- With no read left to come, a run that is not enabled again starts
+    -- over. One that is waits for the enable until the held values follow.
+    if !started & !owed & !reading.valid
        & !exists a : age_t do in_flight[a].valid endexists then
       assert same(due, frontier[0])
         "reading stopped before a cancelled crossing was read again";
+      if !enable_follows | (drain = 0 & !enabled) then
+        count_start();
+      end;
+
+    -- After an enable the run starts over once the bunches written before
+    -- reading restarted have been read.
+    elsif enable_reads = ENABLE_READS then
       count_start();
+    elsif enable_reads > 0 then
+      enable_reads := enable_reads + 1;
 
     -- Once settled, the environment makes choices that it can also make
     -- unsettled, so a settled run that reaches lag 0 starts over.
@@ -849,27 +990,35 @@ ruleset late0 : lateness_t; kind0 : kind_t; room : boolean; cancel : boolean; se
 end;
 
 -- ============================================================================
--- Event builder disable and LATENCY write
+-- Event builder disable, LATENCY write and enable
 -- ============================================================================
 
--- Reading stops at the next boundary, and words of the bunches not yet read
--- take the power-up form, since no read reaches them before the run starts
--- over. Only a disable that a return can follow is taken.
-rule "event builder disable"
-  enabled & !settled
-  & exists a : age_t do
-      in_flight[a].valid & (a = 0 | in_flight[a].nonempty)
-    endexists
-==>
-begin
-  enabled := false;
-  for k : link_t do
-    for s : slot_t do
-      for h : half_t do
-        alias word : bank[k][s][h] do
-          if word.owner.live then
-            if distance(frontier[0], word.owner.id) < ORBIT then
-              release_word(word);
+-- Reading stops at the next boundary. Only a disable that a return can
+-- follow is taken, and it chooses whether an enable follows. Without one,
+-- words of the bunches not yet read take the power-up form, since no read
+-- reaches them before the run starts over.
+ruleset again : boolean do
+  rule "event builder disable"
+    started & !settled
+    & exists a : age_t do
+        in_flight[a].valid & (a = 0 | in_flight[a].nonempty)
+      endexists
+  ==>
+  begin
+    enabled        := false;
+    started        := false;
+    enable_follows := again;
+    quiet          := 0;
+    if !again then
+      for k : link_t do
+        for s : slot_t do
+          for h : half_t do
+            alias word : bank[k][s][h] do
+              if word.owner.live then
+                if distance(frontier[0], word.owner.id) < ORBIT then
+                  release_word(word);
+                end;
+              end;
             end;
           end;
         end;
@@ -880,19 +1029,34 @@ end;
 
 -- One write sets LATENCY and LAG_LIMIT together. A LATENCY above the
 -- model's value comes with a LAG_LIMIT at which owed reads could be
--- cancelled again, and any other value with the model's LAG_LIMIT.
-ruleset value : latency_t do
+-- cancelled again, and any other value with the model's LAG_LIMIT. In a
+-- run that is enabled again the write raises LATENCY and lowers LAG_LIMIT
+-- to keep L + LAG_LIMIT at the model's reach.
+ruleset value : latency_t; limit : limit_t do
   rule "LATENCY write"
     !enabled
+    & (enable_follows -> (value > LATENCY & limit = REACH_LIMIT - value))
+    & (!enable_follows & value > LATENCY -> limit = LAG_LIMIT_HIGH)
+    & (!enable_follows & value <= LATENCY -> limit = LAG_LIMIT)
   ==>
   begin
-    latency := value;
-    if value > LATENCY then
-      lag_limit := LAG_LIMIT_HIGH;
-    else
-      lag_limit := LAG_LIMIT;
-    end;
+    latency   := value;
+    lag_limit := limit;
   end;
+end;
+
+-- The register block refuses an enable outside the bounds of the write
+-- rules, with the model's reach in place of 228. Reading starts only once
+-- the held values follow the registers.
+rule "event builder enable"
+  !enabled & enable_follows & latency != held_latency
+  & latency >= delay(LINKS - 1) + 4
+  & latency + lag_limit <= REACH_LIMIT
+==>
+begin
+  cover "enable during owed reads" owed & no_skip > 0;
+  cover "enable while reading drains" !owed & drain > 0;
+  enabled := true;
 end;
 
 -- ============================================================================

@@ -45,6 +45,8 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.checker)
 # ----------------------------------------------------------------------------
 
 # $(call model_variant,NAME,MODEL,SED,MESSAGE)
+# A variant that breaks two properties lists both messages, since the
+# checker's threads decide which failure is found first.
 define model_variant
 model-variants: $(MODEL_BUILD)/variant_$(1).failed
 
@@ -57,8 +59,8 @@ $(MODEL_BUILD)/variant_$(1).failed: $(MODEL_DIR)/$(2).m | model-tools
 	@if timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/variant_$(1).checker --colour off > $(MODEL_BUILD)/variant_$(1).log 2>&1; then \
 	    echo "model-variants: $(1) passed, but it must fail"; exit 1; \
 	fi
-	@grep -q "$(4)" $(MODEL_BUILD)/variant_$(1).log || { echo "model-variants: $(1) did not fail with: $(4)"; exit 1; }
-	@echo "model-variants: $(1) failed with: $(4)"
+	@grep -Eq "$(4)" $(MODEL_BUILD)/variant_$(1).log || { echo "model-variants: $(1) did not fail with: $(4)"; exit 1; }
+	@echo "model-variants: $(1) failed with: $$$$(grep -Eo "$(4)" $(MODEL_BUILD)/variant_$(1).log | head -1)"
 	@touch $$@
 endef
 
@@ -76,10 +78,11 @@ $(eval $(call model_variant,bank_old_bound,bank_pipeline,s/  LAG_LIMIT      : 1;
 $(eval $(call model_variant,bank_window_wide,bank_pipeline,s/  case HIT:   return late <= window(0);/  case HIT:   return late = 0 | late = window(0);/;s/  WINDOW_EXTRA   : 0;/  WINDOW_EXTRA   : 2;/,slot mark set after the read of its bunch))
 $(eval $(call model_variant,bank_window_wider,bank_pipeline,s/  case HIT:   return late <= window(0);/  case HIT:   return late = 0 | late = window(0);/;s/  WINDOW_EXTRA   : 0;/  WINDOW_EXTRA   : 3;/,skipped a crossing that holds a hit))
 $(eval $(call model_variant,bank_skip_unmarked,bank_pipeline,s/  elsif lag > 0 \& no_skip = 0 \& !slot_map\[slot_of(r)\] then/  elsif lag > 0 \& no_skip = 0 then/,skipped a crossing that holds a hit))
-$(eval $(call model_variant,bank_return_skip,bank_pipeline,s/  NO_SKIP_READS  : 8;/  NO_SKIP_READS  : 3;/,skipped a crossing that holds a hit))
+$(eval $(call model_variant,bank_return_skip,bank_pipeline,s/  NO_SKIP_READS  : 8;/  NO_SKIP_READS  : 3;/,skipped a crossing that holds a hit|reading stopped before a cancelled crossing was read again))
 $(eval $(call model_variant,bank_settle_short,bank_pipeline,s/  SETTLE_LIMIT   : 13;/  SETTLE_LIMIT   : 12;/,lag returns to 0 once pauses and hits stop))
-$(eval $(call model_variant,bank_live_latency,bank_pipeline,s/  return LATENCY;/  return latency;/,read misses the crossing due))
-$(eval $(call model_variant,bank_live_lag_limit,bank_pipeline,s/  return LAG_LIMIT;/  return lag_limit;/;s/  MAX_LAG        : LAG_LIMIT + RETURN_LAG - 1;/  MAX_LAG        : LAG_LIMIT_HIGH + RETURN_LAG - 1;/,bank word written for a new lap before the previous lap's read))
-$(eval $(call model_variant,bank_owed_dropped,bank_pipeline,s/  if !enabled \& !(owed \& no_skip > 0) then/  if !enabled then/,reading stopped before a cancelled crossing was read again))
+$(eval $(call model_variant,bank_live_latency,bank_pipeline,s/  return held_latency;/  return latency;/,read misses the crossing due))
+$(eval $(call model_variant,bank_live_lag_limit,bank_pipeline,s/  return held_limit;/  return lag_limit;/;s/  MAX_LAG        : LAG_LIMIT + RETURN_LAG - 1;/  MAX_LAG        : LAG_LIMIT_HIGH + RETURN_LAG - 1;/,bank word written for a new lap before the previous lap's read))
+$(eval $(call model_variant,bank_owed_dropped,bank_pipeline,s/  if !started \& !(owed \& no_skip > 0) then/  if !started then/,reading stopped before a cancelled crossing was read again))
 $(eval $(call model_variant,bank_owed_overrun,bank_pipeline,s/    if id.bunch = last_read.bunch then/    if false then/,read after the disable past the last crossing read before it))
 $(eval $(call model_variant,bank_drain_short,bank_pipeline,s/  DRAIN          : 5;/  DRAIN          : 3;/,held latency follows while a read can still be cancelled))
+$(eval $(call model_variant,bank_enable_early,bank_pipeline,s/  return enabled \& drain = 0 \& !owed \& quiet = ENABLE_WAIT;/  return enabled;/;/^  held_latency := latency;/d;/^  held_limit   := lag_limit;/d,reading restarted before the held values followed the registers))
