@@ -390,7 +390,8 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                database and extraction. A round is skipped, with the
                database and extraction before it passed on, when setup, hold
                with its 0.1 ns margin, slew, capacitance and antennas all
-               pass. Otherwise the drivers of clock leaves
+               pass, or when its number is above ``ECO_ROUNDS`` (make
+               variable, 2 by default). Otherwise the drivers of clock leaves
                whose register clock pins reach 0.2 ns of slew at ss are sized
                up (``clkbuf_16``, ``sdlclkp_4``, ``dlclkp_4``), the fill comes
                out, and each register at a setup miss with at least 2 ns to

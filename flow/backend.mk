@@ -21,9 +21,17 @@ route: cts
 	@grep "^route:" $(FLOW_DIR)/logs/route.log
 	@head -4 $(FLOW_DIR)/reports/route.rpt
 
-# Two ECO rounds, the second on the first round's extraction
-eco1: route
-	$(call run_stage,eco1,flow/eco.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/route.stamp,\
+# Two ECO rounds, the second on the first round's extraction. A round
+# above ECO_ROUNDS passes its input on unchanged.
+ECO_ROUNDS ?= 2
+
+.PHONY: eco-rounds
+eco-rounds:
+	@mkdir -p $(FLOW_DIR)
+	@echo $(ECO_ROUNDS) | cmp -s - $(FLOW_DIR)/eco_rounds.setting || echo $(ECO_ROUNDS) > $(FLOW_DIR)/eco_rounds.setting
+
+eco1: route eco-rounds
+	$(call run_stage,eco1,flow/eco.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/eco_rounds.setting $(FLOW_DIR)/route.stamp,\
 	    ECO_INPUT=route ECO_OUTPUT=eco1 $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(FLOW_DIR)/logs/eco1.log
 

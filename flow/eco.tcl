@@ -97,6 +97,13 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin_ns 
     exit
 }
 
+set eco_round [expr {$eco_output eq "eco1" ? 1 : 2}]
+set eco_rounds [string trim [read [open $flow_dir/eco_rounds.setting]]]
+if {$eco_rounds < $eco_round} {
+    eco_keep_route "round $eco_round is off (ECO_ROUNDS $eco_rounds)"
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Cells and nets as they stand
 # ----------------------------------------------------------------------------
