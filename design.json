@@ -47,7 +47,7 @@
       "+test=errors+frame_error +seed=9",
       "+test=saturate +seed=10",
       "+test=reset_edges +seed=11",
-      "+test=late+late_gap +seed=12"
+      "+test=late+late_gap+late_window +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -276,6 +276,11 @@ package evb_model_pkg;
     bit [7:0]  read_lag_limit;
     bit [7:0]  enable_latency;
     bit [7:0]  enable_lag_limit;
+
+    // LATENCY of the write windows. From a disable it stays at the value
+    // the reads used until the testbench knows that no read can come.
+    bit        window_held;
+    bit [7:0]  held_latency;
     bit [7:0]  delay      [LINKS];
     bit [7:0]  skip_floor [LINKS];
     bit [31:0] pedestal   [CHANNELS];
@@ -350,6 +355,8 @@ package evb_model_pkg;
       read_lag_limit   = lag_limit;
       enable_latency   = latency;
       enable_lag_limit = lag_limit;
+      window_held      = 1'b0;
+      held_latency     = latency;
 
       for (int k = 0; k < LINKS; k++) begin
         delay[k]            = 8'd0;
@@ -485,6 +492,16 @@ package evb_model_pkg;
     function void start_reading();
       read_latency   = enable_latency;
       read_lag_limit = enable_lag_limit;
+      release_window();
+    endfunction
+
+    // Reading has stopped, so the write windows follow LATENCY again
+    function void release_window();
+      window_held = 1'b0;
+    endfunction
+
+    function int window_latency();
+      return window_held ? int'(held_latency) : int'(latency);
     endfunction
 
     // Apply an accepted write whose core cycle lies between lo and hi
@@ -501,6 +518,10 @@ package evb_model_pkg;
           if (value[0] && !ctrl[0]) begin
             enable_latency   = latency;
             enable_lag_limit = lag_limit;
+          end
+          if (!value[0] && ctrl[0] && !window_held) begin
+            window_held  = 1'b1;
+            held_latency = latency;
           end
           for (int k = 0; k < LINKS; k++)
             if (value[16 + k] != ctrl[16 + k]) begin
@@ -797,7 +818,7 @@ package evb_model_pkg;
         for (int c = 0; c < 6; c++)
           if (channels[59 - 10 * c -: 2] != capid)
             capid_bad = 1'b1;
-        window = int'(latency) - int'(delay[k]) - 4;
+        window = window_latency() - int'(delay[k]) - 4;
 
         if (nameless) begin
           result = CLASS_OTHER;

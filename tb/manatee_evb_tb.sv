@@ -1532,6 +1532,12 @@ module manatee_evb_tb;
                        RETURN_EXCESS));
       disable_top_known[enables_made % 2] = 1'b1;
       disable_top[enables_made % 2]       = data[15:8];
+
+      // The write windows follow LATENCY again. This can come up to five
+      // boundaries before the core's copy does, and no run sends a late
+      // frame there.
+      if (data[18])
+        model.release_window();
     end
   endfunction
 
@@ -3047,24 +3053,34 @@ module manatee_evb_tb;
   // disable. In the last round EB_EN is set again while the owed reads
   // wait, and the reads after the enable must wait for them and then use
   // the new latency. LATENCY is written back before the next round.
+  //
+  // The round of run late_window follows the others in the tables. While
+  // the owed reads wait, link 0 sends the frame of the cancelled bunch
+  // again, late by more than the old window and within the new one. It
+  // must be taken as another bunch counter, so the owed read still finds
+  // the frame sent on time. The rise from 20 to 80 is needed because the
+  // late frame can come only after the LATENCY write, 15 or more crossings
+  // after the disable.
   localparam int        LATENCY_ROUNDS = 6;
+  localparam int        LATE_ROUND     = LATENCY_ROUNDS;
   localparam int        BEAT_LEAD      = 10;
   localparam int        AFTER_ENABLE   = 40;
   localparam bit [31:0] BEAT_SETTINGS  = 32'h0004_7814;
 
-  int round_latency [LATENCY_ROUNDS] = '{26,  26,  14,  20,  26,  26};
-  int round_limit   [LATENCY_ROUNDS] = '{120, 120, 120, 40,  60,  100};
-  int round_offset  [LATENCY_ROUNDS] = '{2,   1,   2,   2,   2,   2};
-  int round_low     [LATENCY_ROUNDS] = '{60,  150, 100, 160, 200, 200};
-  bit round_enable  [LATENCY_ROUNDS] = '{0,   0,   0,   0,   0,   1};
+  int round_latency [LATENCY_ROUNDS + 1] = '{26,  26,  14,  20,  26,  26,  80};
+  int round_limit   [LATENCY_ROUNDS + 1] = '{120, 120, 120, 40,  60,  100, 120};
+  int round_offset  [LATENCY_ROUNDS + 1] = '{2,   1,   2,   2,   2,   2,   2};
+  int round_low     [LATENCY_ROUNDS + 1] = '{60,  150, 100, 160, 200, 200, 160};
+  bit round_enable  [LATENCY_ROUNDS + 1] = '{0,   0,   0,   0,   0,   1,   0};
 
   // Links left on at the disable. With link 0 alone the crossing read
   // again gives 6 hits, so the compactor empties sooner after the owed
   // reads. Links 1 to 7 stay off to the end of the run, since they could
   // lock again only at the next bunch 0.
-  bit [LINKS-1:0] round_links [LATENCY_ROUNDS] = '{'1, '1, '1, '1, '1, 8'h01};
+  bit [LINKS-1:0] round_links [LATENCY_ROUNDS + 1] = '{'1, '1, '1, '1, '1, 8'h01, '1};
 
-  int owed_headers = 0;
+  int    owed_headers = 0;
+  string latency_run  = "disable_latency";
 
   // out_ready low for the given cycles from phase 0 of a boundary
   task automatic hold_ready(longint boundary, int cycles);
@@ -3187,11 +3203,22 @@ module manatee_evb_tb;
     longint    resumed [$];
     string     label;
     string     early_enable;
+    longint    late_crossing;
+    int        lateness;
+    int        old_window;
+    int        new_window;
+    int        others;
+    int        lates;
 
     early_enable = "";
     if (round >= 0 && round_enable[round])
       early_enable = ", enable during the owed reads";
-    label = (round < 0) ? "disable_latency: first round" : $sformatf("disable_latency: round %0d", round);
+    if (round < 0)
+      label = $sformatf("%s: first round", latency_run);
+    else if (round == LATE_ROUND)
+      label = latency_run;
+    else
+      label = $sformatf("%s: round %0d", latency_run, round);
     header_order.delete();
     restarts = restarts_seen;
     write_register(12'h000, ctrl_value(1'b1, '1));
@@ -3273,6 +3300,21 @@ module manatee_evb_tb;
     write_register(12'h000, ctrl_value(1'b0, round_links[round]));
     write_expect(12'h004, written, 1'b0);
 
+    // Late frame of the cancelled bunch
+    late_crossing = -1;
+    if (round == LATE_ROUND) begin
+      late_crossing = world_crossing + 2;
+      lateness      = int'(late_crossing - link_delay[0] - cancel_bunch);
+      old_window    = latency - link_delay[0] - 4;
+      new_window    = new_latency - link_delay[0] - 4;
+      others        = model.class_count[0][CLASS_OTHER];
+      lates         = model.class_count[0][CLASS_LATE];
+      if (lateness <= old_window || lateness > new_window)
+        fail($sformatf("%s: frame of bunch %0d late by %0d in crossing %0d, outside the windows %0d and %0d", label,
+                       bunch_of(cancel_bunch), lateness, bunch_of(late_crossing), old_window, new_window));
+      schedule_error(0, late_crossing, ERROR_LATE, lateness);
+    end
+
     // Latest edges at which the core makes the write and the enable
     write_edge  = setup_edge_cycle + 5;
     enable_edge = NEVER;
@@ -3328,6 +3370,25 @@ module manatee_evb_tb;
     end
     owed_headers += int'(last_bunch - cancel_bunch + 1);
 
+    // The late frame came before the owed read and was judged by the old
+    // window
+    if (late_crossing >= 0) begin
+      longint written_at;
+      longint read_at;
+
+      written_at = model.cycle_of_crossing(late_crossing) + 6;
+      if (model.class_count[0][CLASS_OTHER] != others + 1 || model.class_count[0][CLASS_LATE] != lates)
+        fail($sformatf("%s: model took %0d frames of link 0 as another bunch counter and %0d as late, expected 1 and 0",
+                       label, model.class_count[0][CLASS_OTHER] - others, model.class_count[0][CLASS_LATE] - lates));
+      read_at    = (cancel_lag < 0) ? -1 : model.cycle_of_crossing(cancel_bunch + latency + cancel_lag) + 3;
+      if (read_at >= 0 && read_at <= written_at)
+        fail($sformatf("%s: bunch %0d read again in cycle %0d, before its late frame of crossing %0d was written in cycle %0d",
+                       label, bunch_of(cancel_bunch), read_at, bunch_of(late_crossing), written_at));
+      $display("%s: link 0 (delay %0d) sent bunch %0d again in crossing %0d, late by %0d, windows %0d and %0d; written in cycle %0d, read again in cycle %0d",
+               label, link_delay[0], bunch_of(cancel_bunch), bunch_of(late_crossing), lateness, old_window,
+               new_window, written_at, read_at);
+    end
+
     // Reads after the enable, then a disable with nothing owed
     top = -1;
     if (round_enable[round]) begin
@@ -3358,12 +3419,8 @@ module manatee_evb_tb;
     write_expect(12'h004, BEAT_SETTINGS, 1'b0);
   endtask
 
-  task automatic run_disable_latency();
-    bit [31:0] data;
-    int        cancel_offset;
-    int        least_latency;
-    int        restarts;
-
+  // Links locked and warm under the beat, with the event builder off
+  task automatic beat_bring_up(output int least_latency);
     power_on();
     write_register(12'h004, BEAT_SETTINGS);
     setup_links(1, 12);
@@ -3387,26 +3444,51 @@ module manatee_evb_tb;
     for (int k = 0; k < LINKS; k++)
       if (link_delay[k] + 4 > least_latency)
         least_latency = link_delay[k] + 4;
+  endtask
 
-    cancel_offset = 0;
-    latency_round(-1, least_latency, cancel_offset);
-    for (int round = 0; round < LATENCY_ROUNDS; round++)
-      latency_round(round, least_latency, cancel_offset);
+  // The next enable closes the last round
+  task automatic close_latency_run(bit [LINKS-1:0] links);
+    bit [31:0] data;
+    int        restarts;
 
-    // The next enable closes the last round
     header_order.delete();
     restarts = restarts_seen;
-    write_register(12'h000, ctrl_value(1'b1, round_links[LATENCY_ROUNDS - 1]));
+    write_register(12'h000, ctrl_value(1'b1, links));
     wait (restarts_seen != restarts);
-    check_period("disable_latency: last enable", header_order, -1);
+    check_period($sformatf("%s: last enable", latency_run), header_order, -1);
     drain(20);
-    print_statistics("disable_latency");
-    $display("disable_latency: %0d headers of owed reads, %0d headers of a disabled period left after an enable",
-             owed_headers, owed_after_enable);
+    print_statistics(latency_run);
+    $display("%s: %0d headers of owed reads, %0d headers of a disabled period left after an enable",
+             latency_run, owed_headers, owed_after_enable);
     read_register(12'h508, data);
     $display("OUT_LOSS: truncated %0d, lost %0d", data[15:0], data[31:16]);
     check_output_counters();
     check_link_counters();
+  endtask
+
+  task automatic run_disable_latency();
+    int cancel_offset;
+    int least_latency;
+
+    latency_run = "disable_latency";
+    beat_bring_up(least_latency);
+    cancel_offset = 0;
+    latency_round(-1, least_latency, cancel_offset);
+    for (int round = 0; round < LATENCY_ROUNDS; round++)
+      latency_round(round, least_latency, cancel_offset);
+    close_latency_run(round_links[LATENCY_ROUNDS - 1]);
+  endtask
+
+  task automatic run_late_window();
+    int cancel_offset;
+    int least_latency;
+
+    latency_run = "late_window";
+    beat_bring_up(least_latency);
+    cancel_offset = 0;
+    latency_round(-1, least_latency, cancel_offset);
+    latency_round(LATE_ROUND, least_latency, cancel_offset);
+    close_latency_run(round_links[LATE_ROUND]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3979,6 +4061,7 @@ module manatee_evb_tb;
         "status_lag":    run_status_lag();
         "disable_cancel": run_disable_cancel();
         "disable_latency": run_disable_latency();
+        "late_window":   run_late_window();
         default:         fail($sformatf("unknown run %s", runs[i]));
       endcase
       if (runs.size() > 1)
