@@ -23,7 +23,8 @@ run on the routed layout (signoff_01) added the cases T1 and T2, and the
 routed run route_07 added T3 and the sign-off run signoff_07 added T4,
 all from setup at ss_100C_1v60. Four faults seen at the ports of the
 laid-out block added the cases R1 to R4, and a reading of their repair
-against the specification, made apart from the repair, added R5. Each row below gives the failing case, its
+against the specification, made apart from the repair, added R5. A fault
+of R5's repair seen at the ports added R6. Each row below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or flow run that covers it. Bench runs are named by their
 ``+test`` argument. A row whose cover has not passed yet is marked open.
@@ -455,3 +456,35 @@ The findings and their cover are listed in the following table.
        reads of the new count. The final form takes both out; the review
        runs were not repeated on it. Bench, coverage and mutants passing
        on the final form
+   * - R6
+     - In the repair of R5, the owed reads after a disable took the read
+       bunch and the lag limit from the live registers. A ``LATENCY``
+       write of 20 to 26 while they waited sent headers 3184 and 3185,
+       then 3180 to 3183 again, and never 3186 or 3187, whose loss the
+       next run counted. A ``LAG_LIMIT`` write changed the owed reads'
+       pause and truncation in the same way. A reading of the first form
+       of the repair found that the write windows still took the live
+       ``LATENCY``, so a raise during the owed reads let a late frame be
+       written after its bunch was read.
+     - Serious
+     - Read control keeps copies of ``LATENCY`` and ``LAG_LIMIT`` that
+       follow the registers only while no read can come. The read bunch,
+       the pause, the compactor's truncation and the front ends' write
+       windows use them, and an enable starts reading only once the
+       copies are current, seven boundaries after the last read
+       (interface sections 3.3 and 6.1).
+     - ``+test=disable_latency`` (chained after ``disable_cancel``)
+       fails on the RTL before the repair (headers out of crossing order,
+       a crossing truncated at lag 40 below the limit 120) and passes
+       after it. Its round with an enable during the owed reads passes on
+       the first form of the repair too, since at the ports the
+       compactor did not empty before that form's copies were current.
+       ``+test=late_window`` (chained after ``late_gap``) raises
+       ``LATENCY`` from 20 to 80 during the owed reads and sends the
+       cancelled bunch's frame again, late by 40. It fails on the first
+       form (6 errors, the owed read carries the late frame's hits) and
+       passes on the final form. A raise to 26 cannot show the fault at
+       the ports, since the late frame can follow only the write, 15 or
+       more crossings after the disable. The bank pipeline model passes
+       with the held windows, and its 22 bad variants fail. Coverage, mutants and
+       equivalence on the final form are listed in the README
