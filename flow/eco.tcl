@@ -9,6 +9,28 @@ source flow/clock_report.tcl
 # sees the first round's extraction
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+set reports    $flow_dir/reports
+
+# The stage passes the route stage's database and extraction on unchanged
+# when there is nothing to repair, or when the round below leaves any class
+# of violation worse than it found it (run route_07: the round sized its
+# repeaters on no wire at all, and setup went from -2.159 to -4.889 ns)
+proc eco_keep_route {reason} {
+    global flow_dir reports eco_input eco_output
+    puts "eco: $reason; the database and extraction of $eco_input are kept"
+    file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
+    foreach corner {slow fast} {
+        file copy -force $flow_dir/$eco_input.$corner.spef $flow_dir/$eco_output.$corner.spef
+    }
+    file copy -force $reports/$eco_input.rpt $reports/$eco_output.rpt
+}
+
+set eco_round  [expr {$eco_output eq "eco1" ? 1 : 2}]
+set eco_rounds [string trim [read [open $flow_dir/eco_rounds.setting]]]
+if {$eco_rounds < $eco_round} {
+    eco_keep_route "round $eco_round is off (ECO_ROUNDS $eco_rounds)"
+    exit
+}
 
 read_views
 read_db $flow_dir/$eco_input.odb
@@ -18,7 +40,6 @@ apply_dont_use
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set reports $flow_dir/reports
 
 read_spef -corner slow $flow_dir/$eco_input.slow.spef
 read_spef -corner fast $flow_dir/$eco_input.fast.spef
@@ -59,20 +80,6 @@ report_clock_arrivals pclk
 # Result
 # ----------------------------------------------------------------------------
 
-# The stage passes the route stage's database and extraction on unchanged
-# when there is nothing to repair, or when the round below leaves any class
-# of violation worse than it found it (run route_07: the round sized its
-# repeaters on no wire at all, and setup went from -2.159 to -4.889 ns)
-proc eco_keep_route {reason} {
-    global flow_dir reports eco_input eco_output
-    puts "eco: $reason; the database and extraction of $eco_input are kept"
-    file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
-    foreach corner {slow fast} {
-        file copy -force $flow_dir/$eco_input.$corner.spef $flow_dir/$eco_output.$corner.spef
-    }
-    file copy -force $reports/$eco_input.rpt $reports/$eco_output.rpt
-}
-
 # A round is kept only when no class is worse after it and one is better.
 # Setup or hold that moves by less than 0.02 ns counts as neither, and
 # setup that stays met counts as no worse.
@@ -94,13 +101,6 @@ proc eco_better {before after} {
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin_ns &&
     [dict get $before electrical] == 0 && [dict get $before antennas] == 0} {
     eco_keep_route "nothing to repair"
-    exit
-}
-
-set eco_round [expr {$eco_output eq "eco1" ? 1 : 2}]
-set eco_rounds [string trim [read [open $flow_dir/eco_rounds.setting]]]
-if {$eco_rounds < $eco_round} {
-    eco_keep_route "round $eco_round is off (ECO_ROUNDS $eco_rounds)"
     exit
 }
 
