@@ -113,3 +113,6 @@ route_19,route,8,57225,2853.84x2137.92,,-0.872,,-0.724,0,0,,route_19_layer_adjus
 route_19,eco1,8,57225,2853.84x2137.92,,-0.464,,0.094,,365,,route_19_layer_adjustments.rst
 eco_17a,eco1,8,57225,2853.84x2137.92,,,,,91,,,eco_17_antenna_rounds.rst
 eco_17b,eco1,8,57225,2853.84x2137.92,,-1.006,-13.902,0.099,8,0,,eco_17_antenna_rounds.rst
+route_20,synth,8,57357,2853.84x2137.92,46.6,,,,,,565978,route_20_repaired_rtl_full_run.rst
+route_20,place,8,57357,2853.84x2137.92,,-0.781,-4.648,0.046,,,,route_20_repaired_rtl_full_run.rst
+route_20,cts,8,57357,2853.84x2137.92,,-0.331,-0.960,0.088,,,,route_20_repaired_rtl_full_run.rst

@@ -1,0 +1,50 @@
+..
+   -------------------------------------------------------------------------
+   route_20_repaired_rtl_full_run.rst  Full run and sign-off of RTL 08cf7af
+   -------------------------------------------------------------------------
+
+===========================================================================
+Run route_20: layout of the repaired RTL, signed off without ECO rounds
+===========================================================================
+
+1 Purpose
+=========
+
+The RTL at commit 08cf7af holds the repairs of design review rows R1 to
+R6. Rows R1 to R5 were laid out as route_19 (RTL e2415c0), which was
+routed but whose ECO rounds were not kept (run records route_19 and
+eco_17). Row R6 adds held copies of ``LATENCY`` and ``LAG_LIMIT`` in the
+read control, the front ends' write windows on the held ``LATENCY`` and
+the enable wait. This run lays out that RTL once with the flow of
+route_19 and eco_17 and signs the result off.
+
+2 Run
+=====
+
+``make views`` with ``FLOW_THREADS=8`` in a clean clone of commit
+08cf7af, started 2026-12-31 at 02:48. Synthesis ended at 02:51,
+placement at 03:14 and the tree stage at 03:27. The route stage's
+detailed route began at 05:17.
+
+.. code-block:: text
+
+   synth: 57,357 cells, 8 SRAMs
+   floorplan: cells 565978 um2, SRAMs 2276308 um2, core 2853.84 x 2137.92 um, utilization 0.466
+   place: worst slack -0.781 ns, hold 0.046 ns
+   clock clk slow: insertion min 5.269 mean 5.381 max 5.586, skew 0.317 ns, SRAM 5.331 to 5.466 ns
+   clock clk fast: insertion min 1.875 mean 1.937 max 2.024, skew 0.148 ns
+   cts: worst slack -0.331 ns (tns -0.960), hold 0.088 ns
+   route: global route overflow 1
+   route: overflow after repair_design 1
+
+Setup at placement and after the tree is on the estimate, with the
+register pull of flow version 1.2 at placement.
+
+3 Open
+======
+
+The route stage had not ended at the commit that adds this record, so
+the run has no routed figure, no extraction and no sign-off yet. The
+route stage's database is to go to finish without ECO rounds
+(``make signoff ECO_ROUNDS=0``), since the rounds of route_19 and eco_17
+were not kept and a round takes over two hours.

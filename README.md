@@ -13,7 +13,7 @@ a 25 MHz APB port.
 
 The picture shows the routed block of run `route_16` (its final
 database, after the two ECO rounds), whose RTL is older than the repairs
-of design review rows R1 to R5: eight banks in rows of 3, 2 and 3, the
+of design review rows R1 to R6: eight banks in rows of 3, 2 and 3, the
 link front ends along the north edge, each reader and its settings
 between its bank's read edge and the compactor, and the compactor in the
 east strip, where the routing is densest.
@@ -26,13 +26,14 @@ in [runs/](runs/).
 
 **The layout figures are of the RTL before the repairs.** After
 `route_16`, four faults seen at the block's ports were repaired in the
-RTL (design review rows R1 to R4), and the reading of that repair added
-R5. The repaired RTL, at commit e2415c0, passes the bench, coverage and
-the mutant bars (rows marked e2415c0 below), and its synthesis gives the
-cell and utilization rows. Its layout, run `route_19`, is routed but not
-timing-closed and has not reached finish, so no layout or sign-off figure in the table is of the
-repaired RTL, and each layout row below stands for it only as the figure
-of the previous RTL. The last full sign-off run, `signoff_08`, judged the
+RTL (design review rows R1 to R4), the reading of that repair added R5,
+and a fault of R5's repair seen at the ports added R6. The repaired RTL,
+at commit 08cf7af, passes the bench, coverage and the mutant bars (rows
+marked 08cf7af below), and its synthesis gives the cell and utilization
+rows. Its layout, run `route_20`, was started from a clean clone of
+08cf7af and had not reached finish at this commit, so no layout or
+sign-off figure in the table is of the repaired RTL, and each layout row
+below stands for it only as the figure of the previous RTL. The last full sign-off run, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
 at commit c11d85f and pulled twice to flow-only commits (6d83302,
 7c70101) between stops, so that every stage up to the route stage ran at
@@ -43,7 +44,7 @@ ECO stages and all after them at 7c70101 (run record
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Links | 8 to 10, nearest 40,000 cells | 8 links | `synth_01` |
-| Cells | about 40,000 (ceiling 80,000) | 57,225 synthesized at e2415c0; 46,849 in `route_16`, whose size check passes | `synth_02g`; `route_16`, `signoff_08` |
+| Cells | about 40,000 (ceiling 80,000) | 57,357 synthesized at 08cf7af; 46,849 in `route_16`, whose size check passes | `route_20`; `route_16`, `signoff_08` |
 | Setup, ss_100C_1v60 with OCV, 12.475 ns | slack >= 0 at sign-off | met: 0.008 ns at `link[6].u_reader/hit_valid[0]` (no margin left); 3.097 ns at tt, 4.371 ns at ff | `signoff_08` |
 | Hold, every corner, both modes | slack >= 0 | met: 0.371 ns at ss, 0.157 ns at tt, 0.101 ns at ff | `signoff_08` |
 | Port budgets | link 5.6, out 5.0, ready 6.2, APB 16 ns | constrained, `sdc` and exceptions pass | `signoff_08` |
@@ -52,7 +53,7 @@ ECO stages and all after them at 7c70101 (run record
 | Port registers from the mean arrival | <= 0.4 ns (plan), 0.5 ns (sign-off) | `clk` 0.355 ns at ss and 0.096 ns at ff by the plan's check, met; sign-off's clock checks pass; `pclk` met at every corner | `signoff_08`, `make check-clock` |
 | Clock-pin slew at typical | <= 150 ps (sign-off) | met (clocks passes) | `signoff_08` |
 | Outline | about 4:3 at 45% | core 2853.84 x 2137.92 um, 45.1%, fixed at RTL freeze | `place_03` |
-| Starting utilization on that outline | 45% +- 1% (floorplan check) | 46.6% at e2415c0 (missed, listed open), 45.2% before the repairs | `synth_02` |
+| Starting utilization on that outline | 45% +- 1% (floorplan check) | 46.6% (0.4659) at 08cf7af (missed, listed open), 45.2% before the repairs | `route_20`, `synth_02` |
 | Pins | links north in order, output east, APB and scan south | floorplan check passes | CI trial of 651bd78 |
 | Scan | four chains within 5%, lockups at clock changes | 2,694, 2,694, 2,693 and 2,693 flops; the shift simulation passes all four chains on the final netlist; crossings passes; capture cycles and `scan_en` transitions are not timed, since both sign-off modes hold `scan_en` constant | `route_16` (`make scan-sim`), `signoff_08` |
 | Signal layers | met1 to met4 | zero router violations; routing passes | `signoff_08` |
@@ -63,16 +64,16 @@ ECO stages and all after them at 7c70101 (run record
 | Static IR drop | <= 3% per rail | ir passes | `signoff_08` |
 | Pre-route RC against extraction | 10% on 90% of nets, 5% on 100 paths | 39.4% of 19,245 nets and 83 of 100 paths at ss, 39.0% and 99 at ff (missed) | `signoff_08` (`make correlation`) |
 | Slack after the tree against sign-off | never optimistic, <= 0.5 ns pessimistic | with the 0.33 ns margin 0.020 ns against 0.008 ns at ss, 0.012 ns optimistic (missed); 0.142 ns pessimistic at ff (met) | `signoff_08` (`make correlation`) |
-| Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 at e2415c0 | bench `workload` |
-| Bank read to header | <= 6 cycles | 5 at e2415c0 | bench `workload` |
-| Truncated crossings in the workload | 0 | 0 at e2415c0 | bench `workload` |
+| Crossing rate, Poisson mean 4 | <= 2.0 cycles per crossing | 2.0 at 08cf7af | bench `workload` |
+| Bank read to header | <= 6 cycles | 5 at 08cf7af | bench `workload` |
+| Truncated crossings in the workload | 0 | 0 at 08cf7af | bench `workload` |
 
 ## Status
 
 The block is **not signed off**. The RTL was repaired after the last
-signed-off attempt (design review rows R1 to R5); the repaired RTL has a
-routed layout (`route_19`, no router violation) whose timing is not yet
-closed, and no sign-off run, so sign-off stands where `signoff_08` left
+signed-off attempt (design review rows R1 to R6). Its layout `route_20`
+had not reached finish at this commit, and the repaired RTL has no
+sign-off run, so sign-off stands where `signoff_08` left
 it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
 failing only on a pending row that no longer matched a failure, and
 `electrical` open. With that row taken out (commit be2660a), a run of
@@ -81,21 +82,23 @@ of 45) and left `electrical` open. The misses of that layout stand in
 [signoff/pending](signoff/pending) with their figures: electrical (slew,
 mostly on clock nets), the project's clock insertion, skew and
 correlation checks, and, for the repaired RTL, the starting utilization.
-The electrical row still covers every item of that check, because the
-item names of the failing slew items come from a sign-off report of the
-new layout, which has not been made.
+The electrical rows are keyed to the slew items at ss and tt that
+`signoff_08` failed, so that capacitance, fanout and fast-corner slew
+fail a run instead of reporting under them. Whether they match the
+repaired RTL's layout needs its sign-off run.
 
 Release 1.0, tagged `v1.0` on commit 14f35ab, hands on the layout, views
 and figures of `route_14` and `signoff_07` at flow version 1.0, not
 signed off, as the [release notes](doc/release_notes.rst) say. The
 commits after it change the ECO rounds (flow versions 1.1, 1.3 and 1.4),
 the counters' clear in the RTL (commit 921cfec, review row T4), the
-placement stage (flow version 1.2), the RTL repairs of rows R1 to R5 and
+placement stage (flow version 1.2), the RTL repairs of rows R1 to R6 and
 the records. Neither `route_16` nor the repaired RTL is released; the
 release notes describe 1.0 and list the faults that it carries. Layout
 and sign-off figures in this README come from `signoff_08` on commit
 7c70101 unless a row names another run, and function figures of the
-repaired RTL from commit e2415c0.
+repaired RTL from commit 08cf7af and the CI trial of commit 327100e,
+whose RTL and testbench are those of this commit.
 
 For release 1.0, the release bars, `signoff run signoff/manatee_evb.toml --release` on the
 same final database in the clone of 64a32c5, gave SIGNOFF FAIL with 27
@@ -128,19 +131,25 @@ they say so):
   coverage and mutants pass on it, and bench, gate simulation, `rtl`,
   `equiv`, `crossings` and the mutant bars pass on the `route_16` layout
   (`signoff_08`).
-- RTL repairs of design review rows R1 to R5 (commit e2415c0): a record
-  of the slots each link wrote in the lap in place of the warm restart on
-  a gap, cancel and return in place of truncation below `LAG_LIMIT` (and
-  the configuration bound 228), `FRAME_ERR` judged with the settled lock
-  state, the highest lag stepped with the lag, and the return of a
-  cancelled crossing kept across an event-builder disable. Each has a
-  directed bench run that fails on the RTL before it and passes after it
-  (`late_gap`, `burst_reserve`, `frame_error`, `status_lag`,
-  `disable_cancel`).
-- Testbench of twelve self-checking entries, five of them with a directed
-  run chained after them, passing at commit e2415c0, with
-  line coverage 99.38% and branch coverage 98.78%, and the mutant bars
-  passing (29 of 30 over all modules, 19 of 20 in control logic). The
+- RTL repairs of design review rows R1 to R6 (RTL of commit 08cf7af): a
+  record of the slots each link wrote in the lap in place of the warm
+  restart on a gap, cancel and return in place of truncation below
+  `LAG_LIMIT` (and the configuration bound 228), `FRAME_ERR` judged with
+  the settled lock state, the highest lag stepped with the lag, the
+  return of a cancelled crossing kept across an event-builder disable,
+  and held copies of `LATENCY` and `LAG_LIMIT` for the owed reads and the
+  front ends' write windows, with an enable that waits for them. Each has
+  a directed bench run that fails on the RTL before it and passes after
+  it (`late_gap`, `burst_reserve`, `frame_error`, `status_lag`,
+  `disable_cancel`, `disable_latency`, `late_window`).
+- The bank pipeline model with the owed reads, the held values, the
+  windows on the held `LATENCY` and the enable wait passes at 5,310,924
+  states, and all 22 bad variants of both models fail (`make model` and
+  `make model-variants` at commit 86afced, models section 4).
+- Testbench of twelve self-checking entries, six of them with directed
+  runs chained after them, passing in the CI trial of commit 327100e
+  with line coverage 99.39% and branch coverage 98.79%, and the mutant
+  bars passing (29 of 30 over all modules, 19 of 20 in control logic). The
   run `late` reads back slots that late frames wrote and catches the
   mutant on the `result_own` enable. The run `saturate` also drives every
   link's `LOCK_LOST` past 65,535, which catches a wrapping `LOCK_LOST`
@@ -178,11 +187,12 @@ they say so):
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit fe59509 with an
-  empty HOME passed 3 of 3 steps in 961 s (function 286 s, flow 594 s,
-  early sign-off 81 s), on a machine shared with layout runs. The
-  floorplan check reports the starting utilization as listed open. The
-  aim is 20 minutes.
+- CI: a trial of `.ci/run` from a clean clone of commit 327100e with an
+  empty HOME passed 3 of 3 steps in 2,050 s (function 513 s, flow
+  1,349 s, early sign-off 188 s), on a machine shared with a layout run
+  of 8 threads. The floorplan check reports the starting utilization as
+  listed open. The aim is 20 minutes, which a trial on an unshared
+  machine met before (961 s at commit fe59509).
 
 Open:
 
@@ -200,28 +210,31 @@ Open:
   (commit 685c34e, run `eco_17b`), the round routes with no router or
   antenna violation, but setup on extraction reads -1.006 ns, so that
   round was not kept either (run record `eco_17`). The clock insertion of
-  `route_19` is 5.649 to 6.099 ns at ss after the tree. No layout of
-  the repaired RTL has reached finish, so it has no sign-off figure, and
+  `route_19` is 5.649 to 6.099 ns at ss after the tree. The layout of
+  the RTL with all six repairs, `route_20` (clean clone of 08cf7af,
+  `make views` on 8 threads), had passed placement (setup -0.781 ns on
+  the estimate) and the tree (-0.331 ns, insertion 5.269 to 5.586 ns at
+  ss) and was in detailed routing at this commit. No layout of the
+  repaired RTL has reached finish, so it has no sign-off figure, and
   gate simulation on its netlists, `rtl`, `equiv` and the other layout
   checks have not run on it (run record `route_19`).
-- Reads owed to a cancelled crossing after a disable take the read
-  bunch and the lag limit from the live registers, which software can
-  rewrite once `EB_EN` is 0, so such a write sends crossings twice and
-  loses the cancelled ones. The repair (copies of `LATENCY` and
-  `LAG_LIMIT` held while a read can still come) is not on main yet. It
-  has no bench run, coverage, mutant, model or equivalence result, and
-  the layout of `route_19` is of the RTL without it.
-- Starting utilization of the repaired RTL: 46.6% (0.4657, `synth_02g`)
+- The testbench's reference model lets the write windows follow
+  `LATENCY` again at a `STATUS` read that shows reading stopped and the
+  compactor empty, which can come up to five boundaries before the
+  RTL's copies follow. No bench run sends a late frame in that gap, so a
+  fault there would not be seen.
+- Starting utilization of the repaired RTL: 46.6% (0.4659, `route_20`)
   on the outline fixed at RTL freeze, against 45% +- 1%. The written
   record adds 2,048 flip-flops, and those with one gate a bit and the
   read selection already exceed the band; the banks have no free write
   cycle or bit to hold it. Two forms were synthesized (0.4677 and
-  0.4652 before the other repairs), and the miss is listed in
+  0.4652 before the other repairs, 0.4657 before row R6's copies), and
+  the miss is listed in
   [signoff/pending](signoff/pending), where the floorplan check reads it.
-- The electrical pending row covers every item of the `electrical`
-  check, not only the slew items that fail. Narrowing it needs the item
-  names from a sign-off report, and the next one is that of the repaired
-  RTL's layout.
+- The electrical pending rows name the slew items at ss and tt that
+  failed on `signoff_08`. Whether they cover every failing item of the
+  repaired RTL's layout, and nothing else, needs that layout's sign-off
+  run.
 - Setup is met at sign-off with no margin: 0.008 ns at ss on
   `signoff_08` (`route_16`), where `signoff_07` missed by 0.159 ns. Three
   changes closed it: the RTL of review row T4, the register pull at
