@@ -24,7 +24,10 @@ route_19 and eco_17 and signs the result off.
 ``make views`` with ``FLOW_THREADS=8`` in a clean clone of commit
 08cf7af, started 2026-12-31 at 02:48. Synthesis ended at 02:51,
 placement at 03:14 and the tree stage at 03:27. The route stage's
-detailed route began at 05:17.
+detailed route began at 05:17 and ended with no router violation at
+06:40, after 10 passes; the antenna rounds followed. Setup on the
+estimate after repair on the global routes was -1.571 ns (tns -49.4 ns)
+with hold 0.100 ns, against -2.264 ns and -0.064 ns before it.
 
 .. code-block:: text
 
@@ -36,6 +39,12 @@ detailed route began at 05:17.
    cts: worst slack -0.331 ns (tns -0.960), hold 0.088 ns
    route: global route overflow 1
    route: overflow after repair_design 1
+   route: overflow after repair_design on global routes 23
+   route: overflow after repair 23
+   route: detailed route violations 0
+   route: antenna violations after detailed route 302
+   route: antenna round 1, 0 violations, 25 antenna violations
+   route: antenna round 2, 0 violations, 3 antenna violations
 
 Setup at placement and after the tree is on the estimate, with the
 register pull of flow version 1.2 at placement.
@@ -43,8 +52,11 @@ register pull of flow version 1.2 at placement.
 3 Open
 ======
 
-The route stage had not ended at the commit that adds this record, so
-the run has no routed figure, no extraction and no sign-off yet. The
+The route stage was in its third antenna round at the commit that
+updates this record, so the run has no extraction and no sign-off yet.
+Setup on the estimate at global route (-1.571 ns) is worse than after
+the tree (-0.331 ns), the pattern of route_19, where the global routes
+of the repaired nets run well over their pin spans. The
 route stage's database is to go to finish without ECO rounds
 (``make signoff ECO_ROUNDS=0``), since the rounds of route_19 and eco_17
 were not kept and a round takes over two hours.

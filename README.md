@@ -214,10 +214,14 @@ Open:
   the RTL with all six repairs, `route_20` (clean clone of 08cf7af,
   `make views` on 8 threads), had passed placement (setup -0.781 ns on
   the estimate) and the tree (-0.331 ns, insertion 5.269 to 5.586 ns at
-  ss) and was in detailed routing at this commit. No layout of the
-  repaired RTL has reached finish, so it has no sign-off figure, and
-  gate simulation on its netlists, `rtl`, `equiv` and the other layout
-  checks have not run on it (run record `route_19`).
+  ss), and its route stage had routed with no router violation and was
+  in its last antenna round (3 nets over the ratio after the second) at
+  this commit, with setup -1.571 ns on the global-route estimate. No
+  layout of the repaired RTL has reached finish, so it has no sign-off
+  figure, and gate simulation on its netlists, `rtl`, `equiv` and the
+  other layout checks have not run on it (run records `route_19` and
+  `route_20`). The next step is `make signoff ECO_ROUNDS=0` on that
+  route stage, since no ECO round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
