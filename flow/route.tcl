@@ -1,24 +1,12 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global route, repair, antennas and detailed route
+# route.tcl  Antennas, decap and fill, detailed route and extraction
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
-
-# Route-stage settings. They stand here rather than in settings.tcl, which
-# every stage reads, so that a change reruns the route stage alone.
-# Capacity held back from global routing on each layer for the detailed
-# router, which needs met1 and met2 beside the cell pins. With 0.30 and
-# 0.20 on met1 and met2 the placement of route_18 left 282 overflows, most
-# on met3 in the channels; with 0.20 and 0.15 the horizontal routes share
-# met1 and the same placement routed with none (run route_19, trial a).
-set route_layer_adjustments {met1 0.20 met2 0.15 met3 0.05 met4 0.0}
-# Rounds of antenna repair on the detailed routes, each with its own
-# detailed route
-set route_antenna_rounds    3
-
+source flow/route_settings.tcl
 source flow/clock_report.tcl
 read_views
-read_db $flow_dir/cts.odb
+read_db $flow_dir/grt.odb
 set ::clock_tree_built 1
 read_constraints 0.0
 apply_dont_use
@@ -28,17 +16,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set reports $flow_dir/reports
 file mkdir $reports
 
-# The global router writes its congestion report only when overflow is left,
-# so each run removes the old report first
-proc global_overflow {report} {
-    set overflow 0
-    if {[file exists $report]} {
-        set channel [open $report r]
-        foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] { incr overflow $amount }
-        close $channel
-    }
-    return $overflow
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
+# The global routes come from the global-route stage's database, and the
+# antenna repair's incremental reroutes get as many congestion rounds as
+# that stage's
+if {![grt::have_routes]} { error "no global routes in $flow_dir/grt.odb" }
+grt::set_congestion_iterations $route_incremental_iterations
 
 # The router writes its report even when it is clean, so a missing report
 # fails the stage
@@ -50,116 +35,6 @@ proc route_violations {report} {
     return $count
 }
 
-proc report_slack {} {
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-}
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set congestion $reports/route_congestion.rpt
-file delete -force $congestion
-set_debug_level GRT congestionIterations 1
-global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $congestion -verbose
-set_debug_level GRT congestionIterations 0
-
-# A few overflows may stay in the gcells along a bank's read edge, where
-# the macro leaves one track or none of met2 for the dout1 pins once the
-# adjustment is taken off (run route_04b: 2, on link[4].read_data), and
-# the incremental reroutes after repair, with two congestion rounds each,
-# leave single overflows in other gcells (route_05b: 12, one in each). The
-# detailed router sees the exact tracks there, and the stage still fails on
-# any violation that it leaves.
-set overflow_limit 40
-
-set overflow [global_overflow $congestion]
-puts "route: global route overflow $overflow"
-if {$overflow > $overflow_limit} {
-    save_stage route_global
-    error "global route left $overflow overflow"
-}
-
-estimate_parasitics -global_routing
-report_clock_arrivals clk
-report_slack
-
-# ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-
-# Slew and capacitance are repaired on placement estimates inside the
-# incremental route, which then routes every new and changed net at once.
-# On global-route estimates the resizer reroutes after each buffer it
-# inserts, and repair_design took over 45 minutes for 36,000 of 62,000 nets
-# here. Each reroute gets two congestion rounds, since the full 40 would
-# run again for each.
-grt::set_congestion_iterations 2
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-connect_supplies
-detailed_placement
-check_placement -verbose
-file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-set overflow [global_overflow $congestion]
-puts "route: overflow after repair_design $overflow"
-
-# The placement estimate misses long nets that the global routes see: on
-# route_07's routed database the global-route estimate reads 3,143 slew and
-# capacitance violations and the extraction 3,136, where the repair above
-# had found 15 on placement estimates (run eco_01). So slew and capacitance
-# are repaired again on the global routes. The resizer routes each net
-# that it touches itself, and the legalization opens an incremental route
-# of its own. In run cts_06 this repair found 1,328 slew and 28
-# capacitance violations and ran for about 45 minutes, and sign-off then
-# counted 584 slew misses at ss on the extracted route-stage database,
-# against 3,085 on route_08's.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-connect_supplies
-detailed_placement
-check_placement -verbose
-file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-set overflow [global_overflow $congestion]
-puts "route: overflow after repair_design on global routes $overflow"
-
-# Timing is repaired on the routes
-estimate_parasitics -global_routing
-functional_setup { repair_timing -setup -repair_tns 100 -max_passes 5 }
-
-# Plain buffers are held back so that hold repair uses only the delay cells
-set hold_margin_ns 0.1
-set plain_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__clkbuf_*}]
-set_dont_use $plain_buffers
-repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
-unset_dont_use $plain_buffers
-
-global_route -start_incremental
-connect_supplies
-detailed_placement
-check_placement -verbose
-file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-
-set overflow [global_overflow $congestion]
-puts "route: overflow after repair $overflow"
-save_stage route_global
-if {$overflow > $overflow_limit} { error "global route left $overflow overflow after repair" }
-
-estimate_parasitics -global_routing
-report_clock_arrivals clk
-report_slack
-
 # ----------------------------------------------------------------------------
 # Antennas on global routes
 # ----------------------------------------------------------------------------
@@ -167,7 +42,7 @@ report_slack
 # The margin covers the SRAM inputs, whose antenna area is the run-time
 # LEF's estimate. The repair reroutes its diodes incrementally and, unless
 # told to allow congestion, stops with GRT-0232 on the overflows that the
-# route above let through (run route_05c, after 40 minutes).
+# global-route stage let through (run route_05c, after 40 minutes).
 set names_before [cell_names]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 legalize_added_cells $names_before

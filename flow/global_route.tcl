@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  Global route and repair on the global routes
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+source flow/route_settings.tcl
+source flow/clock_report.tcl
+read_views
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints 0.0
+apply_dont_use
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set reports $flow_dir/reports
+file mkdir $reports
+
+# The global router writes its congestion report only when overflow is left,
+# so each run removes the old report first
+proc global_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report r]
+        foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] { incr overflow $amount }
+        close $channel
+    }
+    return $overflow
+}
+
+proc report_slack {} {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion $reports/route_congestion.rpt
+file delete -force $congestion
+set_debug_level GRT congestionIterations 1
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $congestion -verbose
+set_debug_level GRT congestionIterations 0
+
+# A few overflows may stay in the gcells along a bank's read edge, where
+# the macro leaves one track or none of met2 for the dout1 pins once the
+# adjustment is taken off (run route_04b: 2, on link[4].read_data), and
+# the incremental reroutes after repair, with two congestion rounds each,
+# leave single overflows in other gcells (route_05b: 12, one in each). The
+# detailed router sees the exact tracks there, and the stage still fails on
+# any violation that it leaves.
+set overflow_limit 40
+
+set overflow [global_overflow $congestion]
+puts "grt: global route overflow $overflow"
+if {$overflow > $overflow_limit} {
+    save_stage grt_failed
+    error "global route left $overflow overflow"
+}
+
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_slack
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance are repaired on placement estimates inside the
+# incremental route, which then routes every new and changed net at once.
+# On global-route estimates the resizer reroutes after each buffer it
+# inserts, and repair_design took over 45 minutes for 36,000 of 62,000 nets
+# here.
+grt::set_congestion_iterations $route_incremental_iterations
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+connect_supplies
+detailed_placement
+check_placement -verbose
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow [global_overflow $congestion]
+puts "grt: overflow after repair_design $overflow"
+
+# The placement estimate misses long nets that the global routes see: on
+# route_07's routed database the global-route estimate reads 3,143 slew and
+# capacitance violations and the extraction 3,136, where the repair above
+# had found 15 on placement estimates (run eco_01). So slew and capacitance
+# are repaired again on the global routes. The resizer routes each net
+# that it touches itself, and the legalization opens an incremental route
+# of its own. In run cts_06 this repair found 1,328 slew and 28
+# capacitance violations and ran for about 45 minutes, and sign-off then
+# counted 584 slew misses at ss on the extracted route-stage database,
+# against 3,085 on route_08's.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+connect_supplies
+detailed_placement
+check_placement -verbose
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow [global_overflow $congestion]
+puts "grt: overflow after repair_design on global routes $overflow"
+
+# Timing is repaired on the routes
+estimate_parasitics -global_routing
+functional_setup { repair_timing -setup -repair_tns 100 -max_passes 5 }
+
+# Plain buffers are held back so that hold repair uses only the delay cells
+set hold_margin_ns 0.1
+set plain_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__clkbuf_*}]
+set_dont_use $plain_buffers
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+unset_dont_use $plain_buffers
+
+global_route -start_incremental
+connect_supplies
+detailed_placement
+check_placement -verbose
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+set overflow [global_overflow $congestion]
+puts "grt: overflow after repair $overflow"
+save_stage grt
+if {$overflow > $overflow_limit} { error "global route left $overflow overflow after repair" }
+
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_slack
