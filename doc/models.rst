@@ -804,9 +804,9 @@ the specification leaves a choice.
        reads nothing. The reads decided in between are taken back, and the
        next boundary reads the cancelled bunch again.
    * - ``LATENCY`` written after the disable
-     - Allowed at any crossing boundary until the run starts over. The
-       front ends take it at once, and reads keep the value held since the
-       enable.
+     - Allowed at any crossing boundary until the run starts over. Reads
+       and the front ends' windows keep the value held since the enable
+       until the held values follow (section 5.6).
    * - End of the owed reads
      - At the read of the last bunch read before the return, compared by
        bunch number as in the RTL, or after 8 reads.
