@@ -173,7 +173,7 @@ Port buffer       ``buf_4``                                          Each input 
 
 A ``conb_1`` beside some cells breaks the kit's ``npc.2`` rule, which is
 why each tie keeps a free site on both sides. Note that no stage passes
-the hold-fix list to hold repair. The route stage holds the plain
+the hold-fix list to hold repair. The global-route stage holds the plain
 buffers (``buf_*``, ``bufbuf_*`` and ``clkbuf_*``) back during its hold
 repair, so that only delay cells are inserted there, while the clock
 tree, shift-mode and ECO repairs choose from all cells that the don't-use
@@ -315,10 +315,12 @@ cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate
                                                                             SRAM clock pins, pads, repair, then
                                                                             hold repair in the shift mode in its
                                                                             own session (``shift_hold.tcl``)
-route       ``route.tcl``                    ``route_global.odb``,          Global route (fails over 40 overflow),
-                                             ``route.odb``, SPEF at slow    repair on global routes, antenna
-                                             and fast                       repair, decap and fill, detailed
-                                                                            route, antenna rounds, extraction
+grt         ``global_route.tcl``             ``grt.odb``                    Global route (fails over 40 overflow),
+                                                                            repair on global routes
+route       ``route.tcl``                    ``route.odb``, SPEF at slow    Antenna repair on the global routes
+                                             and fast                       read from ``grt.odb``, decap and fill,
+                                                                            detailed route, antenna rounds,
+                                                                            extraction
 eco1, eco   ``eco.tcl``                      ``eco1.odb``, ``eco.odb``,     Two rounds of clock leaf driver
                                              SPEF at slow and fast          sizing, electrical, setup and hold
                                                                             repair, each on the extraction of
@@ -372,12 +374,14 @@ Clock tree     Spine of two ``clkbuf_16`` stages on double-width, double-spaced
                down to leads of 0.15 ns, ``clk`` and ``pclk`` each against its
                own latest group. Repair with 10% slew and capacitance margins, 20 setup
                passes, hold to 0.1 ns, and shift-mode hold to 0.1 ns
-Route          Signals on met1 to met4, clock nets on met3 and met4,
-               global-route capacity held back by 0.30 on met1, 0.20 on met2
-               and 0.10 on met3, 40 congestion rounds. Repair with 10% slew
+Global route   Signals on met1 to met4, clock nets on met3 and met4,
+               global-route capacity held back by 0.20 on met1, 0.15 on met2
+               and 0.05 on met3, 40 congestion rounds. Repair with 10% slew
                and capacitance margins and two congestion rounds for each
                reroute, the same repair again on the global routes, then
-               setup (five passes) and hold (0.1 ns) on the global routes.
+               setup (five passes) and hold (0.1 ns) on the global routes
+Route          The global routes of ``grt.odb``, with the same capacity
+               and two congestion rounds for each incremental reroute.
                Antenna repair with a 30% ratio margin, the detailed router
                run to its own end, then up to three antenna rounds with a
                10% margin, each with its own detailed route. After each
@@ -457,9 +461,14 @@ after each buffer. The placement estimate finds few of the misses: 15
 where the global routes of the same layout show over 3,000 (run eco_01).
 The second repair ran for about 45 minutes and took the slew misses at
 ss of the extracted route-stage database from 3,085 to 584 (runs route_08
-and cts_06, which also carried a clock-tree trial). The route stage
-saves its database and then fails when router violations or antenna
-violations are left. In route_03 the router was still bounded at four
+and cts_06, which also carried a clock-tree trial). The global routes and their repairs are saved in their own stage
+(``grt.odb``), so that a change to the antenna repair, the fill or the
+detailed route, or a run stopped during them, starts again from the
+repaired global routes. The route stage reads the global routes back
+from that database; on route_21 its antenna repair on them found the same
+2,572 violations as route_20's single session, and then inserted 1,716
+jumpers where route_20 inserted 1,675. The route stage
+saves its database and then fails when router violations are left. In route_03 the router was still bounded at four
 passes, which left 88,448, 59,909, 56,764 and 13,588 violations, and
 antennas were repaired on the global routes only (435 nets left).
 
@@ -499,11 +508,13 @@ Method          Flow    ``place_density``, ``place_timing_driven``, ``place_rout
 Run             Flow    ``threads``
 ==============  ======  ==========================================================================
 
-The route stage's own settings stand in ``route.tcl``, so that a change
-to them reruns the route stage alone: ``route_layer_adjustments`` holds
-back global-route capacity on each layer, set against the placement's
-congestion (section 6.3), and ``route_antenna_rounds`` counts the rounds
-of antenna repair. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
+The settings of the global-route and route stages stand in
+``route_settings.tcl``, so that a change to them reruns those two stages
+alone: ``route_layer_adjustments`` holds back global-route capacity on
+each layer, set against the placement's congestion (section 6.3),
+``route_incremental_iterations`` gives the congestion rounds of each
+incremental reroute, and ``route_antenna_rounds`` counts the rounds of
+antenna repair. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
 reads the block settings: among them ``eco_route_layer_adjustments`` and
 ``eco_congestion_iterations`` for the rounds' global route, and
 ``eco_violation_retries`` (section 6.3).
