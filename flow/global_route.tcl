@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl  Global route and repair on the global routes
+# global_route.tcl  Global route, repair and antennas on the global routes
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -131,8 +131,30 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 
 set overflow [global_overflow $congestion]
 puts "grt: overflow after repair $overflow"
+if {$overflow > $overflow_limit} {
+    save_stage grt_failed
+    error "global route left $overflow overflow after repair"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas on global routes
+# ----------------------------------------------------------------------------
+
+# The margin covers the SRAM inputs, whose antenna area is the run-time
+# LEF's estimate. The repair reroutes its diodes incrementally and, unless
+# told to allow congestion, stops with GRT-0232 on the overflows that the
+# route above let through (run route_05c, after 40 minutes). It runs in
+# this stage, on the global routes that the router holds: in route_21 the
+# same repair on the routes read back from the database moved the 4,480
+# nets it touched from met3 and met4 to met1 and met2 (27% of their met3
+# and 39% of their met4 guides), and the detailed route had 11,821
+# violations after 8 passes where route_20's had 193.
+set names_before [cell_names]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+legalize_added_cells $names_before
+check_placement -verbose
+
 save_stage grt
-if {$overflow > $overflow_limit} { error "global route left $overflow overflow after repair" }
 
 estimate_parasitics -global_routing
 report_clock_arrivals clk

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Antennas, decap and fill, detailed route and extraction
+# route.tcl  Decap and fill, detailed route, antenna rounds and extraction
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -20,7 +20,7 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # The global routes come from the global-route stage's database, and the
-# antenna repair's incremental reroutes get as many congestion rounds as
+# antenna rounds' incremental reroutes get as many congestion rounds as
 # that stage's
 if {![grt::have_routes]} { error "no global routes in $flow_dir/grt.odb" }
 grt::set_congestion_iterations $route_incremental_iterations
@@ -34,19 +34,6 @@ proc route_violations {report} {
     close $channel
     return $count
 }
-
-# ----------------------------------------------------------------------------
-# Antennas on global routes
-# ----------------------------------------------------------------------------
-
-# The margin covers the SRAM inputs, whose antenna area is the run-time
-# LEF's estimate. The repair reroutes its diodes incrementally and, unless
-# told to allow congestion, stops with GRT-0232 on the overflows that the
-# global-route stage let through (run route_05c, after 40 minutes).
-set names_before [cell_names]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-legalize_added_cells $names_before
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Decap and fill
