@@ -316,10 +316,10 @@ cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate
                                                                             hold repair in the shift mode in its
                                                                             own session (``shift_hold.tcl``)
 grt         ``global_route.tcl``             ``grt.odb``                    Global route (fails over 40 overflow),
-                                                                            repair on global routes
-route       ``route.tcl``                    ``route.odb``, SPEF at slow    Antenna repair on the global routes
-                                             and fast                       read from ``grt.odb``, decap and fill,
-                                                                            detailed route, antenna rounds,
+                                                                            repair and antenna repair on the
+                                                                            global routes
+route       ``route.tcl``                    ``route.odb``, SPEF at slow    Decap and fill, detailed route on the
+                                             and fast                       guides of ``grt.odb``, antenna rounds,
                                                                             extraction
 eco1, eco   ``eco.tcl``                      ``eco1.odb``, ``eco.odb``,     Two rounds of clock leaf driver
                                              SPEF at slow and fast          sizing, electrical, setup and hold
@@ -379,10 +379,11 @@ Global route   Signals on met1 to met4, clock nets on met3 and met4,
                and 0.05 on met3, 40 congestion rounds. Repair with 10% slew
                and capacitance margins and two congestion rounds for each
                reroute, the same repair again on the global routes, then
-               setup (five passes) and hold (0.1 ns) on the global routes
+               setup (five passes) and hold (0.1 ns) on the global routes,
+               and antenna repair on them with a 30% ratio margin
 Route          The global routes of ``grt.odb``, with the same capacity
                and two congestion rounds for each incremental reroute.
-               Antenna repair with a 30% ratio margin, the detailed router
+               Decap and fill, the detailed router
                run to its own end, then up to three antenna rounds with a
                10% margin, each with its own detailed route. After each
                antenna repair the new diodes are legalized again with every
@@ -461,14 +462,17 @@ after each buffer. The placement estimate finds few of the misses: 15
 where the global routes of the same layout show over 3,000 (run eco_01).
 The second repair ran for about 45 minutes and took the slew misses at
 ss of the extracted route-stage database from 3,085 to 584 (runs route_08
-and cts_06, which also carried a clock-tree trial). The global routes and their repairs are saved in their own stage
-(``grt.odb``), so that a change to the antenna repair, the fill or the
+and cts_06, which also carried a clock-tree trial). The global routes, their repairs and their antenna repair are saved in
+a stage of their own (``grt.odb``), so that a change to the fill or the
 detailed route, or a run stopped during them, starts again from the
-repaired global routes. The route stage reads the global routes back
-from that database; on route_21 its antenna repair on them found the same
-2,572 violations as route_20's single session, and then inserted 1,716
-jumpers where route_20 inserted 1,675. The route stage
-saves its database and then fails when router violations are left. In route_03 the router was still bounded at four
+repaired global routes. The antenna repair stays with the global router
+that made the routes: in route_21 it ran on routes read back from the
+database, and the 4,480 nets that it touched lost 27% of their met3 and
+39% of their met4 guides to met1 and met2. That detailed route began
+at 147,322 violations where route_20's began at 98,876, and stood at
+11,821 after 8 passes where route_20's stood at 193, so it was stopped.
+The route stage saves its database and then fails when router
+violations are left. In route_03 the router was still bounded at four
 passes, which left 88,448, 59,909, 56,764 and 13,588 violations, and
 antennas were repaired on the global routes only (435 nets left).
 
@@ -514,7 +518,7 @@ alone: ``route_layer_adjustments`` holds back global-route capacity on
 each layer, set against the placement's congestion (section 6.3),
 ``route_incremental_iterations`` gives the congestion rounds of each
 incremental reroute, and ``route_antenna_rounds`` counts the rounds of
-antenna repair. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
+antenna repair after the detailed route. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
 reads the block settings: among them ``eco_route_layer_adjustments`` and
 ``eco_congestion_iterations`` for the rounds' global route, and
 ``eco_violation_retries`` (section 6.3).
