@@ -49,14 +49,16 @@ with hold 0.100 ns, against -2.264 ns and -0.064 ns before it.
 Setup at placement and after the tree is on the estimate, with the
 register pull of flow version 1.2 at placement.
 
-3 Open
-======
+3 Result
+========
 
-The route stage was in its third antenna round at the commit that
-updates this record, so the run has no extraction and no sign-off yet.
+The route stage was stopped in its third antenna round, with every
+run on the machine, so the run has no route-stage database, extraction
+or sign-off. The database that it saved after the repair on the global
+routes (``route_global.odb``) and the stages before it were kept, and
+run route_21 goes on from there with the route stage split in two (run
+record route_21).
+
 Setup on the estimate at global route (-1.571 ns) is worse than after
 the tree (-0.331 ns), the pattern of route_19, where the global routes
-of the repaired nets run well over their pin spans. The
-route stage's database is to go to finish without ECO rounds
-(``make signoff ECO_ROUNDS=0``), since the rounds of route_19 and eco_17
-were not kept and a round takes over two hours.
+of the repaired nets run well over their pin spans.

@@ -116,3 +116,5 @@ eco_17b,eco1,8,57225,2853.84x2137.92,,-1.006,-13.902,0.099,8,0,,eco_17_antenna_r
 route_20,synth,8,57357,2853.84x2137.92,46.6,,,,,,565978,route_20_repaired_rtl_full_run.rst
 route_20,place,8,57357,2853.84x2137.92,,-0.781,-4.648,0.046,,,,route_20_repaired_rtl_full_run.rst
 route_20,cts,8,57357,2853.84x2137.92,,-0.331,-0.960,0.088,,,,route_20_repaired_rtl_full_run.rst
+route_21,grt,8,57357,2853.84x2137.92,,-1.315,-3.358,,23,,,route_21_split_route_stage.rst
+route_21,route,8,57357,2853.84x2137.92,,,,,,11821,,route_21_split_route_stage.rst
