@@ -30,8 +30,11 @@ RTL (design review rows R1 to R4), the reading of that repair added R5,
 and a fault of R5's repair seen at the ports added R6. The repaired RTL,
 at commit 08cf7af, passes the bench, coverage and the mutant bars (rows
 marked 08cf7af below), and its synthesis gives the cell and utilization
-rows. Its layout, run `route_20`, was started from a clean clone of
-08cf7af and had not reached finish at this commit, so no layout or
+rows. Its layout has not reached finish: `route_20` (clean clone of
+08cf7af) was stopped in its route stage, `route_21` took its global
+routes through a split route stage and was stopped as not converging,
+and `route_22` lays out the same placement and tree with the flow of
+commit f959a24 (run records `route_20` to `route_22`). So no layout or
 sign-off figure in the table is of the repaired RTL, and each layout row
 below stands for it only as the figure of the previous RTL. The last full sign-off run, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
@@ -71,9 +74,9 @@ ECO stages and all after them at 7c70101 (run record
 ## Status
 
 The block is **not signed off**. The RTL was repaired after the last
-signed-off attempt (design review rows R1 to R6). Its layout `route_20`
-had not reached finish at this commit, and the repaired RTL has no
-sign-off run, so sign-off stands where `signoff_08` left
+signed-off attempt (design review rows R1 to R6). No layout of it had
+reached finish at this commit (`route_22` was in its global-route
+stage), and the repaired RTL has no sign-off run, so sign-off stands where `signoff_08` left
 it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
 failing only on a pending row that no longer matched a failure, and
 `electrical` open. With that row taken out (commit be2660a), a run of
@@ -97,8 +100,8 @@ the records. Neither `route_16` nor the repaired RTL is released; the
 release notes describe 1.0 and list the faults that it carries. Layout
 and sign-off figures in this README come from `signoff_08` on commit
 7c70101 unless a row names another run, and function figures of the
-repaired RTL from commit 08cf7af and the CI trial of commit 327100e,
-whose RTL and testbench are those of this commit.
+repaired RTL from commit 08cf7af and the CI trials of commits 327100e
+and 0736308, whose RTL and testbench are those of this commit.
 
 For release 1.0, the release bars, `signoff run signoff/manatee_evb.toml --release` on the
 same final database in the clone of 64a32c5, gave SIGNOFF FAIL with 27
@@ -187,10 +190,11 @@ they say so):
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 327100e with an
-  empty HOME passed 3 of 3 steps in 2,050 s (function 513 s, flow
-  1,349 s, early sign-off 188 s), on a machine shared with a layout run
-  of 8 threads. The floorplan check reports the starting utilization as
+- CI: a trial of `.ci/run` from a clean clone of commit 0736308 with an
+  empty HOME passed 3 of 3 steps in 2,160 s (function 724 s, flow
+  1,265 s, early sign-off 171 s) at the lowest priority, on a machine
+  shared with a detailed route of 14 threads; coverage and mutants gave
+  the figures above. A trial of commit 327100e passed in 2,050 s. The floorplan check reports the starting utilization as
   listed open. The aim is 20 minutes, which a trial on an unshared
   machine met before (961 s at commit fe59509).
 
@@ -212,16 +216,30 @@ Open:
   round was not kept either (run record `eco_17`). The clock insertion of
   `route_19` is 5.649 to 6.099 ns at ss after the tree. The layout of
   the RTL with all six repairs, `route_20` (clean clone of 08cf7af,
-  `make views` on 8 threads), had passed placement (setup -0.781 ns on
-  the estimate) and the tree (-0.331 ns, insertion 5.269 to 5.586 ns at
-  ss), and its route stage had routed with no router violation and was
-  in its last antenna round (3 nets over the ratio after the second) at
-  this commit, with setup -1.571 ns on the global-route estimate. No
-  layout of the repaired RTL has reached finish, so it has no sign-off
-  figure, and gate simulation on its netlists, `rtl`, `equiv` and the
-  other layout checks have not run on it (run records `route_19` and
-  `route_20`). The next step is `make signoff ECO_ROUNDS=0` on that
-  route stage, since no ECO round on the repaired RTL has been kept.
+  `make views` on 8 threads), passed placement (setup -0.781 ns on the
+  estimate) and the tree (-0.331 ns, insertion 5.269 to 5.586 ns at
+  ss); its route stage routed with no router violation and 3 nets over
+  the antenna ratio after two antenna rounds, and was stopped in the
+  third, with its database after the repair on the global routes kept.
+  On those global routes setup reads -1.315 ns with `scan_en` low, at
+  `link[3].u_reader/hit_valid[1]`, whose bit comes from a read data
+  register at the bank through three long-wire buffers, and whose
+  launching clock arrives 0.527 ns after the capturing one; the next
+  worst endpoint reads
+  -0.292 ns (run record `route_21`). The route stage is now split in
+  two, so that a run restarts from the saved global routes (`grt.odb`).
+  `route_21` ran the antenna repair on global routes read back from that
+  database, which moved the nets it touched from met3 and met4 down to
+  met1 and met2; its detailed route stood at 11,821 violations after 8
+  passes, where route_20's stood at 193, and was stopped. The repair
+  now runs in the global-route stage (commit f959a24), and `route_22`
+  (`make signoff ECO_ROUNDS=0` on 14 threads, from route_20's
+  placement and tree) was in that stage at this commit. No layout of
+  the repaired RTL has reached finish, so it has no sign-off figure, and
+  gate simulation on its netlists, `rtl`, `equiv` and the other layout
+  checks have not run on it. The next step is to take `route_22` to
+  sign-off; setup at ss is then expected to fail by about the global
+  routes' figure, since no ECO round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
@@ -310,7 +328,7 @@ needs `rumur` (Debian package), which it does not install.
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, each check's failing case), and `signoff run --early` on the placed database |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
-| `make cts route eco finish views` | Clock tree, routing, the two ECO rounds, fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
+| `make cts grt route eco finish views` | Clock tree, global route with its repairs, detailed routing, the two ECO rounds (`ECO_ROUNDS=0` skips them), fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
 | `make signoff` | The full flow to GDS and the views, the full `signoff` run, and the project's own checks with their failing cases (hours, outside CI) |
 | `make scan-sim`, `check-clock`, `reset-xcheck`, `correlation` | The project's own checks: scan shift through every chain, clock insertion and skew at each corner, the four-state reset check, and estimate against extraction |
 | `make picture`, `make routed-picture` | The layout picture of the placed or the routed database |
