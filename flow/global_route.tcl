@@ -29,6 +29,76 @@ proc global_overflow {report} {
     return $overflow
 }
 
+# The repairs on the global routes leave some of their buffers far from
+# the cells that they connect: on route_20's global-route database 633
+# buffers added in this stage lay more than 50 um outside the box of the
+# cells on their nets, 330 of them more than 200 um, where the tree
+# stage's database had 131 (run route_21). The worst setup path of that
+# database ran through one of them, a buf_16 put at the corner of bank 3,
+# 1,113 um outside the box of its driver and its two loads. So each
+# buffer that this stage added and that lies more than stray_buffer_um
+# outside that box moves to the box's centre, unless the centre is over
+# an SRAM, in three passes so that chains of such buffers straighten;
+# the legalization and the incremental route that follow place and route
+# them.
+set stray_buffer_um 50.0
+proc pull_stray_buffers {names_before} {
+    global stray_buffer_um
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set limit [expr {int($stray_buffer_um * $unit)}]
+    set rams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend rams [$inst getBBox] }
+    }
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $names_before [$inst getName]]} continue
+        if {![[$inst getMaster] isCoreAutoPlaceable]} continue
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+    }
+    set moved 0
+    set over_ram 0
+    foreach pass {1 2 3} {
+        foreach inst $buffers {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} continue
+                    lassign [[$other getInst] getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs] == 0} continue
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            lassign [$inst getLocation] x y
+            set dx [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])}]
+            set dy [expr {max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+            if {$dx + $dy <= $limit} continue
+            set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+            set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+            set blocked 0
+            foreach box $rams {
+                if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} { set blocked 1 }
+            }
+            if {$blocked} {
+                if {$pass == 3} { incr over_ram }
+                continue
+            }
+            $inst setLocation $cx $cy
+            incr moved
+        }
+    }
+    puts "grt: stray buffers moved $moved times, $over_ram left with their box centre over an SRAM"
+}
+
 proc report_slack {} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
@@ -79,10 +149,12 @@ report_slack
 # inserts, and repair_design took over 45 minutes for 36,000 of 62,000 nets
 # here.
 grt::set_congestion_iterations $route_incremental_iterations
+set names_before_repair [cell_names]
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 connect_supplies
+pull_stray_buffers $names_before_repair
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
@@ -104,6 +176,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 connect_supplies
+pull_stray_buffers $names_before_repair
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
@@ -124,6 +197,7 @@ unset_dont_use $plain_buffers
 
 global_route -start_incremental
 connect_supplies
+pull_stray_buffers $names_before_repair
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
