@@ -33,8 +33,9 @@ marked 08cf7af below), and its synthesis gives the cell and utilization
 rows. Its layout has not reached finish: `route_20` (clean clone of
 08cf7af) was stopped in its route stage, `route_21` took its global
 routes through a split route stage and was stopped as not converging,
-and `route_22` lays out the same placement and tree with the flow of
-commit f959a24 (run records `route_20` to `route_22`). So no layout or
+and `route_22` and `route_23` took the same placement and tree through
+the global-route stage of commits f959a24 and 51da918 (run records
+`route_20` to `route_23`). So no layout or
 sign-off figure in the table is of the repaired RTL, and each layout row
 below stands for it only as the figure of the previous RTL. The last full sign-off run, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
@@ -75,8 +76,8 @@ ECO stages and all after them at 7c70101 (run record
 
 The block is **not signed off**. The RTL was repaired after the last
 signed-off attempt (design review rows R1 to R6). No layout of it had
-reached finish at this commit (`route_22` was in its global-route
-stage), and the repaired RTL has no sign-off run, so sign-off stands where `signoff_08` left
+reached finish at this commit (`route_22` and `route_23` stopped after
+their global-route stage), and the repaired RTL has no sign-off run, so sign-off stands where `signoff_08` left
 it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
 failing only on a pending row that no longer matched a failure, and
 `electrical` open. With that row taken out (commit be2660a), a run of
@@ -232,14 +233,23 @@ Open:
   database, which moved the nets it touched from met3 and met4 down to
   met1 and met2; its detailed route stood at 11,821 violations after 8
   passes, where route_20's stood at 193, and was stopped. The repair
-  now runs in the global-route stage (commit f959a24), and `route_22`
-  (`make signoff ECO_ROUNDS=0` on 14 threads, from route_20's
-  placement and tree) was in that stage at this commit. No layout of
-  the repaired RTL has reached finish, so it has no sign-off figure, and
+  now runs in the global-route stage (commit f959a24). With it,
+  `route_22` (14 threads, from route_20's placement and tree) reads
+  -1.027 ns on its global routes with `scan_en` low, worst on a chain of
+  twelve `wire` buffers from bank 4's read port to its read data
+  register. The repairs on the global routes leave buffers far from the
+  cells that they connect (699 more than 50 um outside their nets' box
+  in `route_22`, 131 after the tree); commit 51da918 moves those whose
+  box centre is free of SRAMs to it, and `route_23` reads -0.956 ns
+  (tns -4.158 ns against -5.038 ns), but 437 of them have the centre
+  over a bank and stay (run record `route_23`). Both runs stopped after
+  the global-route stage, with `grt.odb` saved. No layout of the
+  repaired RTL has reached finish, so it has no sign-off figure, and
   gate simulation on its netlists, `rtl`, `equiv` and the other layout
-  checks have not run on it. The next step is to take `route_22` to
-  sign-off; setup at ss is then expected to fail by about the global
-  routes' figure, since no ECO round on the repaired RTL has been kept.
+  checks have not run on it. The next steps are a move for the buffers
+  over the banks, the route stage on the better global routes, and
+  sign-off; setup at ss is expected to fail by about the global routes'
+  figure, since no ECO round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
