@@ -381,9 +381,10 @@ Global route   Signals on met1 to met4, clock nets on met3 and met4,
                reroute, the same repair again on the global routes, then
                setup (five passes) and hold (0.1 ns) on the global routes,
                and antenna repair on them with a 30% ratio margin. Before
-               each legalization, a buffer that the stage added more than
+               each legalization, a repair buffer on a signal net more than
                50 um outside the box of the cells on its nets moves to the
-               box's centre, unless that is over an SRAM
+               box's centre or, where that is over an SRAM, to the point of
+               the box nearest to it
 Route          The global routes of ``grt.odb``, with the same capacity
                and two congestion rounds for each incremental reroute.
                Decap and fill, the detailed router

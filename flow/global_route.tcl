@@ -30,36 +30,37 @@ proc global_overflow {report} {
 }
 
 # The repairs on the global routes leave some of their buffers far from
-# the cells that they connect: on route_20's global-route database 633
-# buffers added in this stage lay more than 50 um outside the box of the
-# cells on their nets, 330 of them more than 200 um, where the tree
-# stage's database had 131 (run route_21). The worst setup path of that
-# database ran through one of them, a buf_16 put at the corner of bank 3,
-# 1,113 um outside the box of its driver and its two loads. So each
-# buffer that this stage added and that lies more than stray_buffer_um
-# outside that box moves to the box's centre, unless the centre is over
-# an SRAM, in three passes so that chains of such buffers straighten;
-# the legalization and the incremental route that follow place and route
-# them.
+# the cells that they connect: on route_20's global-route database 757
+# buffers lay more than 50 um outside the box of the cells on their nets,
+# 330 of them more than 200 um, where the tree stage's database had 131
+# (run route_23). The worst setup path of that database ran through one
+# of them, a buf_16 put at the corner of bank 3, 1,113 um outside the box
+# of its driver and its two loads. So each buffer of the resizer's
+# repairs (named wire, gain, load_slew and so on) on a signal net that
+# lies more than stray_buffer_um outside that box moves to the box's
+# centre or, where the centre is over an SRAM, to the point of the box
+# nearest to the buffer, in three passes so that chains of such buffers
+# straighten. The legalization and the incremental route that follow
+# place and route them. With the centre alone, 437 buffers stayed
+# (route_23: setup -0.956 ns with scan_en low); with the nearest point
+# too, applied once to route_22's global routes, setup went from -1.027
+# to -0.598 ns and tns from -5.038 to -2.178 ns (trial route_23b).
 set stray_buffer_um 50.0
-proc pull_stray_buffers {names_before} {
+proc pull_stray_buffers {} {
     global stray_buffer_um
     set block [ord::get_db_block]
-    set unit [$block getDbUnitsPerMicron]
-    set limit [expr {int($stray_buffer_um * $unit)}]
+    set limit [expr {int($stray_buffer_um * [$block getDbUnitsPerMicron])}]
     set rams {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend rams [$inst getBBox] }
-    }
     set buffers {}
     foreach inst [$block getInsts] {
-        if {[dict exists $names_before [$inst getName]]} continue
-        if {![[$inst getMaster] isCoreAutoPlaceable]} continue
-        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock]} { lappend rams [$inst getBBox]; continue }
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [$master getName]]} continue
+        if {![regexp {(^|/)(wire|gain|load_slew|max_length|max_cap|split|rebuffer)[0-9]+$} [$inst getName]]} continue
         lappend buffers $inst
     }
     set moved 0
-    set over_ram 0
+    set stayed 0
     foreach pass {1 2 3} {
         foreach inst $buffers {
             set xs {}
@@ -68,6 +69,7 @@ proc pull_stray_buffers {names_before} {
                 if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]
                 if {$net eq "NULL"} continue
+                if {[$net getSigType] eq "CLOCK"} { set xs {}; break }
                 foreach other [$net getITerms] {
                     if {[$other getInst] eq $inst} continue
                     lassign [[$other getInst] getLocation] x y
@@ -78,25 +80,33 @@ proc pull_stray_buffers {names_before} {
             if {[llength $xs] == 0} continue
             set xs [lsort -integer $xs]
             set ys [lsort -integer $ys]
+            set x0 [lindex $xs 0]
+            set x1 [lindex $xs end]
+            set y0 [lindex $ys 0]
+            set y1 [lindex $ys end]
             lassign [$inst getLocation] x y
-            set dx [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])}]
-            set dy [expr {max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
-            if {$dx + $dy <= $limit} continue
-            set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-            set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-            set blocked 0
-            foreach box $rams {
-                if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} { set blocked 1 }
-            }
-            if {$blocked} {
-                if {$pass == 3} { incr over_ram }
-                continue
+            if {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1) <= $limit} continue
+            set cx [expr {($x0 + $x1) / 2}]
+            set cy [expr {($y0 + $y1) / 2}]
+            if {[over_ram $rams $cx $cy]} {
+                set cx [expr {min(max($x, $x0), $x1)}]
+                set cy [expr {min(max($y, $y0), $y1)}]
+                if {[over_ram $rams $cx $cy]} {
+                    if {$pass == 3} { incr stayed }
+                    continue
+                }
             }
             $inst setLocation $cx $cy
             incr moved
         }
     }
-    puts "grt: stray buffers moved $moved times, $over_ram left with their box centre over an SRAM"
+    puts "grt: stray buffers moved $moved times, $stayed left where the centre and the nearest point of their box are over an SRAM"
+}
+proc over_ram {rams x y} {
+    foreach box $rams {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
 }
 
 proc report_slack {} {
@@ -149,12 +159,11 @@ report_slack
 # inserts, and repair_design took over 45 minutes for 36,000 of 62,000 nets
 # here.
 grt::set_congestion_iterations $route_incremental_iterations
-set names_before_repair [cell_names]
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 connect_supplies
-pull_stray_buffers $names_before_repair
+pull_stray_buffers
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
@@ -176,7 +185,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 connect_supplies
-pull_stray_buffers $names_before_repair
+pull_stray_buffers
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
@@ -197,7 +206,7 @@ unset_dont_use $plain_buffers
 
 global_route -start_incremental
 connect_supplies
-pull_stray_buffers $names_before_repair
+pull_stray_buffers
 detailed_placement
 check_placement -verbose
 file delete -force $congestion

@@ -74,13 +74,41 @@ worst path, the twelve-buffer chain into ``link[4].u_reader/data_q[21]``,
 is not among the first twelve endpoints. Setup improves by 0.071 ns and
 tns by 0.88 ns, but the move reaches only a sixth of the stray buffers.
 
-5 Open
+5 Trial route_23b: the nearest point of the box
+===============================================
+
+An OpenROAD session on two threads read route_22's
+``grt.odb`` and applied once the rule of commit 51da918 widened in two
+ways: every repair buffer of the resizer (named ``wire``, ``gain``,
+``load_slew`` and so on) on a signal net, from any stage, and, where the
+box centre is over an SRAM, the point of the box nearest to the buffer.
+It then legalized, closed an incremental global route (no congestion
+report, so no overflow) and timed the result with ``scan_en`` held low:
+
+.. code-block:: text
+
+   trial: 18565 repair buffers
+   trial: moved 443 times, 245 skipped
+   worst slack min 0.072
+   worst slack max -0.598
+   tns max -2.178
+
+Setup went from -1.027 to -0.598 ns and tns from -5.038 to -2.178 ns on
+the same global routes. The worst endpoints are now a read data bit of
+the configuration registers (-0.598 ns), the read control's base bunch
+(-0.225 ns) and a counter gate (-0.214 ns); no reader path is among the
+first six. The trial did not repair timing again after the move, as the
+stage does. The flow takes this rule as its own (``pull_stray_buffers`` in
+``flow/global_route.tcl``, committed with this section); a session that
+loaded route_22's ``grt.odb`` and ran that procedure moved 443 times and
+left 245, as the trial did. No run of the global-route stage with it
+has been made.
+
+6 Open
 ======
 
-- The buffers whose box centre lies over an SRAM stay where the repair
-  put them. Moving them to the nearest point of the box that is free of
-  SRAMs instead of skipping them is the next change to judge at this
-  stage.
+- 245 buffers stay where both the centre and the nearest point of their
+  box are over an SRAM.
 - A chain of ``wire`` buffers that follows a detour of its global route
   is not stray by this measure, since each buffer lies between its
   neighbours (route_22's worst path). Such chains need a measure of their

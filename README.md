@@ -242,12 +242,16 @@ Open:
   in `route_22`, 131 after the tree); commit 51da918 moves those whose
   box centre is free of SRAMs to it, and `route_23` reads -0.956 ns
   (tns -4.158 ns against -5.038 ns), but 437 of them have the centre
-  over a bank and stay (run record `route_23`). Both runs stopped after
+  over a bank and stay. Moving those to the point of their box nearest
+  to them, and taking every repair buffer of a signal net, gave -0.598 ns
+  (tns -2.178 ns) on route_22's global routes in a one-off trial
+  (`route_23b`), and the flow now does so; no global-route stage has run
+  with it yet (run record `route_23`). Both runs stopped after
   the global-route stage, with `grt.odb` saved. No layout of the
   repaired RTL has reached finish, so it has no sign-off figure, and
   gate simulation on its netlists, `rtl`, `equiv` and the other layout
-  checks have not run on it. The next steps are a move for the buffers
-  over the banks, the route stage on the better global routes, and
+  checks have not run on it. The next steps are the global-route stage
+  with the widened move, the route stage on its global routes, and
   sign-off; setup at ss is expected to fail by about the global routes'
   figure, since no ECO round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
