@@ -82,8 +82,9 @@ An OpenROAD session on two threads read route_22's
 ways: every repair buffer of the resizer (named ``wire``, ``gain``,
 ``load_slew`` and so on) on a signal net, from any stage, and, where the
 box centre is over an SRAM, the point of the box nearest to the buffer.
-It then legalized, closed an incremental global route (no congestion
-report, so no overflow) and timed the result with ``scan_en`` held low:
+It then legalized, closed an incremental global route, which wrote no
+congestion report (the stage reads that as no overflow; the total was
+not counted otherwise), and timed the result with ``scan_en`` held low:
 
 .. code-block:: text
 
