@@ -191,11 +191,14 @@ they say so):
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 0736308 with an
-  empty HOME passed 3 of 3 steps in 2,160 s (function 724 s, flow
-  1,265 s, early sign-off 171 s) at the lowest priority, on a machine
-  shared with a detailed route of 14 threads; coverage and mutants gave
-  the figures above. A trial of commit 327100e passed in 2,050 s. The floorplan check reports the starting utilization as
+- CI: a trial of `.ci/run` from a clean clone of commit 51da918 with an
+  empty HOME passed 3 of 3 steps in 2,299 s (function 595 s, flow
+  1,479 s, early sign-off 225 s), on a machine shared with two
+  global-route stages. The commits after it change the global-route
+  script, documents and records, none of which CI runs. A trial of
+  commit 0736308 passed in 2,160 s at the lowest priority beside a
+  detailed route of 14 threads, with the coverage and mutant figures
+  above. The floorplan check reports the starting utilization as
   listed open. The aim is 20 minutes, which a trial on an unshared
   machine met before (961 s at commit fe59509).
 
