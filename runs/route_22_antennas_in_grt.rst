@@ -62,7 +62,8 @@ of the cells on their nets.
 =======
 
 The route stage began at 18:55 and was stopped at once, since its
-detailed route and antenna rounds could not end before the machine's
-stop, and the cores went to a CI trial. ``grt.odb`` is kept; the route
-stage, finish and sign-off of this layout, or of route_23's, are
-still to run.
+detailed route and antenna rounds (over two hours in route_20) could not
+end before every run on the machine was to stop, and the cores went to a
+CI trial. ``grt.odb`` is kept; the route stage, finish and sign-off of
+this layout, or of a global-route stage with the move of run record
+route_23, are still to run.
