@@ -121,3 +121,5 @@ route_21,route,8,57357,2853.84x2137.92,,,,,,11821,,route_21_split_route_stage.rs
 route_22,grt,8,57357,2853.84x2137.92,,-1.027,-5.038,0.073,23,,,route_22_antennas_in_grt.rst
 route_23,grt,8,57357,2853.84x2137.92,,-0.956,-4.158,0.067,24,,,route_23_stray_buffers.rst
 route_23b,grt,8,57357,2853.84x2137.92,,-0.598,-2.178,0.072,,,,route_23_stray_buffers.rst
+route_24,grt,8,57357,2853.84x2137.92,,-0.878,-4.221,0.063,21,,,route_24_widened_move.rst
+route_24,route,8,57357,2853.84x2137.92,,,,,,180,,route_24_widened_move.rst

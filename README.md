@@ -33,9 +33,11 @@ marked 08cf7af below), and its synthesis gives the cell and utilization
 rows. Its layout has not reached finish: `route_20` (clean clone of
 08cf7af) was stopped in its route stage, `route_21` took its global
 routes through a split route stage and was stopped as not converging,
-and `route_22` and `route_23` took the same placement and tree through
-the global-route stage of commits f959a24 and 51da918 (run records
-`route_20` to `route_23`). So no layout or
+`route_22` and `route_23` took the same placement and tree through
+the global-route stage of commits f959a24 and 51da918, and `route_24`
+through that of be306ca and into its route stage, where it was stopped
+in the first antenna round (run records `route_20` to `route_24`). So
+no layout or
 sign-off figure in the table is of the repaired RTL, and each layout row
 below stands for it only as the figure of the previous RTL. The last full sign-off run, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
@@ -76,8 +78,8 @@ ECO stages and all after them at 7c70101 (run record
 
 The block is **not signed off**. The RTL was repaired after the last
 signed-off attempt (design review rows R1 to R6). No layout of it had
-reached finish at this commit (`route_22` and `route_23` stopped after
-their global-route stage), and the repaired RTL has no sign-off run, so sign-off stands where `signoff_08` left
+reached finish at this commit (`route_24` was stopped in the first
+antenna round of its route stage), and the repaired RTL has no sign-off run, so sign-off stands where `signoff_08` left
 it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
 failing only on a pending row that no longer matched a failure, and
 `electrical` open. With that row taken out (commit be2660a), a run of
@@ -248,15 +250,24 @@ Open:
   over a bank and stay. Moving those to the point of their box nearest
   to them, and taking every repair buffer of a signal net, gave -0.598 ns
   (tns -2.178 ns) on route_22's global routes in a one-off trial
-  (`route_23b`), and the flow now does so; no global-route stage has run
-  with it yet (run record `route_23`). Both runs stopped after
-  the global-route stage, with `grt.odb` saved. No layout of the
-  repaired RTL has reached finish, so it has no sign-off figure, and
-  gate simulation on its netlists, `rtl`, `equiv` and the other layout
-  checks have not run on it. The next steps are the global-route stage
-  with the widened move, the route stage on its global routes, and
-  sign-off; setup at ss is expected to fail by about the global routes'
-  figure, since no ECO round on the repaired RTL has been kept.
+  (`route_23b`), and the flow does so since commit be306ca. `route_24`
+  (clean clone of badc9c2, route_20's placement and tree, 14 threads)
+  ran that stage: 512 moves, 246 buffers left over banks, overflow 21,
+  and -0.878 ns (tns -4.221 ns) with `scan_en` low after the stage's
+  antenna repair (1,830 jumpers, 4,791 diodes), worst at
+  `link[5].u_writer/expected_slot[4]` through two chains of repair
+  buffers inside the writer; before that antenna repair the stage's
+  timing repair had left -0.502 ns with `scan_en` free. Its detailed
+  route ended with no router violation after 15 passes and 268 nets over
+  the antenna ratio, but the route of the first antenna round (545
+  diodes) stood at 180 violations after 27 passes and was stopped (run record
+  `route_24`). No layout of the repaired RTL has reached finish, so it
+  has no sign-off figure, and gate simulation on its netlists, `rtl`,
+  `equiv` and the other layout checks have not run on it. The next
+  steps are the cause of the antenna round's violations (its report),
+  the route stage on route_24's global routes, and sign-off; setup at ss
+  is expected to fail by about the global routes' figure, since no ECO
+  round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
