@@ -393,6 +393,10 @@ Route          The global routes of ``grt.odb``, with the same capacity
                antenna repair the new diodes are legalized again with every
                other cell held, since the repair does not keep the tie
                cells' padding (route_11 stopped on it, DPL-0033).
+               The router writes its violations every fifth pass as well
+               as at its end, and the stage saves the detailed routes
+               before the antenna rounds (``route_detailed.odb``, read by
+               no stage) for sessions that examine the rounds.
                The stage fails on any router violation, and leaves nets
                still over the antenna ratio to the ECO stage
 ECO            Two rounds, the second (``eco``) on the first's (``eco1``)

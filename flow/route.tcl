@@ -49,10 +49,17 @@ connect_supplies
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The router also writes its violations every fifth pass (the report's
+# name with the pass number), so that a route that does not converge shows
+# where its violations lie before it ends
 set drc_report $reports/route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 set violations [route_violations $drc_report]
 puts "route: detailed route violations $violations"
+
+# The detailed routes before the antenna rounds, for sessions that examine
+# the rounds; no stage reads this database
+write_db $flow_dir/route_detailed.odb
 
 # ----------------------------------------------------------------------------
 # Antennas on detailed routes
@@ -76,7 +83,7 @@ while {$antennas > 0 && $round < $route_antenna_rounds} {
     filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
     connect_supplies
 
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     set violations [route_violations $drc_report]
     check_antennas -report_file $antenna_report
     set antennas [ant::antenna_violation_count]

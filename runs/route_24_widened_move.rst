@@ -148,10 +148,11 @@ before it are kept in the machine's cache.
 ======
 
 - The first antenna round's detailed route does not converge on this
-  layout. The next run needs the round's violation report (the router's
-  output at the end of a route that is allowed to end, or a session that
-  reads ``grt.odb``, routes, repairs the antennas and writes the report
-  after a few passes) before the round is changed.
+  layout, and where its violations lie is not known. The route stage's
+  router now writes its violations every fifth pass, and the stage saves
+  its detailed routes before the antenna rounds (``route_detailed.odb``), so that the next run shows
+  them and the rounds can be examined on the saved routes without
+  routing again. The round is changed only once its report is read.
 - Setup with ``scan_en`` low is -0.878 ns on the global routes; the
   repair buffers that the move leaves (246) and the chains of ``wire``
   buffers inside one unit remain (run record route_23, section 6).

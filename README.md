@@ -263,9 +263,11 @@ Open:
   diodes) stood at 180 violations after 27 passes and was stopped (run record
   `route_24`). No layout of the repaired RTL has reached finish, so it
   has no sign-off figure, and gate simulation on its netlists, `rtl`,
-  `equiv` and the other layout checks have not run on it. The next
-  steps are the cause of the antenna round's violations (its report),
-  the route stage on route_24's global routes, and sign-off; setup at ss
+  `equiv` and the other layout checks have not run on it. The route
+  stage now writes the router's violations every fifth pass and saves
+  its detailed routes before the antenna rounds (`route_detailed.odb`).
+  The next steps are the route stage on route_24's global routes, the
+  cause of the antenna round's violations from its report, and sign-off; setup at ss
   is expected to fail by about the global routes' figure, since no ECO
   round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
