@@ -193,14 +193,13 @@ they say so):
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 51da918 with an
-  empty HOME passed 3 of 3 steps in 2,299 s (function 595 s, flow
-  1,479 s, early sign-off 225 s), on a machine shared with two
-  global-route stages. The commits after it change the global-route
-  script, documents and records, none of which CI runs. A trial of
-  commit 0736308 passed in 2,160 s at the lowest priority beside a
-  detailed route of 14 threads, with the coverage and mutant figures
-  above. The floorplan check reports the starting utilization as
+- CI: a trial of `.ci/run` from a clean clone of commit 3fd0977 with an
+  empty HOME passed 3 of 3 steps in 2,546 s (function 759 s, flow
+  1,552 s, early sign-off 235 s), at the lowest priority beside a
+  detailed route of 14 threads; the commits after it change the README
+  only. Earlier trials of commits 51da918 (2,299 s) and 0736308
+  (2,160 s) passed on shared machines as well, the latter with the
+  coverage and mutant figures above. The floorplan check reports the starting utilization as
   listed open. The aim is 20 minutes, which a trial on an unshared
   machine met before (961 s at commit fe59509).
 
