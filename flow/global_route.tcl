@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl  Global route, repair and antennas on the global routes
+# global_route.tcl  Global route, repair and antennas on the global routes,
+#                   the first steps of the route stage (route.tcl)
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl

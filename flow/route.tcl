@@ -1,28 +1,23 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Decap and fill, detailed route, antenna rounds and extraction
+# route.tcl  Global route, decap and fill, detailed route, antenna rounds
+#            and extraction
 # ----------------------------------------------------------------------------
 
-source flow/common.tcl
-source flow/route_settings.tcl
-source flow/clock_report.tcl
-read_views
-read_db $flow_dir/grt.odb
-set ::clock_tree_built 1
-read_constraints 0.0
-apply_dont_use
+# The global route, its repairs and the antenna repair on the global
+# routes run in this session (global_route.tcl, which also saves grt.odb
+# for sessions that examine them), so that each antenna round below
+# reroutes the nets of its diodes on the routes that the global router
+# made. In route_24 the rounds ran on the routes read back from grt.odb,
+# and the first round's detailed route stood at 180 violations (shorts on
+# met1 to met3) after 27 passes; route_20's rounds, in the session that
+# made the routes, took the antenna nets from 302 to 25 and 3 with no
+# router violation. In route_21 the antenna repair on routes read back
+# from the database moved the nets that it touched down to met1 and met2.
+source flow/global_route.tcl
+if {![grt::have_routes]} { error "no global routes after the global-route steps" }
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set reports $flow_dir/reports
-file mkdir $reports
-
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-# The global routes come from the global-route stage's database, and the
-# antenna rounds' incremental reroutes get as many congestion rounds as
-# that stage's
-if {![grt::have_routes]} { error "no global routes in $flow_dir/grt.odb" }
+# Each antenna round's incremental reroute gets as many congestion rounds
+# as the reroutes after the repairs on the global routes
 grt::set_congestion_iterations $route_incremental_iterations
 
 # The router writes its report even when it is clean, so a missing report
