@@ -205,69 +205,27 @@ they say so):
 
 Open:
 
-- Timing closure of the repaired RTL's layout (run `route_19` at commit
-  74bb30d, RTL e2415c0). Global routing now has no overflow: with the
-  met1 and met2 adjustments at 0.20 and 0.15 in place of 0.30 and 0.20,
-  route_18's placement routed globally with none (trial `route_19a`),
-  where route_18 had 282. The route stage of `route_19` ended with no
-  router violation and 4 nets over the antenna ratio, but its
-  extraction reads setup -0.872 ns with `scan_en` low, hold -0.724 ns and
-  557 slew and capacitance violations. The first ECO round met setup
-  and hold on its estimate, but its antenna rounds left 365 router
-  violations (334 shorts), so the round was not kept. With the round's
-  global route at 40 congestion iterations and the router's 64 passes
-  (commit 685c34e, run `eco_17b`), the round routes with no router or
-  antenna violation, but setup on extraction reads -1.006 ns, so that
-  round was not kept either (run record `eco_17`). The clock insertion of
-  `route_19` is 5.649 to 6.099 ns at ss after the tree. The layout of
-  the RTL with all six repairs, `route_20` (clean clone of 08cf7af,
-  `make views` on 8 threads), passed placement (setup -0.781 ns on the
-  estimate) and the tree (-0.331 ns, insertion 5.269 to 5.586 ns at
-  ss); its route stage routed with no router violation and 3 nets over
-  the antenna ratio after two antenna rounds, and was stopped in the
-  third, with its database after the repair on the global routes kept.
-  On those global routes setup reads -1.315 ns with `scan_en` low, at
-  `link[3].u_reader/hit_valid[1]`, whose bit comes from a read data
-  register at the bank through three long-wire buffers, and whose
-  launching clock arrives 0.527 ns after the capturing one; the next
-  worst endpoint reads
-  -0.292 ns (run record `route_21`). The route stage is now split in
-  two, so that a run restarts from the saved global routes (`grt.odb`).
-  `route_21` ran the antenna repair on global routes read back from that
-  database, which moved the nets it touched from met3 and met4 down to
-  met1 and met2; its detailed route stood at 11,821 violations after 8
-  passes, where route_20's stood at 193, and was stopped. The repair
-  now runs in the global-route stage (commit f959a24). With it,
-  `route_22` (14 threads, from route_20's placement and tree) reads
-  -1.027 ns on its global routes with `scan_en` low, worst on a chain of
-  twelve `wire` buffers from bank 4's read port to its read data
-  register. The repairs on the global routes leave buffers far from the
-  cells that they connect (699 more than 50 um outside their nets' box
-  in `route_22`, 131 after the tree); commit 51da918 moves those whose
-  box centre is free of SRAMs to it, and `route_23` reads -0.956 ns
-  (tns -4.158 ns against -5.038 ns), but 437 of them have the centre
-  over a bank and stay. Moving those to the point of their box nearest
-  to them, and taking every repair buffer of a signal net, gave -0.598 ns
-  (tns -2.178 ns) on route_22's global routes in a one-off trial
-  (`route_23b`), and the flow does so since commit be306ca. `route_24`
-  (clean clone of badc9c2, route_20's placement and tree, 14 threads)
-  ran that stage: 512 moves, 246 buffers left over banks, overflow 21,
-  and -0.878 ns (tns -4.221 ns) with `scan_en` low after the stage's
-  antenna repair (1,830 jumpers, 4,791 diodes), worst at
+- Layout of the repaired RTL (08cf7af): no layout of it has reached
+  finish, so it has no sign-off figure, and gate simulation on its
+  netlists, `rtl`, `equiv` and the other layout checks have not run on
+  it. The last finished layout is `route_16` (commits c11d85f and
+  7c70101), of the RTL before the repairs. `route_20` (clean clone of
+  08cf7af) passed placement (setup -0.781 ns on the estimate) and the
+  tree (-0.331 ns, insertion 5.269 to 5.586 ns at ss); its route stage
+  routed with no router violation and left 3 nets over the antenna
+  ratio after two antenna rounds, and was stopped in the third. On the
+  same placement and tree, with the moves of stray repair buffers of
+  commit be306ca, `route_24`'s global routes read -0.878 ns (tns
+  -4.221 ns) with `scan_en` low, worst at
   `link[5].u_writer/expected_slot[4]` through two chains of repair
-  buffers inside the writer; before that antenna repair the stage's
-  timing repair had left -0.502 ns with `scan_en` free. Its detailed
-  route ended with no router violation after 15 passes and 268 nets over
-  the antenna ratio, but the route of the first antenna round (545
-  diodes) stood at 180 violations after 27 passes and was stopped (run record
-  `route_24`). No layout of the repaired RTL has reached finish, so it
-  has no sign-off figure, and gate simulation on its netlists, `rtl`,
-  `equiv` and the other layout checks have not run on it. The route
-  stage now writes the router's violations every fifth pass and saves
-  its detailed routes before the antenna rounds (`route_detailed.odb`).
-  The next steps are the route stage on route_24's global routes, the
-  cause of the antenna round's violations from its report, and sign-off; setup at ss
-  is expected to fail by about the global routes' figure, since no ECO
+  buffers inside the writer, hold 0.063 ns and overflow 21; its detailed
+  route ended with no router violation and 268 nets over the antenna
+  ratio, but its first antenna round, on the global routes read back
+  from the database, stood at 180 violations after 27 passes and was
+  stopped (run records `route_20` to `route_24`). Since commit 84d0f65
+  the route stage holds the global route and its repairs in its own
+  session up to the antenna rounds, as route_20's did; no run of it has
+  finished. Setup at ss is expected to need the ECO rounds, since no ECO
   round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
@@ -357,7 +315,7 @@ needs `rumur` (Debian package), which it does not install.
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, each check's failing case), and `signoff run --early` on the placed database |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
-| `make cts grt route eco finish views` | Clock tree, global route with its repairs, detailed routing, the two ECO rounds (`ECO_ROUNDS=0` skips them), fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
+| `make cts route eco finish views` | Clock tree, global route with its repairs and detailed routing in one stage, the two ECO rounds (`ECO_ROUNDS=0` skips them), fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
 | `make signoff` | The full flow to GDS and the views, the full `signoff` run, and the project's own checks with their failing cases (hours, outside CI) |
 | `make scan-sim`, `check-clock`, `reset-xcheck`, `correlation` | The project's own checks: scan shift through every chain, clock insertion and skew at each corner, the four-state reset check, and estimate against extraction |
 | `make picture`, `make routed-picture` | The layout picture of the placed or the routed database |
