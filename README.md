@@ -193,15 +193,12 @@ they say so):
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 3fd0977 with an
-  empty HOME passed 3 of 3 steps in 2,546 s (function 759 s, flow
-  1,552 s, early sign-off 235 s), at the lowest priority beside a
-  detailed route of 14 threads; the commits after it change the README
-  only. Earlier trials of commits 51da918 (2,299 s) and 0736308
-  (2,160 s) passed on shared machines as well, the latter with the
-  coverage and mutant figures above. The floorplan check reports the starting utilization as
-  listed open. The aim is 20 minutes, which a trial on an unshared
-  machine met before (961 s at commit fe59509).
+- CI: a trial of `.ci/run` from a clean clone of commit 75772c6 with an
+  empty HOME passed 3 of 3 steps in 969 s (function 357 s, flow 536 s,
+  early sign-off 76 s), at the lowest priority beside the placement and
+  tree stages of a layout run; the commits after it change the run records and
+  documents only, and the aim of 20 minutes is met. The floorplan check
+  reports the starting utilization as listed open.
 
 Open:
 
