@@ -315,11 +315,11 @@ cts         ``cts.tcl``,                     ``cts_tree.odb``, ``cts.odb``  Gate
                                                                             SRAM clock pins, pads, repair, then
                                                                             hold repair in the shift mode in its
                                                                             own session (``shift_hold.tcl``)
-route       ``route.tcl``,                   ``grt.odb``, ``route.odb``,    Global route (fails over 40 overflow),
-            ``global_route.tcl``             SPEF at slow and fast          repair and antenna repair on the
-                                                                            global routes, decap and fill,
-                                                                            detailed route, antenna rounds on
-                                                                            the same session's global routes,
+grt         ``global_route.tcl``             ``grt.odb``                    Global route (fails over 40 overflow),
+                                                                            repair and antenna repair on the
+                                                                            global routes
+route       ``route.tcl``                    ``route.odb``, SPEF at slow    Decap and fill, detailed route on the
+                                             and fast                       guides of ``grt.odb``, antenna rounds,
                                                                             extraction
 eco1, eco   ``eco.tcl``                      ``eco1.odb``, ``eco.odb``,     Two rounds of clock leaf driver
                                              SPEF at slow and fast          sizing, electrical, setup and hold
@@ -385,12 +385,11 @@ Global route   Signals on met1 to met4, clock nets on met3 and met4,
                50 um outside the box of the cells on its nets moves to the
                box's centre or, where that is over an SRAM, to the point of
                the box nearest to it
-Route          In the session of the global route above, whose repaired
-               routes it saves as ``grt.odb`` (read by no stage), with the
-               same capacity and two congestion rounds for each
-               incremental reroute. Decap and fill, the detailed router
+Route          The global routes of ``grt.odb``, with the same capacity.
+               Decap and fill, the detailed router
                run to its own end, then up to three antenna rounds with a
-               10% margin, each with its own detailed route. After each
+               10% margin, each with an incremental reroute of 40
+               congestion rounds and its own detailed route. After each
                antenna repair the new diodes are legalized again with every
                other cell held, since the repair does not keep the tie
                cells' padding (route_11 stopped on it, DPL-0033).
@@ -471,21 +470,16 @@ after each buffer. The placement estimate finds few of the misses: 15
 where the global routes of the same layout show over 3,000 (run eco_01).
 The second repair ran for about 45 minutes and took the slew misses at
 ss of the extracted route-stage database from 3,085 to 584 (runs route_08
-and cts_06, which also carried a clock-tree trial). The global routes, their repairs and their antenna repair are saved
-(``grt.odb``) for sessions that examine them, but no stage reads them
-back: the route stage holds them in its own session up to its antenna
-rounds, since the global router's incremental reroute of routes read back
-from the database moves the nets that it touches down to met1 and met2.
-In route_21 the antenna repair on the global routes ran on routes read
-back from the database, and the 4,480 nets that it touched lost 27% of
-their met3 and 39% of their met4 guides to met1 and met2; that detailed
-route began at 147,322 violations where route_20's began at 98,876, and
-stood at 11,821 after 8 passes where route_20's stood at 193, so it was
-stopped. In route_24 the antenna rounds ran on routes read back from
-``grt.odb``, and the first round's detailed route stood at 180
-violations, shorts on met1 to met3, after 27 passes; route_20's rounds,
-in the session that made the routes, took the antenna nets from 302 to
-25 and 3 with no router violation. The route stage saves its database and then fails when router
+and cts_06, which also carried a clock-tree trial). The global routes, their repairs and their antenna repair are saved in
+a stage of their own (``grt.odb``), so that a change to the fill or the
+detailed route, or a run stopped during them, starts again from the
+repaired global routes. The antenna repair stays with the global router
+that made the routes: in route_21 it ran on routes read back from the
+database, and the 4,480 nets that it touched lost 27% of their met3 and
+39% of their met4 guides to met1 and met2. That detailed route began
+at 147,322 violations where route_20's began at 98,876, and stood at
+11,821 after 8 passes where route_20's stood at 193, so it was stopped.
+The route stage saves its database and then fails when router
 violations are left. In route_03 the router was still bounded at four
 passes, which left 88,448, 59,909, 56,764 and 13,588 violations, and
 antennas were repaired on the global routes only (435 nets left).
@@ -531,8 +525,11 @@ The settings of the global-route and route stages stand in
 alone: ``route_layer_adjustments`` holds back global-route capacity on
 each layer, set against the placement's congestion (section 6.3),
 ``route_incremental_iterations`` gives the congestion rounds of each
-incremental reroute, and ``route_antenna_rounds`` counts the rounds of
-antenna repair after the detailed route. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
+incremental reroute of the global-route stage, and ``route_antenna_rounds``
+counts the rounds of antenna repair after the detailed route. The
+congestion rounds of those rounds' reroutes (``route_antenna_iterations``,
+40) stand in ``route.tcl``, so that a change to them reruns the route
+stage alone. The ECO rounds' own settings stand in ``eco.tcl``, since every stage
 reads the block settings: among them ``eco_route_layer_adjustments`` and
 ``eco_congestion_iterations`` for the rounds' global route, and
 ``eco_violation_retries`` (section 6.3).

@@ -8,7 +8,7 @@ KLAYOUT := klayout -zz
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco1 eco finish views
+.PHONY: cts grt route eco1 eco finish views
 
 cts: place
 	$(call run_stage,cts,flow/cts.tcl flow/shift_hold.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/place.stamp,\
@@ -16,13 +16,15 @@ cts: place
 	@grep "^clock clk" $(FLOW_DIR)/logs/cts.log | tail -3
 	@head -4 $(FLOW_DIR)/reports/cts.rpt
 
-# The route stage's session holds the global route, its repairs and the
-# antenna repair on the global routes (global_route.tcl, saved as grt.odb
-# for diagnosis), then the detailed route and the antenna rounds, which
-# reroute on the global router's own routes
-route: cts
-	$(call run_stage,route,flow/route.tcl flow/global_route.tcl flow/route_settings.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/cts.stamp,$(OPENROAD) flow/route.tcl)
-	@grep "^grt:\|^route:" $(FLOW_DIR)/logs/route.log
+# Global route and repair on the global routes, saved apart from the
+# detailed route so that a change to the later steps starts from grt.odb
+grt: cts
+	$(call run_stage,grt,flow/global_route.tcl flow/route_settings.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/cts.stamp,$(OPENROAD) flow/global_route.tcl)
+	@grep "^grt:" $(FLOW_DIR)/logs/grt.log
+
+route: grt
+	$(call run_stage,route,flow/route.tcl flow/route_settings.tcl flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/grt.stamp,$(OPENROAD) flow/route.tcl)
+	@grep "^route:" $(FLOW_DIR)/logs/route.log
 	@head -4 $(FLOW_DIR)/reports/route.rpt
 
 # Two ECO rounds, the second on the first round's extraction. A round

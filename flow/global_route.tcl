@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl  Global route, repair and antennas on the global routes,
-#                   the first steps of the route stage (route.tcl)
+# global_route.tcl  Global route, repair and antennas on the global routes
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl

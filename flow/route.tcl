@@ -1,24 +1,37 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global route, decap and fill, detailed route, antenna rounds
-#            and extraction
+# route.tcl  Decap and fill, detailed route, antenna rounds and extraction
 # ----------------------------------------------------------------------------
 
-# The global route, its repairs and the antenna repair on the global
-# routes run in this session (global_route.tcl, which also saves grt.odb
-# for sessions that examine them), so that each antenna round below
-# reroutes the nets of its diodes on the routes that the global router
-# made. In route_24 the rounds ran on the routes read back from grt.odb,
-# and the first round's detailed route stood at 180 violations (shorts on
-# met1 to met3) after 27 passes; route_20's rounds, in the session that
-# made the routes, took the antenna nets from 302 to 25 and 3 with no
-# router violation. In route_21 the antenna repair on routes read back
-# from the database moved the nets that it touched down to met1 and met2.
-source flow/global_route.tcl
-if {![grt::have_routes]} { error "no global routes after the global-route steps" }
+source flow/common.tcl
+source flow/route_settings.tcl
+source flow/clock_report.tcl
+read_views
+read_db $flow_dir/grt.odb
+set ::clock_tree_built 1
+read_constraints 0.0
+apply_dont_use
 
-# Each antenna round's incremental reroute gets as many congestion rounds
-# as the reroutes after the repairs on the global routes
-grt::set_congestion_iterations $route_incremental_iterations
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set reports $flow_dir/reports
+file mkdir $reports
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# The global routes come from the global-route stage's database. The
+# antenna rounds' incremental reroutes get 40 congestion rounds, as the
+# ECO round's global route does (run eco_17). With the two of the
+# global-route stage's reroutes, the first round of route_24 and route_25
+# routed nets that gained a diode straight across SRAMs on a single met2
+# or met4 guide, where their routes before the repair went round the
+# banks; four such nets took part in 245 of the 351 violations after the
+# round's fifth pass, and the round's detailed route did not converge.
+# With 40 rounds the same repair sends all four round the banks (run
+# record route_25).
+set route_antenna_iterations 40
+if {![grt::have_routes]} { error "no global routes in $flow_dir/grt.odb" }
+grt::set_congestion_iterations $route_antenna_iterations
 
 # The router writes its report even when it is clean, so a missing report
 # fails the stage
