@@ -219,11 +219,11 @@ Open:
   route ended with no router violation and 268 nets over the antenna
   ratio, but its first antenna round, on the global routes read back
   from the database, stood at 180 violations after 27 passes and was
-  stopped (run records `route_20` to `route_24`). Since commit 84d0f65
-  the route stage holds the global route and its repairs in its own
-  session up to the antenna rounds, as route_20's did; no run of it has
-  finished. Setup at ss is expected to need the ECO rounds, since no ECO
-  round on the repaired RTL has been kept.
+  stopped (run records `route_20` to `route_24`). The round's
+  incremental reroute, with two congestion rounds, had sent nets that
+  gained a diode straight across SRAMs; since commit 49f3968 it has 40
+  (run record `route_25`). Setup at ss is expected to need the ECO
+  rounds, since no ECO round on the repaired RTL has been kept.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
@@ -312,7 +312,7 @@ needs `rumur` (Debian package), which it does not install.
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, each check's failing case), and `signoff run --early` on the placed database |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
-| `make cts route eco finish views` | Clock tree, global route with its repairs and detailed routing in one stage, the two ECO rounds (`ECO_ROUNDS=0` skips them), fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
+| `make cts grt route eco finish views` | Clock tree, global route with its repairs, detailed routing, the two ECO rounds (`ECO_ROUNDS=0` skips them), fill and GDS, and the hand-off views (netlist, LEF, Liberty and SPEF for each corner, SDC) |
 | `make signoff` | The full flow to GDS and the views, the full `signoff` run, and the project's own checks with their failing cases (hours, outside CI) |
 | `make scan-sim`, `check-clock`, `reset-xcheck`, `correlation` | The project's own checks: scan shift through every chain, clock insertion and skew at each corner, the four-state reset check, and estimate against extraction |
 | `make picture`, `make routed-picture` | The layout picture of the placed or the routed database |
