@@ -123,3 +123,5 @@ route_23,grt,8,57357,2853.84x2137.92,,-0.956,-4.158,0.067,24,,,route_23_stray_bu
 route_23b,grt,8,57357,2853.84x2137.92,,-0.598,-2.178,0.072,,,,route_23_stray_buffers.rst
 route_24,grt,8,57357,2853.84x2137.92,,-0.878,-4.221,0.063,21,,,route_24_widened_move.rst
 route_24,route,8,57357,2853.84x2137.92,,,,,,180,,route_24_widened_move.rst
+route_25,cts,8,57357,2853.84x2137.92,,-0.331,-0.960,0.088,,,,route_25_route_session.rst
+route_25,route,8,57357,2853.84x2137.92,,-0.951,,0.033,,0,,route_25_route_session.rst

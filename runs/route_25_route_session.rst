@@ -1,0 +1,143 @@
+..
+   -------------------------------------------------------------------------
+   route_25_route_session.rst  The antenna rounds' reroute across the SRAMs
+   -------------------------------------------------------------------------
+
+=========================================================================
+Run route_25: the antenna rounds' reroute across the SRAMs
+=========================================================================
+
+1 Purpose
+=========
+
+Lay out the RTL with the repairs of design review rows R1 to R6 (RTL of
+commit 08cf7af) through finish and the views, and judge the final
+database with the full sign-off run and the project's own checks. In
+route_24 the route stage's first antenna round did not converge (run
+record route_24). Its saved databases and reports could not be read
+here: the machine's cache was empty when this run began, so every stage
+was run again from the committed files.
+
+2 First run: the antenna rounds in the global router's session
+==============================================================
+
+The first run was a clean clone of commit 84d0f65, whose route stage ran
+the global route, its repairs and the antenna repair on the global
+routes in its own session before the detailed route, so that the
+antenna rounds would reroute on the global router's own routes rather
+than on routes read back from ``grt.odb``. The grounds were route_21,
+where the antenna repair on routes read back from the database moved
+the nets that it touched down to met1 and met2, and route_20, whose
+rounds in the session that made the routes converged. The command was
+
+.. code-block:: text
+
+   FLOW_THREADS=14 make signoff JOBS=14
+
+started on 2027-01-01 at 06:28 UTC with an empty build folder. Every
+stage up to the first antenna round gave route_24's figures:
+
+.. code-block:: text
+
+   place: worst slack -0.781 ns, hold 0.046 ns
+   clock clk slow: insertion min 5.249 mean 5.362 max 5.570, skew 0.321 ns
+   cts: worst slack -0.331 ns (tns -0.960), hold 0.088 ns
+   grt: global route overflow 1
+   grt: stray buffers moved 26 times, 82 left where the centre and the nearest point of their box are over an SRAM
+   grt: overflow after repair_design 1
+   grt: stray buffers moved 462 times, 262 left where the centre and the nearest point of their box are over an SRAM
+   grt: overflow after repair_design on global routes 21
+   grt: stray buffers moved 24 times, 246 left where the centre and the nearest point of their box are over an SRAM
+   grt: overflow after repair 21
+   grt: worst slack -1.344 ns, tns -32.108 ns, hold 0.063 ns (scan_en free)
+   route: detailed route violations 0      (15 passes, 98,766 at pass 0)
+   route: antenna violations after detailed route 268
+
+The machine ran the stages about twice as fast as route_24's: the tree
+stage ended at 06:49, the global-route steps at 07:40 and the detailed
+route at 08:01. The first antenna round inserted 545 diodes, and its
+detailed route gave route_24's violations pass by pass (23,778, 7,592,
+6,295, 1,409, 526, 351, 319, 298, 263, 249, 221, 216). The session was
+therefore not the cause, and the run was stopped at 08:24 after pass 11.
+
+3 Cause
+=======
+
+The router's report after the round's fifth pass held 351 violations:
+129 shorts on met1, 85 on met2, 56 on met3 and 4 on met4, and 77
+spacing violations. 179 of them were shorts between a net and an SRAM
+(bank 1: 86, bank 6: 53, bank 3: 40), and four nets took part in 245:
+``u_config_regs/net19411`` (65), ``net20034`` (62),
+``link[3].u_writer/net19401`` (60) and ``net19990`` (58), each a net of
+repair buffers that gained a diode in the round.
+
+OpenROAD sessions on one thread read the saved detailed routes
+(``route_detailed.odb``), loaded the global routes, repeated the round's
+antenna repair and listed the guides. A guide on met1 to met4 is counted
+as crossing an SRAM when its centre line lies more than 7 um inside the
+SRAM and it runs more than 20 um over it; the SRAM obstructs all four
+layers.
+
+.. code-block:: text
+
+   congestion rounds   nets gaining a diode   nets crossing an SRAM after the repair
+   2 (the stage's)     332                    4 (1,666 um): the four nets above
+   40                  332                    0
+
+Before the repair no net's guides crossed an SRAM. With two rounds,
+``u_config_regs/net19411``, whose two pins lie 451 um apart on either
+side of bank 6 and whose route went round the bank's east end on 32
+guides, got one met2 guide straight across the bank; ``net20034`` and
+``net19990`` got met2 guides across bank 1, and
+``link[3].u_writer/net19401`` a met4 guide across bank 3. With 40
+rounds all four went round the banks. This fits a reroute that lays the
+new routes straight and moves them out of the cells of no capacity only
+in its rounds of rip-up, so that two rounds, with congestion allowed,
+left them there; the router's own code was not read. The ECO round's global route met the same fault in run
+eco_17 (a met2 guide of 440 um across bank 7) and has run 40 rounds
+since.
+
+Commit 49f3968 gives the route stage's antenna rounds 40 congestion
+rounds (``route_antenna_iterations`` in ``flow/route.tcl``), and undoes
+the single session of 84d0f65, so that the route stage again starts from
+``grt.odb``.
+
+4 Second run: the route stage with 40 rounds
+============================================
+
+The clone was pulled to commit 2379a05, whose inputs of the stages tech
+to cts equal those of 84d0f65, so ``make`` kept them. The global-route
+stage of 2379a05 runs the same commands as the first run's session up
+to its save of ``grt.odb``, which that session had written at 07:34: its
+stamp was written with the stage runner's hash of 2379a05's inputs, and
+the first 416 lines of the first run's route log, up to the closing
+report of the global-route steps, became the stage's log. The route
+stage's stamp was removed, and the same command was started at 08:31.
+
+The route stage read ``grt.odb``. Its detailed route gave the first
+run's passes again (98,766 at pass 0, none left after pass 14) and 268
+nets over the antenna ratio. The antenna rounds then converged:
+
+.. code-block:: text
+
+   round  diodes  passes  violations after each pass                                          antenna nets left
+   1      545     14      24,464 7,735 6,354 1,326 451 258 215 206 111 66 50 41 41 0          46
+   2      91      9       6,532 1,776 1,444 350 118 24 4 4 0                                  7
+   3      12      7       1,127 307 239 22 16 16 0                                            2
+
+The report after the first round's fifth pass held 258 violations, none
+of them against an SRAM: 189 shorts on met1 and met2 and 61 spacing
+violations, 132 of them in two squares of 100 um at the north-east of
+the core (x 2,200 to 2,400 um, y 1,900 um). The stage ended at 09:37
+with no router violation and 2 nets over the antenna ratio, which go to
+the ECO stage. On its extraction:
+
+.. code-block:: text
+
+   route: setup -0.951 ns with scan_en low (tns -12.579 ns with it free), hold 0.033 ns
+   route: 582 slew and capacitance violations, 2 antenna violations
+   clock clk slow: insertion min 4.854 mean 5.214 max 5.656, skew 0.802 ns
+   clock clk fast: insertion min 1.758 mean 1.888 max 2.046, skew 0.287 ns
+
+This is the first database of the RTL of 08cf7af to finish the route
+stage.
