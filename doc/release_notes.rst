@@ -144,4 +144,7 @@ stages and the settings that belong to this block.
   crossings can be truncated below ``LAG_LIMIT``. ``FRAME_ERR`` can count
   a framing error in the crossing after a lock loss, and ``STATUS`` can
   show the lag one above the highest lag. The repaired RTL is not
-  released, and its layout is not complete.
+  released: its first finished layout, run route_25, has no ECO round,
+  and its sign-off run signoff_09 fails on setup at ss (-0.951 ns), two
+  antenna nets, one clock pin's slew at tt, and slew and capacitance at
+  every corner.

@@ -141,3 +141,114 @@ the ECO stage. On its extraction:
 
 This is the first database of the RTL of 08cf7af to finish the route
 stage.
+
+5 ECO round
+===========
+
+``make`` went on into the first ECO round (``eco1``) at 09:38. Its
+lines:
+
+.. code-block:: text
+
+   eco: before, setup -0.951 ns with scan_en low, hold 0.033 ns, 582 slew and capacitance violations, 2 antenna violations
+   eco: pull: 0 of 6 failing endpoints moved to their input cones
+   eco: 35 nets with loads over 300 um apart split in two
+   eco: 118 signal nets with a slew miss, 133 buffers added, 108 at a bank corner
+   eco: after the long wires, setup -0.740 ns with scan_en low, hold 0.033 ns, 158 slew and capacitance violations
+   eco: after repair on the estimate, setup 0.018 ns with scan_en low, hold 0.101 ns, 88 slew and capacitance violations
+   eco: 55 of 895 changed nets with guides over twice their pin span and 100 um, 50104 um beyond their spans
+   eco: detailed route violations 0, antenna violations 39      (10 passes)
+   eco: antenna rounds 1 to 4: 4, 1, 2 and 0 antenna violations, no router violation
+   eco: after, setup -2.645 ns with scan_en low, hold 0.095 ns, 200 slew and capacitance violations, 0 antenna violations
+   eco: the round made a class worse or none better; the database and extraction of route are kept
+
+The round ended at 10:32 and was not kept. One-thread sessions timed
+both databases on their extractions with ``scan_en`` low. The route
+stage's database fails on six endpoints (tns -3.182 ns): four bits of
+``link[5].u_writer/expected_slot`` (-0.951 to -0.415 ns), the
+configuration registers' ``access_error`` (-0.404 ns) and
+``clock_gate_clone_11`` (-0.042 ns). Its worst path runs from
+``u_bunch_counter/phase`` through six repair buffers to the writer's
+start gate, then through a chain of seven repair buffers (2.538 ns)
+and, after the slot decode, one of six (2.043 ns) inside the writer,
+with the capturing clock 0.580 ns earlier than the launching one. The round's database fails on 20 endpoints (tns
+-7.329 ns), worst ``expected_slot[5]`` at -2.645 ns: on the same path the
+round cut a net of the second chain with a buffer, and the buffer before
+the cut (``wire19272``, ``buf_16``) drives 0.805 pF, 2.999 ns in one
+stage, a routed detour of the kind that the round's count of 55 nets
+over twice their span (50 mm beyond their spans) lists.
+
+The second round would have read the same database and extraction as
+the first, since the first was not kept, so the run was stopped at its
+start and restarted in the same clone with
+
+.. code-block:: text
+
+   FLOW_THREADS=14 make signoff ECO_ROUNDS=0 JOBS=14
+
+which passed the route stage's database through both ECO stages
+unchanged and ran finish, the views, the full sign-off run and the
+project's own checks.
+
+6 Sign-off (signoff_09)
+=======================
+
+Finish and the views ran on the route stage's database, and the full
+sign-off run (``signoff run --record``, 14 jobs, version 1.6d) judged the
+final database: **SIGNOFF FAIL**, 24 checks passed; ``antenna``,
+``slack``, ``clocks`` and ``electrical`` failed; lock, frozen, rebuilt,
+levels, faults and record do not apply. Its figures, written to
+``runs/signoff.csv`` by ``--record``:
+
+.. code-block:: text
+
+   setup at ss, tt, ff (func)    -0.951, 2.117, 2.893 ns    (6 of 26,229 endpoints miss at ss, by 3.182 ns in all)
+   hold at ss, tt, ff (func)     0.275, 0.042, 0.033 ns     (shift: the same)
+   antenna                       2 nets over the ratio (u_hit_compactor/net6480 on met1, 430.54 against 400;
+                                 u_read_control/net10013 on met2, 548.33 against 400)
+   clocks                        clock-pin slew 167.3 ps at tt against 150 ps, 1 of 12,828 pins
+                                 (link[0].u_reader/candidate_hits[41]); the other 14 items pass
+   electrical                    slew over 0.75 ns on 571 pins at ss, 99 at tt and 45 at ff (worst 2.988 ns);
+                                 capacitance over on 11, 10 and 9 pins (worst link[4].u_bank/u_sram/dout1[18],
+                                 257.4 fF against 27.56 fF at ss); 7 of 19 items pass
+   wire length, power, IR drop   9.370 m, 163.18 mW, 0.60%
+   DRC, LVS, routing             0 markers (density not checked), clean, 0 router violations
+   bench, gatesim, equiv, rtl    pass (16, 24, 6 and 6 items); mutants and coverage pass
+
+The slew items at ss and tt fail under their pending rows, which name
+``signoff_08``'s figures; capacitance and fast-corner slew fail with no
+row, since the rows are keyed so that they do. The two antenna nets are the
+route stage's leftovers, which the ECO stage repairs only in a round that
+it keeps. The slew and capacitance misses are those that the ECO round's
+long-wire buffers are for (582 violations on the route stage's
+extraction, 200 after the dropped round).
+
+7 The project's own checks (same run)
+=====================================
+
+- Scan shift simulation on ``final.v``: 4 of 4 chains pass (3,207, 3,207,
+  3,206 and 3,206 flops, 3,271 bits shifted through each; 652 s).
+
+8 Result and open
+=================
+
+route_25 is the first layout of the RTL of 08cf7af to reach finish,
+the views and a full sign-off run; it has no ECO round, and it is not a
+hand-off. Its GDS and netlist pass DRC, LVS, gate simulation of the
+bench, ``equiv`` and ``rtl``, so the repairs of rows R1 to R6 are in a
+finished layout, but sign-off fails on setup at ss, two antenna nets,
+one clock pin's slew at tt, and slew and capacitance at every corner.
+
+- Setup at ss: -0.951 ns on six endpoints, four of them in
+  ``link[5].u_writer``, whose start and slot decode paths run through
+  chains of repair buffers inside the writer. The ECO round repaired it
+  on its estimate (0.018 ns) and lost it on extraction (-2.645 ns) to a
+  routed detour on the same path.
+- The ECO round's detours: 55 changed nets with guides over twice their
+  pin span (50 mm beyond). A round that is not kept also drops its
+  antenna repair, which leaves the route stage's two antenna nets.
+- Slew and capacitance at every corner, and clock-pin slew at tt, as
+  listed above; they need the ECO round's buffers.
+- The project's own checks other than the scan shift simulation are
+  listed in section 7 as far as they had run when this record was
+  written.

@@ -11,10 +11,10 @@ a 25 MHz APB port.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed block of run `route_16` (its final
-database, after the two ECO rounds), whose RTL is older than the repairs
-of design review rows R1 to R6: eight banks in rows of 3, 2 and 3, the
-link front ends along the north edge, each reader and its settings
+The picture shows the final database of run `route_25`, the first
+layout of the repaired RTL (commit 08cf7af, design review rows R1 to R6)
+to reach finish, with no ECO round: eight banks in rows of 3, 2 and 3,
+the link front ends along the north edge, each reader and its settings
 between its bank's read edge and the compactor, and the compactor in the
 east strip, where the routing is densest.
 
@@ -24,22 +24,16 @@ The targets of the specification are listed against the measured figures
 below. Every figure names the run that gave it, and the runs are recorded
 in [runs/](runs/).
 
-**The layout figures are of the RTL before the repairs.** After
-`route_16`, four faults seen at the block's ports were repaired in the
-RTL (design review rows R1 to R4), the reading of that repair added R5,
-and a fault of R5's repair seen at the ports added R6. The repaired RTL,
-at commit 08cf7af, passes the bench, coverage and the mutant bars (rows
-marked 08cf7af below), and its synthesis gives the cell and utilization
-rows. Its layout has not reached finish: `route_20` (clean clone of
-08cf7af) was stopped in its route stage, `route_21` took its global
-routes through a split route stage and was stopped as not converging,
-`route_22` and `route_23` took the same placement and tree through
-the global-route stage of commits f959a24 and 51da918, and `route_24`
-through that of be306ca and into its route stage, where it was stopped
-in the first antenna round (run records `route_20` to `route_24`). So
-no layout or
-sign-off figure in the table is of the repaired RTL, and each layout row
-below stands for it only as the figure of the previous RTL. The last full sign-off run, `signoff_08`, judged the
+**The layout figures of the table are of the RTL before the repairs.**
+After `route_16`, four faults seen at the block's ports were repaired in
+the RTL (design review rows R1 to R4), the reading of that repair added
+R5, and a fault of R5's repair seen at the ports added R6. The repaired
+RTL, at commit 08cf7af, passes the bench, coverage and the mutant bars
+(rows marked 08cf7af below), and its synthesis gives the cell and
+utilization rows. Its first finished layout, `route_25`, is not signed
+off and has no ECO round; its sign-off figures stand in the table after
+this one and are not a hand-off. The last full sign-off run of the
+previous RTL, `signoff_08`, judged the
 final database of run `route_16`: `make signoff` in a clean clone, begun
 at commit c11d85f and pulled twice to flow-only commits (6d83302,
 7c70101) between stops, so that every stage up to the route stage ran at
@@ -74,13 +68,35 @@ ECO stages and all after them at 7c70101 (run record
 | Bank read to header | <= 6 cycles | 5 at 08cf7af | bench `workload` |
 | Truncated crossings in the workload | 0 | 0 at 08cf7af | bench `workload` |
 
+The repaired RTL's finished layout, run `route_25` (clean clone of commit
+84d0f65 through the tree stage, global-route and route stages at
+2379a05, no ECO round), judged by the full sign-off run `signoff_09`
+(SIGNOFF FAIL: 24 checks passed, `antenna`, `slack`, `clocks` and
+`electrical` failed; run record `runs/route_25_route_session.rst`):
+
+| Target | Specification | `route_25`, `signoff_09` |
+| --- | --- | --- |
+| Setup, ss_100C_1v60 with OCV | slack >= 0 | -0.951 ns on 6 endpoints, tns -3.182 ns, worst `link[5].u_writer/expected_slot[4]` (missed); 2.117 ns at tt, 2.893 ns at ff |
+| Hold, every corner, both modes | slack >= 0 | met: 0.275 ns at ss, 0.042 ns at tt, 0.033 ns at ff |
+| Clock-pin slew at typical | <= 150 ps | 167.3 ps on 1 of 12,828 pins (missed) |
+| Slew and capacitance, every corner | slew 0.75 ns, capacitance as in Liberty | slew over on 571 pins at ss, 99 at tt and 45 at ff (worst 2.988 ns); capacitance over on 11, 10 and 9 pins (worst a bank 4 read data pin, 257.4 fF) (missed) |
+| Antennas | none | 2 nets over the ratio (missed) |
+| Routing, DRC, LVS | clean | zero router violations, zero DRC markers (density not checked), LVS clean |
+| Function on the final netlist | bench, equivalence | bench, gate simulation, `rtl`, `equiv`, mutants and coverage pass; the scan shift simulation passes all four chains |
+| Static IR drop, power | <= 3% per rail | 0.60%; 163.18 mW on the workload |
+
 ## Status
 
 The block is **not signed off**. The RTL was repaired after the last
-signed-off attempt (design review rows R1 to R6). No layout of it had
-reached finish at this commit (`route_24` was stopped in the first
-antenna round of its route stage), and the repaired RTL has no sign-off run, so sign-off stands where `signoff_08` left
-it for the previous RTL: SIGNOFF FAIL with 26 checks passed, `slack`
+signed-off attempt (design review rows R1 to R6). Its first finished
+layout, `route_25`, has no ECO round, and its full sign-off run
+`signoff_09` gave SIGNOFF FAIL with 24 checks passed: setup at ss
+(-0.951 ns), two antenna nets, one clock pin's slew at tt, and slew and
+capacitance at every corner fail, while DRC, LVS, routing, hold, gate
+simulation, `rtl` and `equiv` pass. So the repairs are in a finished
+layout, but the block handed over is still that of `route_16`, whose
+sign-off stands where `signoff_08` left it: SIGNOFF FAIL with 26 checks
+passed, `slack`
 failing only on a pending row that no longer matched a failure, and
 `electrical` open. With that row taken out (commit be2660a), a run of
 `slack` and `electrical` alone on the same database passed `slack` (45
@@ -90,8 +106,9 @@ mostly on clock nets), the project's clock insertion, skew and
 correlation checks, and, for the repaired RTL, the starting utilization.
 The electrical rows are keyed to the slew items at ss and tt that
 `signoff_08` failed, so that capacitance, fanout and fast-corner slew
-fail a run instead of reporting under them. Whether they match the
-repaired RTL's layout needs its sign-off run.
+fail a run instead of reporting under them; on `signoff_09` capacitance
+and fast-corner slew fail with no row, and the rows keep `signoff_08`'s
+figures until a layout of the repaired RTL is the hand-off.
 
 Release 1.0, tagged `v1.0` on commit 14f35ab, hands on the layout, views
 and figures of `route_14` and `signoff_07` at flow version 1.0, not
@@ -102,7 +119,8 @@ placement stage (flow version 1.2), the RTL repairs of rows R1 to R6 and
 the records. Neither `route_16` nor the repaired RTL is released; the
 release notes describe 1.0 and list the faults that it carries. Layout
 and sign-off figures in this README come from `signoff_08` on commit
-7c70101 unless a row names another run, and function figures of the
+7c70101 unless a row names another run, those of `route_25` and
+`signoff_09` from the flow of commit 2379a05 on the RTL of 08cf7af, and function figures of the
 repaired RTL from commit 08cf7af and the CI trials of commits 327100e
 and 0736308, whose RTL and testbench are those of this commit.
 
@@ -202,28 +220,24 @@ they say so):
 
 Open:
 
-- Layout of the repaired RTL (08cf7af): no layout of it has reached
-  finish, so it has no sign-off figure, and gate simulation on its
-  netlists, `rtl`, `equiv` and the other layout checks have not run on
-  it. The last finished layout is `route_16` (commits c11d85f and
-  7c70101), of the RTL before the repairs. `route_20` (clean clone of
-  08cf7af) passed placement (setup -0.781 ns on the estimate) and the
-  tree (-0.331 ns, insertion 5.269 to 5.586 ns at ss); its route stage
-  routed with no router violation and left 3 nets over the antenna
-  ratio after two antenna rounds, and was stopped in the third. On the
-  same placement and tree, with the moves of stray repair buffers of
-  commit be306ca, `route_24`'s global routes read -0.878 ns (tns
-  -4.221 ns) with `scan_en` low, worst at
-  `link[5].u_writer/expected_slot[4]` through two chains of repair
-  buffers inside the writer, hold 0.063 ns and overflow 21; its detailed
-  route ended with no router violation and 268 nets over the antenna
-  ratio, but its first antenna round, on the global routes read back
-  from the database, stood at 180 violations after 27 passes and was
-  stopped (run records `route_20` to `route_24`). The round's
-  incremental reroute, with two congestion rounds, had sent nets that
-  gained a diode straight across SRAMs; since commit 49f3968 it has 40
-  (run record `route_25`). Setup at ss is expected to need the ECO
-  rounds, since no ECO round on the repaired RTL has been kept.
+- Layout of the repaired RTL (08cf7af): `route_25` reached finish, the
+  views and sign-off with no ECO round (`signoff_09`, table above). Its
+  route stage converged once the antenna rounds' incremental reroute had
+  40 congestion rounds (commit 49f3968): with two, the reroute had sent
+  four nets that gained a diode straight across SRAMs, and the first
+  round did not converge in `route_24` or in `route_25`'s first run. Its
+  first ECO round repaired setup on its estimate (0.018 ns) but read
+  -2.645 ns on extraction, through a routed detour on the worst path
+  (55 changed nets over twice their pin span, 50 mm beyond), and was not
+  kept; a round not kept also drops its antenna repair, which leaves the
+  route stage's two antenna nets. Setup at ss misses by 0.951 ns on six
+  endpoints, four of them in `link[5].u_writer`, whose start and slot
+  decode paths run through chains of repair buffers inside the writer.
+  The next steps are the ECO round's detours, the antenna repair of a
+  dropped round, and the writer's buffer chains; until then the
+  hand-off stays `route_16` (commits c11d85f and 7c70101). The project's
+  own checks of `route_25` beyond the scan shift simulation are listed
+  in its run record as far as they ran.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
