@@ -227,7 +227,27 @@ extraction, 200 after the dropped round).
 =====================================
 
 - Scan shift simulation on ``final.v``: 4 of 4 chains pass (3,207, 3,207,
-  3,206 and 3,206 flops, 3,271 bits shifted through each; 652 s).
+  3,206 and 3,206 flops, 3,271 bits shifted through each; 652 s). The
+  netlist with two scan inputs of chain 2 swapped fails chain 2 alone,
+  as it must.
+- Four-state reset check on the synthesized and the final netlist: all
+  6 outputs known after reset on both; the netlist without reset fails,
+  as it must.
+- Clock check on sign-off's parasitics: at ss ``clk`` insertion 4.854 to
+  5.656 ns (against 3.5 ns), skew 0.802 ns (against 0.6 ns) and the port
+  registers within 0.441 ns of the mean (against 0.4 ns; 0.355 ns on
+  ``signoff_08``) fail, and ``pclk`` passes (0.245 ns). At ff everything
+  passes (insertion at most 2.046 ns, skew 0.287 ns, port registers
+  0.157 ns). The tight limit fails, as it must.
+- Correlation: R and C within 10% on 38.1% of 22,406 routed nets at ss
+  and 38.0% of 19,794 at ff (against 90%); 98 and 91 of the worst 100
+  setup paths within 5% (largest error 5.7% and 37.0%, both at
+  ``link[4].u_reader/data_q`` bits). Slack after the tree with the
+  0.33 ns margin is 0.006 ns against sign-off's -0.951 ns at ss, and
+  4.036 ns against 2.893 ns at ff, so the tree stage is optimistic by
+  0.958 and 1.143 ns against the bound of never optimistic (the check
+  prints the difference as negative pessimism). Both fail. The doctored
+  extraction fails, as it must.
 
 8 Result and open
 =================
@@ -249,6 +269,7 @@ one clock pin's slew at tt, and slew and capacitance at every corner.
   antenna repair, which leaves the route stage's two antenna nets.
 - Slew and capacitance at every corner, and clock-pin slew at tt, as
   listed above; they need the ECO round's buffers.
-- The project's own checks other than the scan shift simulation are
-  listed in section 7 as far as they had run when this record was
-  written.
+- The clock check's port registers (0.441 ns at ss against the plan's
+  0.4 ns) fail where ``signoff_08`` passed them, besides the misses of
+  the clock and correlation checks that stay listed (insertion, skew,
+  the net and path parts, the tree bound).

@@ -84,6 +84,9 @@ The repaired RTL's finished layout, run `route_25` (clean clone of commit
 | Routing, DRC, LVS | clean | zero router violations, zero DRC markers (density not checked), LVS clean |
 | Function on the final netlist | bench, equivalence | bench, gate simulation, `rtl`, `equiv`, mutants and coverage pass; the scan shift simulation passes all four chains |
 | Static IR drop, power | <= 3% per rail | 0.60%; 163.18 mW on the workload |
+| Clock insertion, skew, port registers (`make check-clock`) | 3.5 ns, 0.6 ns, 0.4 ns | at ss 4.854 to 5.656 ns, 0.802 ns and 0.441 ns (all three missed); at ff 2.046 ns, 0.287 ns and 0.157 ns (met) |
+| Correlation (`make correlation`) | 10% on 90% of nets, 5% on 100 paths, tree slack never optimistic | 38.1% and 98 paths at ss, 38.0% and 91 at ff; the tree stage 0.958 ns optimistic at ss (all missed) |
+| Reset check (`make reset-xcheck`) | outputs known after reset | passes on the synthesized and the final netlist |
 
 ## Status
 
@@ -235,9 +238,11 @@ Open:
   decode paths run through chains of repair buffers inside the writer.
   The next steps are the ECO round's detours, the antenna repair of a
   dropped round, and the writer's buffer chains; until then the
-  hand-off stays `route_16` (commits c11d85f and 7c70101). The project's
-  own checks of `route_25` beyond the scan shift simulation are listed
-  in its run record as far as they ran.
+  hand-off stays `route_16` (commits c11d85f and 7c70101). Of the
+  project's own checks on `route_25`, the scan shift simulation and the
+  reset check pass, and the clock check's port registers (0.441 ns at
+  ss) fail where `signoff_08` passed them, besides the clock and
+  correlation misses listed below.
 - The testbench's reference model lets the write windows follow
   `LATENCY` again at a `STATUS` read that shows reading stopped and the
   compactor empty, which can come up to five boundaries before the
