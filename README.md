@@ -214,11 +214,11 @@ they say so):
   ([doc/integration.rst](doc/integration.rst),
   [doc/flow.rst](doc/flow.rst),
   [doc/release_notes.rst](doc/release_notes.rst)).
-- CI: a trial of `.ci/run` from a clean clone of commit 75772c6 with an
-  empty HOME passed 3 of 3 steps in 969 s (function 357 s, flow 536 s,
-  early sign-off 76 s), at the lowest priority beside the placement and
-  tree stages of a layout run; the commits after it change the run records and
-  documents only, and the aim of 20 minutes is met. The floorplan check
+- CI: a trial of `.ci/run` from a clean clone of commit 71857c9 with an
+  empty HOME passed 3 of 3 steps in 1,167 s (function 399 s, flow 687 s,
+  early sign-off 81 s), at the lowest priority beside the project's own
+  checks of a layout run; the commits after it change the README and run
+  records only, and the aim of 20 minutes is met. The floorplan check
   reports the starting utilization as listed open.
 
 Open:
