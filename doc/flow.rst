@@ -16,33 +16,13 @@ for Yosys and OpenROAD, one script per stage under ``flow/``, driven by
 make. Each stage reads the database of the stage before, saves its own,
 and runs again only when the content of its inputs changes. Manatee-EVB
 is the first block to use it, and the flow becomes the baseline for the
-chip's other blocks. Flow version 1.0 is the flow inputs of commit
-2e1db25, which are unchanged up to commit 64a32c5; run route_14 took that
-commit to GDS and sign-off (signoff_07), and release 1.0 of the block
-rests on it. Flow version 0.12 was the flow inputs of commit 82e7ffd
-(route_12, signoff_05). Version 1.0 adds the tree stage's margin refitted
-to 0.33 ns (section 5), a clock gate clone for every group of its
-registers, and the ECO in two rounds with buffers at the bank corners and
-the pull of setup-missing registers to their input cones (section 6.3).
-This document describes the scripts of version 1.0 and two rules that
-version 1.1 adds to the ECO rounds (section 6.3): the loads of a long
-wire split on the two sides of a bank, and the old wire taken off a
-changed net before the round's global route. Those rules were tried by
-hand on route_14's databases (runs eco_11 to eco_14). Version 1.2, the
-flow inputs of commit c11d85f, moves registers that placement left far
-from their input cones before the clock tree is built (section 6.3, run
-place_05). Version 1.3, the flow inputs of the commit that brings this
-sentence, changes the ECO rounds' global route and retries the nets of
-the router's last violations (section 6.3), after route_16's first round
-was dropped with a detoured worst path and five shorts at a bank corner.
-Version 1.4 spreads the long-wire buffers that share a bank corner
-(section 6.3, run eco_16). Run route_16 is the first full run of versions
-1.1 to 1.4: its stages up to the route stage ran on version 1.2, whose
-inputs for them the later versions leave unchanged. It met setup at
-sign-off (signoff_08, 0.008 ns at ss). Figures from earlier runs name
-their run.
+chip's other blocks. This document describes the flow inputs of the
+commit that carries it. Release 1.0 of the
+block rests on flow version 1.0, the flow inputs of commit 2e1db25 (run
+route_14, sign-off run signoff_07). Each figure names the run that gave
+it.
 
-The tools of route_14 are given in the following table.
+The tools of the flow are given in the following table.
 
 ================  ==========================  ======================================
 Tool              Version                     Use
@@ -430,12 +410,10 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                longer than twice its pin span plus 100 um loses that wire,
                which it kept from the net that a buffer cut, and the block
                is routed globally for the guides, with no capacity held
-               back on any layer and 5 congestion iterations (version 1.3:
-               with the route stage's settings, 58 of the 518 nets on
-               route_16's first round's new cells took guides over twice
-               their pin span, and one of them made the round's worst path;
-               with these, 10). Then decap
-               and fill, and a detailed route, held to 25 passes, of the nets
+               back on any layer and 40 congestion iterations; the changed
+               nets with guides over twice their pin span and 100 um are
+               counted in the log. Then decap
+               and fill, and a detailed route of up to 64 passes of the nets
                that the round changed and of every net with a met1 pin that
                reaches less than 0.2 um across a global-route cell edge
                (those stop a route on the saved database with DRT-1231); every
