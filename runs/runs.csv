@@ -126,3 +126,6 @@ route_24,route,8,57357,2853.84x2137.92,,,,,,180,,route_24_widened_move.rst
 route_25,cts,8,57357,2853.84x2137.92,,-0.331,-0.960,0.088,,,,route_25_route_session.rst
 route_25,route,8,57357,2853.84x2137.92,,-0.951,,0.033,,0,,route_25_route_session.rst
 signoff_09,signoff,8,57357,2853.84x2137.92,57.5,-0.951,-3.182,0.033,,0,1169278,route_25_route_session.rst
+route_26,cts,8,57357,2853.84x2137.92,,-0.331,-0.960,0.088,,,,route_26_default_flow.rst
+route_26,route,8,57357,2853.84x2137.92,,-0.951,-12.579,0.033,,0,,route_26_default_flow.rst
+signoff_10,signoff,8,57357,2853.84x2137.92,57.5,-0.951,-3.182,0.033,,0,1169278,route_26_default_flow.rst
