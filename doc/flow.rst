@@ -408,11 +408,15 @@ ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
                nets that the round adds or changes. After legalization of the
                new and resized cells alone, each changed net whose wire is
                longer than twice its pin span plus 100 um loses that wire,
-               which it kept from the net that a buffer cut, and the block
-               is routed globally for the guides, with no capacity held
-               back on any layer and 40 congestion iterations; the changed
-               nets with guides over twice their pin span and 100 um are
-               counted in the log. Then decap
+               which it kept from the net that a buffer cut. The global
+               router, opened incrementally on the input database's routes
+               before the round's first edit, then routes again every net
+               that the round touched, against the routes of the rest, with
+               no capacity held back on any layer and 40 congestion
+               iterations; should a net of two pins or more be left without
+               a guide, the whole block is routed globally instead. The
+               changed nets with guides over twice their pin span and 100 um
+               are counted in the log. Then decap
                and fill, and a detailed route of up to 64 passes of the nets
                that the round changed and of every net with a met1 pin that
                reaches less than 0.2 um across a global-route cell edge

@@ -132,6 +132,29 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+
+# The global router holds the routes of the input database from here on,
+# and follows every edit below: a net that the round makes, cuts, joins or
+# whose cells move or change size is routed again when the incremental
+# route closes after legalization, against the routes of every net that
+# the round leaves alone. Its guides therefore see the block's real use of
+# each global-route cell. The capacity held back is none, since the
+# detailed router keeps the wires of the nets that the round leaves alone,
+# and the route runs 40 congestion iterations when it closes, since fewer
+# leave cells over capacity on which the antenna repair routes the nets
+# that gain a diode straight across an SRAM. These settings stand here
+# rather than in the block settings, which every stage reads.
+set eco_route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set eco_congestion_iterations 40
+foreach {layer adjustment} $eco_route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} { error "eco: no global routes in $flow_dir/$eco_input.odb" }
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
 # Clock leaf drivers
 # ----------------------------------------------------------------------------
 
@@ -656,33 +679,27 @@ dict for {name net} $stale_candidates {
 }
 puts "eco: [llength $stale_nets] of [dict size $stale_candidates] changed nets lost a wire over twice their pin span before the global route: $stale_nets"
 
-# The global route of the whole block, after the repair and legalization,
-# gives the guides from which the detailed router routes the round's nets
-# again; every other net keeps its wire. The resizer opens no incremental
-# global route of its own, and one opened by the round only around
-# legalization misses the nets that the repair made, which the detailed
-# router would then leave open.
+# The incremental route opened before the first edit closes here and
+# routes every net that the round touched. A net left without a guide has
+# no route for the detailed router, which would leave it open, so the
+# round then falls back to a global route of the whole block.
 #
-# No antenna repair on the global routes here: a global route of the whole
-# block reads every net as if unrouted, and would add diodes on nets whose
-# routed wires meet the rule. The rounds after the detailed route below
-# repair what the round's own nets break.
-#
-# The round's global route is of the whole block and does not see the
-# wires of the nets that keep them, so its guides for the round's nets are
-# only as good as its own solution, and some of them run far round the
-# banks; they are counted below. It holds no capacity back, so that the
-# round's nets find room beside the kept wires, and runs 40 congestion
-# iterations, since fewer leave cells over capacity on which the antenna
-# repair routes the nets that gain a diode, straight across an SRAM.
-# These settings stand here rather than in the block settings, which
-# every stage reads.
-set eco_route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
-set eco_congestion_iterations 40
-foreach {layer adjustment} $eco_route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# No antenna repair on the global routes here: the rounds after the
+# detailed route below repair what the round's own nets break, on their
+# routed wires.
+global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/${eco_output}_global.rpt
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} { dict set unguided [$net getName] 1 }
 }
-global_route -congestion_iterations $eco_congestion_iterations -allow_congestion -congestion_report_file $reports/${eco_output}_global.rpt
+puts "eco: [dict size $unguided] nets of two pins or more without a guide after the incremental route: [lrange [dict keys $unguided] 0 19]"
+if {[dict size $unguided] > 0} {
+    global_route -congestion_iterations $eco_congestion_iterations -allow_congestion \
+        -congestion_report_file $reports/${eco_output}_global.rpt
+}
 check_placement -verbose
 
 # Decap and fill go back before the router, as in the route stage, so that
