@@ -301,7 +301,7 @@ grt         ``global_route.tcl``             ``grt.odb``                    Glob
 route       ``route.tcl``                    ``route.odb``, SPEF at slow    Decap and fill, detailed route on the
                                              and fast                       guides of ``grt.odb``, antenna rounds,
                                                                             extraction
-eco1, eco   ``eco.tcl``                      ``eco1.odb``, ``eco.odb``,     Two rounds of clock leaf driver
+eco1, eco   ``eco.tcl``                      ``eco1.odb``, ``eco.odb``,     Rounds of clock leaf driver
                                              SPEF at slow and fast          sizing, electrical, setup and hold
                                                                             repair, each on the extraction of
                                                                             the stage before, changed nets
@@ -379,12 +379,13 @@ Route          The global routes of ``grt.odb``, with the same capacity.
                no stage) for sessions that examine the rounds.
                The stage fails on any router violation, and leaves nets
                still over the antenna ratio to the ECO stage
-ECO            Two rounds, the second (``eco``) on the first's (``eco1``)
-               database and extraction. A round is skipped, with the
-               database and extraction before it passed on, when setup, hold
-               with its 0.1 ns margin, slew, capacitance and antennas all
-               pass, or when its number is above ``ECO_ROUNDS`` (make
-               variable, 2 by default). Otherwise the drivers of clock leaves
+ECO            Up to two rounds, the second (``eco``) on the first's
+               (``eco1``) database and extraction. A round is skipped, with
+               the database and extraction before it passed on, when setup,
+               hold with its 0.1 ns margin, slew, capacitance and antennas
+               all pass, or when its number is above ``ECO_ROUNDS`` (make
+               variable, 1 by default, since the second round's result has
+               no sign-off run yet). Otherwise the drivers of clock leaves
                whose register clock pins reach 0.2 ns of slew at ss are sized
                up (``clkbuf_16``, ``sdlclkp_4``, ``dlclkp_4``), the fill comes
                out, and each register at a setup miss with at least 2 ns to

@@ -27,9 +27,10 @@ route: grt
 	@grep "^route:" $(FLOW_DIR)/logs/route.log
 	@head -4 $(FLOW_DIR)/reports/route.rpt
 
-# Two ECO rounds, the second on the first round's extraction. A round
-# above ECO_ROUNDS passes its input on unchanged.
-ECO_ROUNDS ?= 2
+# Up to two ECO rounds, the second on the first round's extraction. A
+# round above ECO_ROUNDS passes its input on unchanged. One round by
+# default: the second has no sign-off run yet (run record route_27).
+ECO_ROUNDS ?= 1
 
 .PHONY: eco-rounds
 eco-rounds:
