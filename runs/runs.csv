@@ -129,3 +129,5 @@ signoff_09,signoff,8,57357,2853.84x2137.92,57.5,-0.951,-3.182,0.033,,0,1169278,r
 route_26,cts,8,57357,2853.84x2137.92,,-0.331,-0.960,0.088,,,,route_26_default_flow.rst
 route_26,route,8,57357,2853.84x2137.92,,-0.951,-12.579,0.033,,0,,route_26_default_flow.rst
 signoff_10,signoff,8,57357,2853.84x2137.92,57.5,-0.951,-3.182,0.033,,0,1169278,route_26_default_flow.rst
+route_27,eco1,8,57357,2853.84x2137.92,57.6,-0.735,,0.095,,0,,route_27_incremental_eco.rst
+signoff_11,signoff,8,57357,2853.84x2137.92,57.6,-0.735,-2.745,0.095,,0,1174770,route_27_incremental_eco.rst
